@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the requirements and the plan alone.
+Every finding came with a concrete failing case. The table keeps each finding, its severity, the fix that
+was made in the plan or the interface specification, and the test or run that shows the fix. Bench runs are
+named by their ``+test=`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A queue first matched in iteration 2 or 3, or again in the next slot, advanced from a stale or empty
+       prefetch register, because only the iteration-1 winner was prefetched.
+     - serious
+     - Every queue keeps its next descriptor in flops. Any matched head advances at the end of cycle 7, and
+       one refill read in cycles 0 and 1 of the next slot restores the next descriptor.
+     - ``iterations`` (heads matched only in iteration 2 and only in iteration 3, back-to-back dequeues of
+       one queue), checked against the reference model.
+   * - R2
+     - A one-cell-per-slot flow that enqueued in cycles 4 to 6 behind a lone head was written to the RAM and
+       the head then advanced from an empty next register, so the flow stopped.
+     - serious
+     - An enqueue into a queue whose next register is empty, with an empty RAM part and no read pending,
+       loads that register, and into an empty queue loads the head. An enqueue at the same edge as an advance
+       is applied after it.
+     - ``enqueue`` (inputs 0 to 7 cover all 8 enqueue cycles, against empty, head-only and head-plus-next
+       queues), ``workload`` interval figure.
+   * - R3
+     - Gated head and age registers missed the synchronous reset, and from an all-ones start the first slot
+       drove 16 false configurations and notices.
+     - serious
+     - Every clock gate's enable includes the reset of its domain. The head gate also takes the enqueue
+       bypass strobe.
+     - Gate-level runs from random and all-ones starts, the four-state check, ``reset_both``.
+   * - R4
+     - A group written as 0x0000 left a head with an empty residue that never left, and a parity failure had
+       no defined action.
+     - serious
+     - A zero bitmap is dropped at classification with a ``deq_last`` notice. A descriptor failing parity is
+       dropped with ``deq_error`` and the entry behind it is read in the same slot. Both are counted.
+     - ``drops`` (zero bitmap in mid-traffic, parity errors through ``INJECT`` on a head, a next descriptor
+       and a RAM entry).
+   * - R5
+     - The first arrival after power-up read a table that was never written.
+     - serious
+     - ``CONTROL.ARRIVAL_ENABLE``, cleared by core reset, holds every ``arr_ready`` low until software sets it.
+     - ``reset_core`` (arrival in the first cycle after the reset, refused), the four-state check.
+   * - R6
+     - Eight inputs arriving together fought for two single-port macros, and admission fell to a quarter.
+     - serious
+     - Input ``k`` of each copy looks up in cycle ``k``. A control access uses a cycle that reads the other
+       macro, or after 8 cycles takes one lookup cycle.
+     - ``workload`` (all inputs in the same cycle and at random phases), ``table`` (table writes during
+       saturation).
+   * - R7
+     - The kit's macro model ORs a write into the old word, so a wrapped queue or a rewritten group read back
+       wrong data in simulation.
+     - minor
+     - The macro models of the project replace the word, and the sign-off configuration names them.
+     - ``full`` (more than 64 cells through one queue), ``table`` (group rewrite).
+   * - R8
+     - Cells of a group rewritten in mid-traffic can overtake one another at a shared output.
+     - minor
+     - The interface specification states when their order is free.
+     - ``table`` (rewrite in mid-traffic, checked for the stated order only).
+   * - R9
+     - Cycle 7 was called pure transport although it also clears residues and selects heads.
+     - minor
+     - Cycle 7 is budgeted as wire plus residue clear and head select, and the level is registered there.
+       Cycle 0 stays pure transport.
+     - Placed timing report of the cycle-0 and cycle-7 paths at SS.
+   * - R10
+     - The grant budget used plain flop figures. SDFHx1 at SS leaves about 1.03 ns after derate.
+     - minor
+     - Budget with SDFH figures, grants registered one-hot, eligibility computed in the accept cycle.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty; the worst grant path in the
+       run record.
+   * - R11
+     - The freeze gate admits placed WNS down to -62 ps, and repair after a miss grows cells by 8 to 24%.
+     - minor
+     - No change. The first full pass must show the path closing after the tree and routing before the
+       outline is frozen.
+     - First full pass run record, slack by stage for the grant path.
+   * - R12
+     - The plan left taps out of utilization.
+     - minor
+     - Utilization counts cells, taps and macros over the L's core area.
+     - The floorplan check, seen to fail once on a bad input.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Input 6 enqueues in cycle 1 while the refill read of its queue (advanced at cycle 7) is pending. With
+       the next register empty the arrival took it, and the landing read then overwrote it or was overtaken.
+     - serious
+     - An arrival uses the next register only when the queue's RAM part is empty and no read is pending.
+       Otherwise it is written to the RAM behind the pending entry.
+     - ``enqueue`` (arrival during a pending refill on inputs whose enqueue falls in cycles 0 and 1).
+   * - S2
+     - A parity drop sent ``deq_last`` with a pointer that may itself be corrupt, so the buffer manager could
+       free another cell's buffer.
+     - serious
+     - Parity-drop notices carry ``deq_error`` with ``deq_last`` clear, and the pointer of an error notice is
+       defined as untrusted.
+     - ``drops`` (the bench's buffer manager model fails on any free of an error pointer).
+   * - S3
+     - A cfg reset alone cleared the held address and data while the core side could still sample them, and a
+       core reset alone could make a toggle handshake repeat the last write.
+     - serious
+     - Four-phase handshake. The held address and data are not reset, the core side captures them once when
+       the synchronized request rises, and the cfg side takes no new request until the core's acknowledge has
+       fallen. A core reset can only perform again a request that the host still holds, with the same data.
+     - ``reset_cfg`` (cfg reset in each cycle of a transfer), ``reset_core`` (core reset during a transfer),
+       ``reset_both``.
+   * - S4
+     - Order among cells of a rewritten group is free for longer than the write itself, until the cells
+       looked up before it have left, so software that took ``ctl_ack`` as the end of the window could be
+       surprised.
+     - minor
+     - The interface specification states the window, and the ``EMPTY`` register lets software drain an
+       input before rewriting a group.
+     - ``table`` (rewrite with a long queue behind, order rule checked), ``control`` (``EMPTY``).
+
+Not reviewed
+------------
+
+Static IR drop was not reviewed in either round, because the bump pitch that feeds the grid is set in the
+plan document.

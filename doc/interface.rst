@@ -1,0 +1,435 @@
+Interface specification
+=======================
+
+Antigorite-MCS schedules the crossbar of one switching pipe. Sixteen inputs deliver cell descriptors, each
+a buffer pointer and a multicast group ID. The block looks up the group's 16-bit fanout bitmap, queues the
+descriptor in one of ``QUEUES`` fanout-class queues of its input, and makes one crossbar match every
+8-cycle slot. Each match configures the crossbar for one slot and returns a dequeue notice for every input
+that sends a cell. This page defines everything that can be seen at the ports and registers. The
+implementation plan is in the plan document.
+
+Conventions
+-----------
+
+A cycle is one period of ``core_clk``; it ends at a rising edge, where registers take their next value.
+"At the end of cycle t" means at that edge. A transfer on a valid/ready pair happens at an edge where
+valid, ready and the interface's reset input (high when not in reset) are all sampled high. Bit ``i`` of a
+per-input vector belongs to input ``i``; field ``i`` of a packed bus is ``[W*i +: W]``. Input ``i`` has the
+local index ``k = i mod 8`` and belongs to classifier copy ``i / 8``.
+
+The parameter ``QUEUES`` (3 to 5, 4 as built) sets the queues per input. Each queue holds at most
+``DEPTH = 256 / QUEUES`` cells (integer division, 64 as built). There are ``HEADS = 16 * QUEUES`` queue
+heads, numbered ``h = QUEUES * i + q`` for queue ``q`` of input ``i``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Scheduler clock, 800 MHz.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - Synchronous reset of the scheduler, active low.
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Control port clock, 200 MHz, asynchronous to ``core_clk``.
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - cfg_clk
+     - Synchronous reset of the control port, active low.
+   * - ``arr_valid``
+     - in
+     - 16
+     - core_clk
+     - A descriptor is offered on input ``i``.
+   * - ``arr_ready``
+     - out
+     - 16
+     - core_clk
+     - Input ``i`` takes a descriptor at this edge if one is offered.
+   * - ``arr_pointer``
+     - in
+     - 16 x 17
+     - core_clk
+     - Buffer pointer of the offered descriptor.
+   * - ``arr_group``
+     - in
+     - 16 x 10
+     - core_clk
+     - Multicast group ID of the offered descriptor (0 to 1023).
+   * - ``deq_valid``
+     - out
+     - 16
+     - core_clk
+     - A dequeue notice for input ``i`` is presented in this cycle.
+   * - ``deq_last``
+     - out
+     - 16
+     - core_clk
+     - The buffer is finished and may be freed.
+   * - ``deq_error``
+     - out
+     - 16
+     - core_clk
+     - The descriptor failed its parity check and was dropped.
+   * - ``deq_pointer``
+     - out
+     - 16 x 17
+     - core_clk
+     - Pointer of the notice.
+   * - ``xbar_valid``
+     - out
+     - 16
+     - core_clk
+     - Output ``o`` takes a cell in this slot.
+   * - ``xbar_input``
+     - out
+     - 16 x 4
+     - core_clk
+     - The input that output ``o`` is connected to.
+   * - ``ctl_req``
+     - in
+     - 1
+     - cfg_clk
+     - Control request, four-phase handshake.
+   * - ``ctl_write``
+     - in
+     - 1
+     - cfg_clk
+     - The request is a write.
+   * - ``ctl_addr``
+     - in
+     - 12
+     - cfg_clk
+     - Word address of the register.
+   * - ``ctl_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - Write data.
+   * - ``ctl_ack``
+     - out
+     - 1
+     - cfg_clk
+     - The request is done.
+   * - ``ctl_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - Read data, valid while ``ctl_ack`` is high after a read.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in``
+     - in
+     - 17
+     -
+     - Scan chain inputs. Chains 0 to 15 are clocked by ``core_clk``, chain 16 by ``cfg_clk``.
+   * - ``scan_out``
+     - out
+     - 17
+     -
+     - Scan chain outputs. Low in the RTL, which has no chains.
+
+Every output is driven straight from a register. Every input is captured by a register before any logic,
+except the two resets and ``scan_en``.
+
+Slot timing
+-----------
+
+Each scheduler unit counts cycles of the slot from 0 to 7. The count is 7 while ``core_rst_n`` is low, so
+the first cycle after the reset ends (the cycle after the first edge at which ``core_rst_n`` is sampled
+high) is cycle 0 of slot 0. The slot boundary of slot ``n`` is the start of its cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 0
+     - The request matrix samples every head as it stands in this cycle (valid, residue bitmap, level).
+   * - 1 to 6
+     - Grant and accept of iterations 1, 2 and 3, one cycle each.
+   * - 7
+     - At the end of the cycle the match is applied to the heads and registered at the output ports.
+   * - 0 of the next slot
+     - ``xbar_valid``, ``xbar_input`` and the match notices on ``deq_*`` are at the pins for this cycle.
+
+A match therefore reaches the pins 8 cycles after its slot boundary, and a new configuration follows
+every 8 cycles.
+
+Descriptor arrival
+------------------
+
+Each input has an input register for one descriptor. ``arr_ready[i]`` is high in a cycle exactly when the
+arrival enable (``CONTROL.ARRIVAL_ENABLE``) is set and input ``i``'s input register is empty in that cycle.
+The register is empty after reset. A transfer at the end of cycle ``t`` fills it from cycle ``t+1``, so
+``arr_ready[i]`` is low in cycle ``t+1``.
+
+Input ``i`` looks up its group in cycle ``k`` of the slot. In cycle ``k`` the lookup issues when the input
+register is full, the input's classified register is empty, and the cycle is not taken by a table access
+(see `Group table access`_). The input register is then empty from cycle ``k+1``. In cycle ``k+1`` the
+table returns the bitmap, and the descriptor enters the classified register at the end of that cycle.
+
+In cycle ``k+2`` the classified descriptor is dispatched:
+
+- A zero bitmap is dropped. It produces a drop notice with ``deq_last`` set and ``deq_error`` clear, is
+  counted in ``ZERO_DROPS`` and uses no queue space.
+- Otherwise its class ``c`` is the hash of the bitmap (below). When queue ``c`` of the input has space the
+  descriptor is sent to the queue manager. When it has none, the descriptor stays in the classified
+  register and is dispatched again in cycle ``k+2`` of each later slot. While it waits no lookup issues for
+  that input, so the input register stays full and ``arr_ready[i]`` low.
+
+A descriptor sent in cycle ``k+2`` is enqueued at the end of cycle ``e = (k + 4) mod 8``, two cycles later.
+The cell's pointer, bitmap and an even parity bit over both form the 34-bit descriptor (bits 16:0 pointer,
+32:17 bitmap, 33 parity). A dispatch in cycle ``t`` judges space from the queue's occupancy after the edge
+that ended cycle ``t-2``. That cannot miss the input's previous enqueue, because an input sends at most one
+descriptor per slot.
+
+Class hash. With ``b`` the bitmap, ``f = b[3:0] ^ b[7:4] ^ b[11:8] ^ b[15:12]`` and the class is
+``f mod QUEUES``.
+
+Queues
+------
+
+A queue holds its cells in arrival order. The oldest is the head, held with its residue bitmap (the
+outputs that the cell still has to reach) in registers. The second oldest is in the next-descriptor
+register, and the rest are in the input's descriptor RAM. Occupancy counts all three and is at most
+``DEPTH``.
+
+Enqueue at the end of cycle ``e``. The rules are applied to the queue's state after every other change at
+that edge (an advance, a read landing):
+
+1. If the queue is empty and no read of its RAM is pending, the cell becomes the head, with its bitmap as
+   residue.
+2. Otherwise, if the next-descriptor register is empty, the RAM part is empty and no read is pending, the
+   cell goes to the next-descriptor register.
+3. Otherwise it is written to the RAM behind the queue's other RAM entries.
+
+Refill. When a queue's next-descriptor register (or its head) is empty and its RAM part is not, the queue
+manager reads the oldest RAM entry in the first cycle that has no enqueue write and no other read in
+flight, lowest queue number first. The data lands at the end of the following cycle and fills the head if
+it is empty, else the next-descriptor register. A queue advanced at the end of cycle 7 is normally read in
+cycle 0 and refilled at the end of cycle 1.
+
+Parity. Every descriptor is checked when it enters a head or next-descriptor register, from an arrival or
+from the RAM. One that fails is dropped: it produces a notice with ``deq_error`` set and ``deq_last`` clear,
+is counted in ``PARITY_DROPS``, leaves the queue, and its place is filled by the entry behind it (a further
+read in the same slot). The pointer of an error notice is untrusted and must not be freed, because one
+parity bit cannot tell which field is wrong. The buffer manager recovers that buffer by its own means.
+
+Ordering. Cells of one queue leave in arrival order. Cells of one input in different queues can pass one
+another. A cell's group is looked up once, so after ``GROUP_TABLE`` is rewritten, a cell looked up before
+the write and a cell of the same group looked up after it can be in different queues. Their order is free
+until the earlier cell has left. Software that needs the order kept stops arrivals, waits for ``EMPTY`` and
+then rewrites the group.
+
+Matching
+--------
+
+At cycle 0 every head ``h`` presents its valid bit, residue ``R[h]`` and level ``L[h]`` (0 to 3). The block
+keeps a grant pointer ``gp[o]`` (0 to ``HEADS-1``) for each output and an accept pointer ``ap[i]`` (0 to
+``QUEUES-1``) for each input, all 0 after reset. Three iterations follow. Before the first, every output is
+free and every input unmatched.
+
+Request. Head ``h = (i, q)`` requests output ``o`` when it is valid, ``R[h]`` has bit ``o``, output ``o``
+is free, and input ``i`` is unmatched or matched to queue ``q``.
+
+Grant. Each output with requests takes the highest level among them, and of the heads at that level grants
+the first one at or after ``gp[o]``, counting upward and wrapping after ``HEADS-1``.
+
+Accept. An unmatched input with grants takes the highest level among its granted queues, and of those at
+that level accepts the first at or after ``ap[i]``, wrapping after ``QUEUES-1``. An input matched to
+queue ``q`` accepts the grants to ``q``. The input accepts every grant to the accepted queue. Each of those
+outputs becomes matched to the input, and the input is matched to the queue.
+
+Pointer update. Only in iteration 1: an output whose grant was accepted sets ``gp[o]`` to one past the
+granted head (wrapping), and an input that accepted sets ``ap[i]`` to one past the accepted queue.
+
+Application at the end of cycle 7. For each matched input, the matched outputs are cleared from the
+queue's residue. When the residue becomes zero the head leaves: the next-descriptor register becomes the
+head, or the head is empty when that register is empty. In cycle 0 of the next slot, ``xbar_valid[o]`` is
+high for each matched output with ``xbar_input[o]`` naming its input, and input ``i`` presents a match
+notice with the head's pointer, ``deq_last`` set when the residue became zero and ``deq_error`` clear.
+``xbar_valid`` is high only in cycle 0. ``xbar_input`` keeps its value until the next match.
+
+An input sends at most one cell per slot, and every output carries at most one.
+
+Age and level
+-------------
+
+Each head has an age, the number of cycle-7 edges since its cell became head, not counting the edge at
+which it did, saturating at 255. At the end of each cycle 7 the level is set from the updated age with the
+thresholds ``T1``, ``T2`` and ``T3`` of ``THRESHOLDS``: 3 when age is at least ``T3``, else 2 at least
+``T2``, else 1 at least ``T1``, else 0. A head is sampled at cycle 0, so it always presents the level of its
+own age.
+
+Notices
+-------
+
+Each input has one notice port. Match notices appear only in cycle 0 of a slot. Drop notices (zero bitmap
+and parity) appear only in cycles 1 to 7, in the order in which the drops were found, within 24 cycles of
+the drop. A notice is presented for exactly one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Notice
+     - deq_last
+     - deq_error
+     - Meaning
+   * - Match, cell finished
+     - 1
+     - 0
+     - The cell has reached every output of its bitmap; free the buffer.
+   * - Match, cell not finished
+     - 0
+     - 0
+     - The cell goes to the outputs named by this slot's configuration; keep the buffer.
+   * - Zero bitmap drop
+     - 1
+     - 0
+     - The group had no outputs; free the buffer.
+   * - Parity drop
+     - 0
+     - 1
+     - The descriptor was corrupt; its pointer is not to be trusted or freed.
+
+Control port
+------------
+
+The control port runs on ``cfg_clk`` with a four-phase handshake:
+
+1. The host drives ``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` and raises ``ctl_req``, holding all of
+   them until it sees ``ctl_ack`` high.
+2. The block performs the access and raises ``ctl_ack``. After a read, ``ctl_rdata`` holds the data while
+   ``ctl_ack`` is high.
+3. The host lowers ``ctl_req``.
+4. The block lowers ``ctl_ack``. The host raises ``ctl_req`` again only after it has seen ``ctl_ack`` low.
+
+The port samples its inputs at every ``cfg_clk`` edge. The access itself is made in the ``core_clk`` domain.
+A register access takes about four ``cfg_clk`` cycles from ``ctl_req`` to ``ctl_ack``, and a group table
+access at most two slots more. Accesses are performed one at a time in the order that the host makes them.
+
+Registers
+---------
+
+Addresses are word addresses on ``ctl_addr``. Reads of an address not listed return 0 and writes to it are
+ignored. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000-0x1FF
+     - ``GROUP_TABLE[w]``
+     - RW
+     - none
+     - Bits 15:0 are the bitmap of group ``2w`` and bits 31:16 that of group ``2w+1``. Bit ``o`` of a bitmap
+       selects output ``o``. Written to both table copies at once, read from copy 0.
+   * - 0x400
+     - ``CONTROL``
+     - RW
+     - 0
+     - Bit 0 ``ARRIVAL_ENABLE``: inputs take descriptors.
+   * - 0x401
+     - ``THRESHOLDS``
+     - RW
+     - 0x00401004
+     - Bits 7:0 ``T1``, 15:8 ``T2``, 23:16 ``T3``, ages in slots.
+   * - 0x402
+     - ``INJECT``
+     - RW
+     - 0
+     - Bits 3:0 ``INPUT``, bit 8 ``ARM``. While ``ARM`` is set, the next descriptor of input ``INPUT`` that
+       is sent to a queue carries inverted parity, and ``ARM`` then clears. For tests of the parity check.
+   * - 0x403
+     - ``EMPTY``
+     - RO
+     - 0xFFFF
+     - Bit ``i``: input ``i`` holds no cell in its input register, its classified register or its queues.
+   * - 0x404
+     - ``ZERO_DROPS``
+     - RO
+     - 0
+     - Descriptors dropped for a zero bitmap, wrapping at 2^32.
+   * - 0x405
+     - ``PARITY_DROPS``
+     - RO
+     - 0
+     - Descriptors dropped for a parity error, wrapping at 2^32.
+   * - 0x406
+     - ``CONFIG``
+     - RO
+     - ``QUEUES``
+     - Bits 2:0 are the queues per input.
+
+Where a control access and the scheduler meet on one resource the outcome is as follows.
+
+- Group table against lookup. The table is written to both copies. In each copy the write is made in the
+  first cycle whose lookup does not read the same macro (groups 0 to 511 are in one macro, 512 to 1023 in
+  the other). After a wait of 8 cycles it takes a cycle regardless, and the lookup of that cycle waits one
+  slot. A lookup made before the write's cycle reads the old bitmap and one made after it the new one.
+  ``ctl_ack`` rises after both copies are written.
+- Register write against the scheduler. ``ARRIVAL_ENABLE`` and ``INJECT`` take effect at the edge at which
+  they are written. A threshold write takes effect at the next cycle-7 edge.
+- Reads of ``EMPTY`` and the counters return their value at one edge of the access.
+
+Reset
+-----
+
+Each reset acts at every edge of its own clock at which it is sampled low.
+
+``core_rst_n`` clears the scheduler: every input register, classified register, queue, head, age, pointer,
+match and notice, the control registers ``CONTROL``, ``THRESHOLDS``, ``INJECT`` and the drop counters, and
+the core side of the control handshake. Cells in the block are lost. The group table keeps its contents.
+While it is low, ``arr_ready``, ``deq_valid``, ``xbar_valid`` are low, no control access is performed and
+``ctl_ack`` does not rise for a new request. A control request that is pending when ``core_rst_n`` rises
+again is then performed. An access that was in progress when the core reset came may be performed a
+second time with the same address and data, which leaves the same result, because no write has a side
+effect beyond its register. After the reset ends, ``arr_ready`` stays low until software sets
+``ARRIVAL_ENABLE``, so no lookup reads a table that was never written.
+
+``cfg_rst_n`` clears the control port's handshake on ``cfg_clk``: ``ctl_ack`` goes low and any request is
+forgotten on that side. The scheduler is not affected. An access that the core side has already taken is
+completed on the core side, and its acknowledge is discarded. The address and data that the port holds for
+the core side are not reset, and the port takes no new request until the core side's acknowledge of the
+old one has fallen, so a cfg reset can neither change an access in progress nor repeat it. A request that
+the host holds when ``cfg_rst_n`` rises is then taken as a new request.
+
+Minimum lengths. ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles and ``cfg_rst_n`` for at least
+4 ``cfg_clk`` cycles, with their clocks running. Both reach every register, gated ones included, at the
+first edge, and the remaining cycles flush the two-flop synchronizers of the handshake on each side. The two
+resets may be applied in either order or together.
+
+Scan
+----
+
+``scan_en`` selects the scan path of every flip-flop and opens every clock gate. The 16 ``core_clk`` chains
+and the ``cfg_clk`` chain start at ``scan_in`` and end at ``scan_out``. The scan flip-flops have inverted
+outputs, so a chain inverts its data once per stage. The integration notes list each chain's length.
