@@ -1,0 +1,17 @@
+SYNTHESIS ?= gatesyn
+LAYOUT ?= laypnr
+SIMULATOR ?= poppy
+EQUIVALENCE ?= eqcheck
+
+# synthesis runs its own Tcl script; settings reach it through the environment
+SYNTHESIS_SCRIPT = tools/synth.tcl
+RUN_SYNTHESIS = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+
+# layout runs the OpenROAD scripts of flow/
+RUN_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
+
+# in CI a name in the constraints that matches nothing stops the run
+CHECK_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit --no-guess
+CHECK_SCRIPT = tools/check.tcl
+
+VERSION_COMMANDS = $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
