@@ -1,0 +1,109 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set half_width [expr {$die_width / 2}]
+set half_height [expr {$die_height / 2}]
+lassign $macro_grid grid_x grid_y
+
+proc snap {value grid} {
+    return [expr {$grid * floor($value / $grid + 1e-6)}]
+}
+
+# macros by master and instance name; the netlist escapes the brackets
+set queue_rams {}
+set table_rams {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "fakeram7_256x34" && [regexp {^g_input\\?\[(\d+)\\?\]\.u_queue_manager\.u_ram\.u_macro$} $name -> input]} {
+        dict set queue_rams $input $inst
+    } elseif {$master eq "fakeram7_256x32" && [regexp {^g_copy\\?\[(\d)\\?\]\.u_classifier\.u_table_(\d)\.u_macro$} $name -> copy half]} {
+        dict set table_rams [expr {2 * $copy + $half}] $inst
+    }
+}
+if {[dict size $queue_rams] != 16 || [dict size $table_rams] != 4} {
+    error "found [dict size $queue_rams] queue RAMs and [dict size $table_rams] group tables, expected 16 and 4"
+}
+
+# a pair stands back to back: the first, on the grid, has its pins to the west (R0), the second abuts it
+# with its pins to the east (MY)
+proc place_pair {first second x y} {
+    global macro_halo
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set step [expr {[[$first getMaster] getWidth] / double($dbu)}]
+    place_macro -macro_name [$first getName] -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name [$second getName] -location [list [expr {$x + $step}] $y] -orientation MY -exact
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach inst [list $first $second] {
+        odb::dbBox_create $inst $halo $halo $halo $halo
+    }
+    return [expr {$step + [[$second getMaster] getWidth] / double($dbu)}]
+}
+
+# pairs spread evenly over a span, the channels between them at least macro_channel wide
+proc spread_pairs {pairs left right y grid_x channel} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width 0.0
+    foreach pair $pairs {
+        foreach inst $pair {
+            set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu)}]
+        }
+    }
+    set gap [expr {($right - $left - $width) / max(1, [llength $pairs] - 1)}]
+    if {$gap < $channel} {
+        error "pairs need [format %.1f [expr {$width + $channel * ([llength $pairs] - 1)}]] um between $left and $right"
+    }
+    set x $left
+    foreach pair $pairs {
+        set x [snap $x $grid_x]
+        set x [expr {$x + [place_pair {*}$pair $x $y] + $gap}]
+    }
+}
+
+set ram_height [expr {[[[dict get $queue_rams 0] getMaster] getHeight] / double($dbu)}]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_top [expr {$die_height - $core_margin}]
+set core_right [expr {$die_width - $core_margin}]
+set notch_left [expr {$half_width - $core_margin}]
+set notch_bottom [expr {$half_height - $core_margin}]
+
+# inputs 0 to 7: along the north edge of the northwest arm, clear of the west and notch pin edges
+set pairs {}
+foreach input {0 2 4 6} {
+    lappend pairs [list [dict get $queue_rams $input] [dict get $queue_rams [expr {$input + 1}]]]
+}
+spread_pairs $pairs [expr {$core_left + $pin_keepout}] [expr {$notch_left - $pin_keepout}] \
+    [snap [expr {$core_top - $ram_height}] $grid_y] $grid_x $macro_channel
+
+# inputs 8 to 13 along the south edge of the southeast arm; 14 and 15 at its east edge under the notch,
+# which leaves the arm's west end, next to the matching core, to the queue logic
+set east_pair_width [expr {([[[dict get $queue_rams 14] getMaster] getWidth] + [[[dict get $queue_rams 15] getMaster] getWidth]) / double($dbu)}]
+set east_x [snap [expr {$core_right - $macro_channel - $east_pair_width}] $grid_x]
+place_pair [dict get $queue_rams 14] [dict get $queue_rams 15] $east_x [snap [expr {$notch_bottom - $ram_height}] $grid_y]
+set pairs {}
+foreach input {8 10 12} {
+    lappend pairs [list [dict get $queue_rams $input] [dict get $queue_rams [expr {$input + 1}]]]
+}
+set south_y [expr {$grid_y * ceil($core_bottom / $grid_y)}]
+spread_pairs $pairs [expr {$half_width + $pin_keepout}] [expr {$east_x - $macro_channel}] $south_y $grid_x $macro_channel
+
+# group tables: both copies side by side at the west, just under mid-height, clear of the arr_ pins
+set table_y [snap [expr {$half_height - $ram_height}] $grid_y]
+set pairs [list [list [dict get $table_rams 0] [dict get $table_rams 1]] [list [dict get $table_rams 2] [dict get $table_rams 3]]]
+set x [expr {$core_left + $pin_keepout}]
+foreach pair $pairs {
+    set x [snap $x $grid_x]
+    set x [expr {$x + [place_pair {*}$pair $x $table_y] + $macro_channel}]
+}
+
+foreach inst [concat [dict values $queue_rams] [dict values $table_rams]] {
+    $inst setPlacementStatus FIRM
+}
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

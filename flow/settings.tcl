@@ -1,0 +1,72 @@
+# libraries: RVT and LVT cells, the slow corner for setup, the fast one for hold, the typical one for power
+set platform_dir $::env(PLATFORM_DIR)
+set vt_flavors {R L}
+set macro_masters {fakeram7_256x34 fakeram7_256x32}
+set corner_tags {slow SS fast FF typical TT}
+set cell_libraries {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
+                    SEQ_%sVT_%s_nldm_220123.lib SIMPLE_%sVT_%s_nldm_211120.lib.gz}
+set liberty_files {}
+dict for {corner tag} $corner_tags {
+    set files {}
+    foreach flavor $vt_flavors {
+        foreach pattern $cell_libraries {
+            lappend files $platform_dir/lib/NLDM/asap7sc7p5t_[format $pattern $flavor $tag]
+        }
+    }
+    foreach master $macro_masters {
+        lappend files $platform_dir/lib/NLDM/$master.lib
+    }
+    dict set liberty_files $corner $files
+}
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach flavor $vt_flavors {
+    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    lappend lef_files $platform_dir/lef/$master.lef
+}
+# DFFHQx4 has no scan twin, and the platform bars the x1p and xp cells, which crowd the routing; synthesis
+# also maps no scan flops and infers no clock gates, while layout may resize both
+set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+set synthesis_dont_use_cells [concat $dont_use_cells {SDF* ICG*}]
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# floorplan
+set target_utilization 0.46
+set aspect_ratio 1.6
+set core_margin 4.32
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set tap_distance 25
+set die_grid {0.054 0.27}
+
+# macros
+set macro_grid {0.432 2.16}
+set macro_halo 2.16
+set macro_channel 6.048
+set pin_keepout 17.28
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_pitch 5.4
+set upper_strap_width 0.288
+set macro_strap_pitch 2.16
+set macro_grid_halo 1.08
+set mesh_strap_width 0.544
+set mesh_width 1.6
+set mesh_pitch 21.6
+
+# pins
+set pin_depth 0.24
+set corner_keepout 4.32
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# routing layers, as the flow variables name them
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLK_ROUTING_LAYER M4
+
+# placement
+set placement_density 0.62
