@@ -1,0 +1,7 @@
+module mcs_top (clk, a, y);
+  input clk;
+  input a;
+  output reg y;
+
+  always @(posedge clk) y <= a;
+endmodule
