@@ -15,3 +15,7 @@ CHECK_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit --no-gues
 CHECK_SCRIPT = tools/check.tcl
 
 VERSION_COMMANDS = $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
+
+# scan shift check: the simulator compiles the stitched netlist with the cell models
+SCAN_SHIFT_SIMULATE = $(SIMULATOR) sim -nospecify --top {top} -f {files}
+export SCAN_SHIFT_SIMULATE
