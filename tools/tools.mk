@@ -19,3 +19,7 @@ VERSION_COMMANDS = $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
 # scan shift check: the simulator compiles the stitched netlist with the cell models
 SCAN_SHIFT_SIMULATE = $(SIMULATOR) sim -nospecify --top {top} -f {files}
 export SCAN_SHIFT_SIMULATE
+
+# four-state check: the same simulator in its four-state mode
+FOUR_STATE_SIMULATE = $(SIMULATOR) sim -nospecify --top {top} -f {files}
+export FOUR_STATE_SIMULATE
