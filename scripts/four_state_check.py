@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import shlex
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TESTS = ["reset_both", "drops"]
+
+
+def fail(message):
+    print(f"four-state check FAILED: {message}")
+    sys.exit(1)
+
+
+def design_files(design, rtl_folder):
+    files = [ROOT / name for name in design["files"]]
+    if rtl_folder is not None:
+        files = [rtl_folder / path.name for path in files]
+    return files
+
+
+def macro_models():
+    config = tomllib.loads((ROOT / "signoff" / "mcs.toml").read_text())
+    models = []
+    for macro in config.get("macro", []):
+        models += [ROOT / name for name in macro["model"]]
+    if not models:
+        fail("signoff/mcs.toml names no macro models")
+    return models
+
+
+def cell_libraries():
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        fail("FLOW_HOME is not set, so the kit's cell models cannot be found")
+    cells = Path(flow_home) / "platforms" / "asap7" / "verilog" / "stdcell"
+    libraries = sorted(cells.glob("asap7sc7p5t_SEQ_RVT_*.v"))
+    if not libraries:
+        fail(f"no sequential cell models in {cells}")
+    return libraries[:1]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="bench runs of the RTL in four states; no control output may be unknown after reset")
+    parser.add_argument("--rtl", type=Path, help="folder that replaces rtl/ for every design file")
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "tb" / "four_state")
+    parser.add_argument("--timeout", type=int, default=600)
+    options = parser.parse_args()
+
+    template = os.environ.get("FOUR_STATE_SIMULATE")
+    if not template:
+        fail("FOUR_STATE_SIMULATE is not set; tools/tools.mk gives the simulator command")
+
+    design = json.loads((ROOT / "design.json").read_text())
+    bench = design["bench"]
+    sources = design_files(design, options.rtl) + macro_models() + [ROOT / name for name in bench["files"]]
+    for path in sources:
+        if not path.is_file():
+            fail(f"missing source {path}")
+
+    options.work.mkdir(parents=True, exist_ok=True)
+    listing = options.work / "files.f"
+    lines = [f"-v {library}" for library in cell_libraries()] + [str(path) for path in sources]
+    listing.write_text("\n".join(lines) + "\n")
+    period = design["clocks"][0]["period_ns"]
+
+    for test in TESTS:
+        command = template.replace("{top}", bench["top"]).replace("{files}", str(listing))
+        command += f" +test={test} +period_ns={period}"
+        log = options.work / f"{test}.log"
+        try:
+            run = subprocess.run(shlex.split(command), cwd=ROOT, capture_output=True, text=True, timeout=options.timeout)
+        except FileNotFoundError:
+            fail(f"the simulator in '{command}' is not installed")
+        except subprocess.TimeoutExpired:
+            fail(f"{test} did not finish within {options.timeout} s")
+        log.write_text(run.stdout + run.stderr)
+        printed = [line for line in run.stdout.splitlines() if line.strip()]
+        errors = [line for line in printed if line.startswith("ERROR")]
+        if errors:
+            fail(f"{test}: {errors[0]}")
+        if run.returncode != 0:
+            fail(f"{test} ended with exit code {run.returncode}, see {log}")
+        if not printed or printed[-1] != "BENCH PASS":
+            fail(f"{test} did not end with BENCH PASS, see {log}")
+        print(f"{test}: no unknown control output after reset")
+    print("four-state check passed")
+
+
+if __name__ == "__main__":
+    main()
