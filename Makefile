@@ -1,7 +1,7 @@
 DESIGN := mcs
 DESIGN_TOP := mcs_top
 THREADS ?= 8
-QUEUES ?= 4
+QUEUES ?= 3
 
 RTL_DIR ?= rtl
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -12,6 +12,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE ?= constraints/mcs_func.sdc
 SHIFT_SDC_FILE ?= constraints/mcs_shift.sdc
 TIMING_CORNERS ?= slow
+FLOW_SDC_FILE ?= constraints/mcs_flow.sdc
+VIEWS_SDC_FILE ?= constraints/mcs_views.sdc
+REPAIR_CORNERS ?= slow fast
 SCAN_SWAP_TCL ?= $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH_TCL ?= $(wildcard flow/scan_stitch.tcl)
 
@@ -24,16 +27,19 @@ export SYNTH_NETLIST SCAN_SWAP_TCL SCAN_STITCH_TCL
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/util.tcl
 
-.PHONY: synth floorplan place cts route final ci-flow clean versions
+.PHONY: synth floorplan place cts route final gds eco views reports ci-flow clean versions
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD_DIR)/2_5_pins.odb
 place: $(BUILD_DIR)/3_2_detail.odb $(BUILD_DIR)/3_2_detail.png
 
-cts route final:
-	@echo "the $@ stage is not part of the flow yet"
-	@exit 1
+cts: $(BUILD_DIR)/4_1_cts.odb $(BUILD_DIR)/4_1_cts.png
+route: $(BUILD_DIR)/5_2_drt.odb $(BUILD_DIR)/5_2_drt.png
+final: $(BUILD_DIR)/6_final.odb reports gds
+gds: $(BUILD_DIR)/6_final.gds
+eco: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds
+views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(REPAIR_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 
 $(BUILD_DIR) $(REPORTS_DIR) $(LOGS_DIR):
 	mkdir -p $@
@@ -42,10 +48,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl $(SYNTHESIS_SCRI
 	/usr/bin/time -f "%e s, %M kB" -o $(LOGS_DIR)/1_synth.time \
 	    $(RUN_SYNTHESIS) > $(LOGS_DIR)/1_synth.log 2>&1
 
-# stage DATABASE, SCRIPT, INPUT, FURTHER INPUTS: each stage starts from the database of the one before
+# stage DATABASE, SCRIPT, INPUT, FURTHER INPUTS, SETTINGS: each stage starts from the database of the one before
 define stage
 $(BUILD_DIR)/$(1).odb: $(3) flow/$(2).tcl $(FLOW_COMMON) $(4) | $(REPORTS_DIR) $(LOGS_DIR)
-	$(if $(filter %.odb,$(3)),INPUT_DB=$(3)) OUTPUT_DB=$$@ OUTPUT_DEF=$(BUILD_DIR)/$(1).def \
+	$(if $(filter %.odb,$(3)),INPUT_DB=$(3)) OUTPUT_DB=$$@ OUTPUT_DEF=$(BUILD_DIR)/$(1).def $(5) \
 	/usr/bin/time -f "%e s, %M kB" -o $(LOGS_DIR)/$(1).time \
 	    $(RUN_LAYOUT) -log $(LOGS_DIR)/$(1).log flow/$(2).tcl > /dev/null
 endef
@@ -57,6 +63,54 @@ $(eval $(call stage,2_4_pdn,pdn,$(BUILD_DIR)/2_3_taps.odb))
 $(eval $(call stage,2_5_pins,pins,$(BUILD_DIR)/2_4_pdn.odb))
 $(eval $(call stage,3_1_global,place,$(BUILD_DIR)/2_5_pins.odb,$(CONSTRAINTS) $(SCAN_STITCH_TCL)))
 $(eval $(call stage,3_2_detail,detail,$(BUILD_DIR)/3_1_global.odb,$(CONSTRAINTS)))
+
+# from the clock tree on, the stages time the slow and the fast corner with the scan enable free
+BUILT := SDC_FILE=$(FLOW_SDC_FILE) TIMING_CORNERS='$(REPAIR_CORNERS)'
+$(eval $(call stage,4_1_cts,cts,$(BUILD_DIR)/3_2_detail.odb,$(CONSTRAINTS),$(BUILT)))
+$(eval $(call stage,5_1_grt,groute,$(BUILD_DIR)/4_1_cts.odb,$(CONSTRAINTS),$(BUILT)))
+$(eval $(call stage,5_2_drt,droute,$(BUILD_DIR)/5_1_grt.odb,$(CONSTRAINTS),$(BUILT)))
+$(eval $(call stage,6_1_fill,fill,$(BUILD_DIR)/5_2_drt.odb,,$(BUILT)))
+$(eval $(call stage,6_final,final,$(BUILD_DIR)/6_1_fill.odb,$(CONSTRAINTS),$(BUILT) OUTPUT_NETLIST=$(BUILD_DIR)/6_final.v))
+$(eval $(call stage,7_eco,eco,$(BUILD_DIR)/6_final.odb,$(CONSTRAINTS),$(BUILT) OUTPUT_NETLIST=$(BUILD_DIR)/7_eco.v))
+
+# parasitics and timing of a routed database, one session for each corner and mode, as sign-off times it
+MODES := func shift
+MODE_SDC_func := $(SDC_FILE)
+MODE_SDC_shift := $(SHIFT_SDC_FILE)
+FINAL_REPORTS := $(foreach corner,$(REPAIR_CORNERS),$(foreach mode,$(MODES),$(REPORTS_DIR)/6_final_$(mode)_$(corner).txt))
+reports: $(FINAL_REPORTS)
+
+define corner_spef
+$(BUILD_DIR)/$(1)_$(2).spef: $(BUILD_DIR)/$(1).odb flow/extract.tcl $(FLOW_COMMON)
+	INPUT_DB=$(BUILD_DIR)/$(1).odb OUTPUT_SPEF=$$@ TIMING_CORNERS=$(2) \
+	    $(RUN_LAYOUT) -log $(LOGS_DIR)/$(1)_$(2).extract.log flow/extract.tcl > /dev/null
+endef
+
+define corner_report
+$(REPORTS_DIR)/$(1)_$(2)_$(3).txt: $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1)_$(3).spef flow/report.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	INPUT_DB=$(BUILD_DIR)/$(1).odb SPEF_FILE=$(BUILD_DIR)/$(1)_$(3).spef SDC_FILE=$(MODE_SDC_$(2)) TIMING_CORNERS=$(3) \
+	    MODE=$(2) OUTPUT_REPORT=$$@ $(RUN_LAYOUT) -log $(LOGS_DIR)/$(1)_$(2)_$(3).report.log flow/report.tcl > /dev/null
+endef
+$(foreach stage,6_final 7_eco,$(foreach corner,$(REPAIR_CORNERS),$(eval $(call corner_spef,$(stage),$(corner)))\
+    $(foreach mode,$(MODES),$(eval $(call corner_report,$(stage),$(mode),$(corner))))))
+eco-reports: $(foreach corner,$(REPAIR_CORNERS),$(foreach mode,$(MODES),$(REPORTS_DIR)/7_eco_$(mode)_$(corner).txt))
+
+# the layout's DEF merged with the cells' GDS
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(BUILD_DIR)/$*.def --output $@ \
+	    > $(LOGS_DIR)/$*.gds.log 2>&1
+
+# views of the block for a parent design: timing models one corner a session, without the input drivers
+VIEWS_DIR ?= $(BUILD_DIR)/views
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
+        $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef)
+	mkdir -p $(VIEWS_DIR)
+	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=slow VIEW=abstract \
+	    SPEF_FILE=$(BUILD_DIR)/6_final_slow.spef $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	mkdir -p $(VIEWS_DIR)
+	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=$* VIEW=timing \
+	    SPEF_FILE=$(BUILD_DIR)/6_final_$*.spef $(RUN_LAYOUT) -log $(LOGS_DIR)/views_$*.log flow/views.tcl > /dev/null
 
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	DEF_FILE=$(BUILD_DIR)/$*.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
