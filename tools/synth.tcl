@@ -24,7 +24,7 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+synthesize -stages [file join [file dirname $::env(SYNTH_NETLIST)] synth_stages]
 
 set reports $::env(REPORTS_DIR)
 report_results > $reports/synth_results.txt
