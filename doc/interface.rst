@@ -17,8 +17,8 @@ valid, ready and the interface's reset input (high when not in reset) are all sa
 per-input vector belongs to input ``i``; field ``i`` of a packed bus is ``[W*i +: W]``. Input ``i`` has the
 local index ``k = i mod 8`` and belongs to classifier copy ``i / 8``.
 
-The parameter ``QUEUES`` (3 to 5, 4 as built) sets the queues per input. Each queue holds at most
-``DEPTH = 256 / QUEUES`` cells (integer division, 64 as built). There are ``HEADS = 16 * QUEUES`` queue
+The parameter ``QUEUES`` (3 to 5, 3 as built) sets the queues per input. Each queue holds at most
+``DEPTH = 256 / QUEUES`` cells (integer division, 85 as built). There are ``HEADS = 16 * QUEUES`` queue
 heads, numbered ``h = QUEUES * i + q`` for queue ``q`` of input ``i``.
 
 Ports

@@ -1,0 +1,285 @@
+Implementation plan
+===================
+
+Antigorite-MCS is the multicast crossbar scheduler of one switching pipe. It takes cell descriptors from 16
+inputs, keeps them in per-input fanout-class queues, and makes one crossbar match per 8-cycle slot with three
+grant-accept iterations. The chip carries four copies, one per pipe. The block is closed flat on ASAP7 with RVT
+and LVT cells only, at 800 MHz, at about 50,000 placed instances with 20 SRAM macros. What the ports and
+registers do is defined in the interface specification. This document covers the structure, the floorplan, the
+clocks, the power grid and the budgets from which they were sized.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Module
+     - Count
+     - Contents
+   * - ``mcs_classifier``
+     - 2
+     - Input registers of eight inputs, one copy of the group table (two ``fakeram7_256x32``, two groups a
+       word), class hash, parity generation, dispatch on a registered bus to the queue managers.
+   * - ``mcs_queue_manager``
+     - 16
+     - One ``fakeram7_256x34`` with ``QUEUES`` circular queues of ``256 / QUEUES`` words, and for each queue
+       the head, its residue bitmap and the next descriptor in flops. Parity check, refill reads, notices.
+   * - ``mcs_request``
+     - 16
+     - Age and anti-starvation level of each head of one input.
+   * - ``mcs_match``
+     - 1
+     - Request matrix, 16 ``mcs_grant_arbiter`` and 16 ``mcs_accept_arbiter``, iteration sequencer.
+   * - ``mcs_xbar_out``
+     - 1
+     - Crossbar configuration registers at the south edge.
+   * - ``mcs_control``
+     - 1
+     - Control port on ``cfg_clk``, the handshake crossing to ``core_clk``, the registers.
+   * - ``mcs_sram_256x34``, ``mcs_sram_256x32``, ``mcs_clock_gate``, ``mcs_sync``
+     -
+     - Wrappers of the macros, the integrated clock gate and the two-flop synchronizer.
+
+``QUEUES`` sets the size most. The first synthesis at 1.25 ns counted the cells at each allowed value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 20 32
+
+   * - ``QUEUES``
+     - Synthesized cells
+     - Flip-flops
+     - Placed instances
+     - Queue depth (``256 / QUEUES``)
+   * - 3
+     - 58,602
+     - 11,585
+     - 68,474
+     - 85
+   * - 4
+     - 71,175
+     - 13,937
+     - 82,954
+     - 64
+   * - 5
+     - 88,089
+     - 16,257
+     - 101,676
+     - 51
+
+Three queues come nearest the planned 50,000 placed instances, so the block is built with ``QUEUES`` = 3.
+Throughput does not depend on the value, because every slot still matches every free output that some head
+requests. The queue depth grows to 85 cells, and one word of each descriptor RAM stays unused.
+
+Slot schedule
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Matching core
+     - Queue managers
+   * - 0
+     - Request matrix and levels load from the heads (transport only).
+     - Refill read for a queue that advanced in the last slot.
+   * - 1
+     - Grant 1
+     - Refill data lands in the next-descriptor register.
+   * - 2
+     - Accept 1
+     -
+   * - 3
+     - Grant 2
+     -
+   * - 4
+     - Accept 2
+     -
+   * - 5
+     - Grant 3
+     -
+   * - 6
+     - Accept 3, final match registered.
+     -
+   * - 7
+     - Match travels to the output stage and the queue managers.
+     - Residue cleared, head takes the next descriptor when the residue is empty, age updated and level
+       registered, at the end of the cycle.
+
+Cycle 0 carries only wire delay, so the request matrix can span the L. Cycle 7 carries the return wire plus the
+residue clear and head select of one queue manager. Each grant and each accept takes one cycle. The
+configuration reaches the pins 8 cycles after the slot boundary, inside the 9-cycle bound. A queue advanced at
+any iteration is refilled by one read in cycles 0 and 1, six cycles before the next advance can need it.
+
+Each descriptor RAM sees per slot at most one enqueue write, in the cycle ``(k + 4) mod 8`` fixed by the
+input's place in its copy, and one refill read, with a further read after each parity drop. The group table of
+a copy sees one lookup per cycle, input ``k`` of the copy in cycle ``k``, so lookups never collide.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 16 56
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram7_256x34``
+     - 16
+     - 8.93 x 42.0
+     - Descriptor RAM of one input: 17-bit pointer, 16-bit bitmap and parity.
+   * - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.0
+     - Group table, two macros for each of the two copies, groups ``2w`` and ``2w+1`` in word ``w``.
+
+Both macros have one read-write port, all pins on one 42 um edge on M4, and obstructions on M1 to M4 only, so
+M5 to M7 pass over them. Their Liberty is typical only, so the constraints derate them by 10% and every figure
+that depends on their timing is an estimate. Read data is valid only in the cycle after a read, so the
+wrappers' users capture it there. The kit's simulation models OR a write into the old word, so the project has
+its own models, in which a write replaces the word.
+
+Clocks and reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - Every unit but the cfg side of ``mcs_control``. Enters at the south edge below the matching core.
+   * - ``cfg_clk``
+     - 5.0 ns
+     - 10 ns
+     - The cfg side of ``mcs_control`` only, near the south edge.
+
+The clocks are asynchronous. The only crossings are the request level from ``cfg_clk`` to ``core_clk`` and the
+acknowledge level back, each through a two-flop ``mcs_sync``, with address, data and read data held stable by
+the four-phase handshake and qualified by those levels. The constraints bound these paths with
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period and remove their hold checks, so the held
+data settles before the synchronized level can select it.
+
+Clock gates sit on the head, next-descriptor, age and request-matrix registers. Each gate's enable includes
+every write strobe of its registers and the inverted reset of its domain, so the synchronous reset reaches the
+gated registers, and ``scan_en`` drives every gate's test enable.
+
+Both resets are synchronous and act at every edge at which they are sampled low. Neither is retimed inside the
+block, so the reset nets are timed as data from their ports.
+
+Scan
+----
+
+Full scan uses SDFH flip-flops, swapped for the plain ones after the floorplan and stitched by location after
+the first global placement. There are 16 chains on ``core_clk``, grouped by region, and one on ``cfg_clk``. No
+chain ends on the first stage of a synchronizer. Resets are synchronous, so no reset bypass is needed.
+
+Port budgets, drivers and loads
+-------------------------------
+
+The functional budgets are the specification's. Every port is driven by a ``BUFx4_ASAP7_75t_R``, a mid-size
+driver that stands for the neighbouring block's output buffer, and loaded with 5 fF, which stands for about
+20 um of wire to that block's input and its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Ports
+     - Input (func)
+     - Output (func)
+     - Reason
+   * - ``arr_*``
+     - 625 ps
+     - 625 ps
+     - Ingress pipes across the die. ``arr_ready`` returns over the same distance.
+   * - ``deq_*``
+     -
+     - 440 ps
+     - Buffer manager in the notch.
+   * - ``xbar_*``
+     -
+     - 500 ps
+     - Crossbar below the south edge.
+   * - ``ctl_*``
+     - 2.25 ns
+     - 2.25 ns
+     - Control bus on ``cfg_clk``.
+   * - ``core_rst_n``
+     - 400 ps
+     -
+     - The chip's reset controller registers the reset near the block, and the block's reset tree needs the
+       remaining 825 ps less setup to reach every flop.
+   * - ``cfg_rst_n``
+     - 1.0 ns
+     -
+     - Same, on the 5 ns clock.
+   * - ``scan_*``
+     - 4.0 ns
+     - 4.0 ns
+     - 40% of the 10 ns shift period, in ``shift`` only. ``scan_en`` is held by case analysis in each mode.
+
+In ``shift`` every port keeps its functional budget as the same share of its clock's period, so the arrival
+ports have 5.0 ns, ``deq_*`` 3.52 ns, ``xbar_*`` 4.0 ns, ``ctl_*`` 4.5 ns and the resets 3.2 ns and 2.0 ns of
+the 10 ns period. In ``func`` the scan ports get 40% of their chain's clock period, 0.5 ns on ``core_clk`` and
+2.0 ns on ``cfg_clk``, so that they are constrained although ``scan_en`` holds them idle. Minimum delays are
+0 ns, so every port keeps a hold check.
+
+Timing budget of the grant
+--------------------------
+
+The grant cycle is the expected critical path. Of the 1.25 ns period, 25 ps go to uncertainty, about 20 ps to
+clock derate, and 100 to 125 ps to the SDFHx1 clock-to-output and setup at SS, which leaves about 1.08 ns and
+1.03 ns after the 5% data derate. In that time each output arbiter selects the highest level among 64 heads and
+then the first head after its round-robin pointer. Requests for the next iteration, the level of each head as a
+one-hot code and the pointer as a thermometer mask are all registered, so the cycle holds only the level
+selection, two find-first searches and the final choice.
+
+Floorplan
+---------
+
+The outline is an L, a bounding rectangle of 1.6:1 whose northeast quarter is notched out for the shared-buffer
+manager. Its core is sized for 46% utilization of the L's core area, counting standard cells, taps and macros,
+on the floorplan database after the scan swap. The scheduler is wire-bound, which is why the utilization is
+low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Region
+     - Contents
+     - Pins
+   * - NW arm
+     - Queue managers and request formation of inputs 0-7, their 8 RAMs at the north edge.
+     - ``deq_`` 0-7 on the notch's vertical edge, ``arr_`` 0-7 on the west edge.
+   * - SW quadrant
+     - Both group-table copies near mid-height at the west side, the classifiers, the matching core toward
+       the notch corner, control and the output stage.
+     - ``arr_`` 8-15 on the west edge. ``xbar_``, ``ctl_``, ``scan_``, clocks and resets on the south edge.
+   * - SE arm
+     - Queue managers and request formation of inputs 8-15, their 8 RAMs at the south and east edges.
+     - ``deq_`` 8-15 on the notch's horizontal edge.
+
+The matching core sits near the centroid of the L, so the farthest head is about one arm's length away.
+Macros are placed in pairs back to back, R0 or MY, with pin channels between pairs, and no macro touches an
+edge that carries ports on M4. Signals route on M1 to M7. M8 and M9 carry the VDD and VSS mesh, and the
+block's supply pins are on M9.
+
+Power grid
+----------
+
+The lower grid runs M1 rails under the rows and M5 and M6 straps, with straps over each RAM's M4 supply pins.
+M8 and M9 carry the mesh and join the lower grid through via stacks. For static IR analysis each
+``fakeram7_256x34`` draws 3 mW and each ``fakeram7_256x32`` 4 mW. The drop on each of VDD and VSS is at most
+3% of the supply.

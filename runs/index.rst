@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at SS (0.63 V, 100 C) with 5% OCV and
+25 ps setup uncertainty on ``core_clk``. Placement rows use ideal clocks and no parasitics. Hold, routing
+overflow and DRC figures appear once the run reaches the stage that produces them. The records beside this
+page give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 9 9 9 9 9 17
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 001
+     - RTL of b73391d, ``QUEUES`` = 3
+     - detailed placement
+     - +95.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 15,430 (synthesis)
+   * - 001
+     - RTL of b73391d, ``QUEUES`` = 4
+     - detailed placement
+     - +40.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 17,298 (synthesis)
+   * - 001
+     - RTL of b73391d, ``QUEUES`` = 5
+     - detailed placement
+     - +88.8
+     - 0
+     - not run
+     - 0
+     - not run
+     - 19,484 (synthesis)
+   * - 002
+     - 0b84717, ``QUEUES`` = 3
+     - detailed placement
+     - +70.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 9,381 placed cells, 178 taps
+
+Records
+-------
+
+.. toctree::
+
+   001_queues_trial
+   002_first_placement
