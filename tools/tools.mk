@@ -7,8 +7,11 @@ EQUIVALENCE ?= eqcheck
 SYNTHESIS_SCRIPT = tools/synth.tcl
 RUN_SYNTHESIS = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
 
-# layout runs the OpenROAD scripts of flow/
+# layout runs the OpenROAD scripts of flow/, with the tool's own commands and options behind the procs of
+# layout.tcl
 RUN_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
+LAYOUT_PROCS = tools/layout.tcl
+export LAYOUT_PROCS
 
 # in CI a name in the constraints that matches nothing stops the run
 CHECK_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit --no-guess
