@@ -8,6 +8,7 @@ RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 BUILD_DIR ?= build/$(DESIGN)
 REPORTS_DIR ?= $(BUILD_DIR)/reports
 LOGS_DIR ?= $(BUILD_DIR)/logs
+VIEWS_DIR ?= $(BUILD_DIR)/views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE ?= constraints/mcs_func.sdc
 SHIFT_SDC_FILE ?= constraints/mcs_shift.sdc
@@ -27,7 +28,7 @@ export SYNTH_NETLIST SCAN_SWAP_TCL SCAN_STITCH_TCL
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/util.tcl
 
-.PHONY: synth floorplan place cts route final gds eco views reports ci-flow clean versions
+.PHONY: synth floorplan place cts route final gds eco eco-reports views reports ci-flow clean versions
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -38,7 +39,7 @@ cts: $(BUILD_DIR)/4_1_cts.odb $(BUILD_DIR)/4_1_cts.png
 route: $(BUILD_DIR)/5_2_drt.odb $(BUILD_DIR)/5_2_drt.png
 final: $(BUILD_DIR)/6_final.odb reports gds
 gds: $(BUILD_DIR)/6_final.gds
-eco: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds
+eco: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds eco-reports
 views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(REPAIR_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 
 $(BUILD_DIR) $(REPORTS_DIR) $(LOGS_DIR):
@@ -71,7 +72,8 @@ $(eval $(call stage,5_1_grt,groute,$(BUILD_DIR)/4_1_cts.odb,$(CONSTRAINTS),$(BUI
 $(eval $(call stage,5_2_drt,droute,$(BUILD_DIR)/5_1_grt.odb,$(CONSTRAINTS),$(BUILT)))
 $(eval $(call stage,6_1_fill,fill,$(BUILD_DIR)/5_2_drt.odb,,$(BUILT)))
 $(eval $(call stage,6_final,final,$(BUILD_DIR)/6_1_fill.odb,$(CONSTRAINTS),$(BUILT) OUTPUT_NETLIST=$(BUILD_DIR)/6_final.v))
-$(eval $(call stage,7_eco,eco,$(BUILD_DIR)/6_final.odb,$(CONSTRAINTS),$(BUILT) OUTPUT_NETLIST=$(BUILD_DIR)/7_eco.v))
+$(eval $(call stage,7_eco,eco,$(BUILD_DIR)/6_final.odb,$(CONSTRAINTS) $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef),\
+    $(BUILT) OUTPUT_NETLIST=$(BUILD_DIR)/7_eco.v))
 
 # parasitics and timing of a routed database, one session for each corner and mode, as sign-off times it
 MODES := func shift
@@ -95,18 +97,26 @@ $(foreach stage,6_final 7_eco,$(foreach corner,$(REPAIR_CORNERS),$(eval $(call c
     $(foreach mode,$(MODES),$(eval $(call corner_report,$(stage),$(mode),$(corner))))))
 eco-reports: $(foreach corner,$(REPAIR_CORNERS),$(foreach mode,$(MODES),$(REPORTS_DIR)/7_eco_$(mode)_$(corner).txt))
 
-# the layout's DEF merged with the cells' GDS
+# the layout's DEF merged with the cells' GDS by the platform's layer map; the kit has no layout of the RAMs,
+# which stay empty cells
+VT_TAGS := R L
+GDS_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram7_.*
 $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(BUILD_DIR)/$*.def --output $@ \
-	    > $(LOGS_DIR)/$*.gds.log 2>&1
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD_DIR)/$*.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach file,$(GDS_LEF_FILES),--lef $(file)) $(foreach file,$(CELL_GDS_FILES),--gds $(file)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(LOGS_DIR)/$*.gds.log 2>&1
 
 # views of the block for a parent design: timing models one corner a session, without the input drivers
-VIEWS_DIR ?= $(BUILD_DIR)/views
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
         $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=slow VIEW=abstract \
-	    SPEF_FILE=$(BUILD_DIR)/6_final_slow.spef $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
+	    SPEF_FILE=$(BUILD_DIR)/6_final_slow.spef SPEF_CORNERS='$(REPAIR_CORNERS)' \
+	    $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=$* VIEW=timing \

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] util.tcl]
 read_sdc $::env(SDC_FILE)
 
+# each switching port meets a buffer of its own, which later repairs keep; the constant scan enable needs none
+keep_port_buffers
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

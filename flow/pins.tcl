@@ -62,7 +62,36 @@ proc open_stretches {from to edge position keepout} {
     return $stretches
 }
 
-# ports spread evenly, in order, over the tracks of the stretches; edge x or y is where the die's inside begins
+# stretches along an edge that supply wires of the layer take within the pins' depth, widened by the spacing
+# that a wire of their width needs; the core straps run on past the core into the margin at the notch
+proc supply_stretches {layer edge position} {
+    global pin_depth
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set width [$layer getWidth]
+    set reach [expr {round($pin_depth * $dbu) + [$layer getSpacing]}]
+    set edge_at [expr {round($position * $dbu)}]
+    set taken {}
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                if {$edge eq "vertical"} {
+                    lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] across_low across_high low high
+                } else {
+                    lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] across_low across_high low high
+                }
+                if {$across_high < $edge_at - $reach || $across_low > $edge_at + $reach} continue
+                set clearance [expr {[$layer getSpacing [expr {min([$box getDX], [$box getDY])}]] + $width / 2}]
+                lappend taken [list [expr {double($low - $clearance) / $dbu}] [expr {double($high + $clearance) / $dbu}]]
+            }
+        }
+    }
+    return $taken
+}
+
+# ports spread evenly, in order, over the tracks of the stretches that no supply wire takes; edge x or y is
+# where the die's inside begins
 proc place_row {ports layer_name edge position side stretches} {
     global pin_depth
     set block [ord::get_db_block]
@@ -70,9 +99,18 @@ proc place_row {ports layer_name edge position side stretches} {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
     set tracks [expr {$edge eq "vertical" ? [$grid getGridY] : [$grid getGridX]}]
+    set taken [supply_stretches $layer $edge $position]
     set usable {}
     foreach track $tracks {
         set at [expr {$track / double($dbu)}]
+        set free 1
+        foreach stretch $taken {
+            if {$at > [lindex $stretch 0] && $at < [lindex $stretch 1]} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} continue
         foreach stretch $stretches {
             if {$at >= [lindex $stretch 0] && $at <= [lindex $stretch 1]} {
                 lappend usable $at

@@ -66,7 +66,35 @@ set vertical_pin_layer M5
 # routing layers, as the flow variables name them
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
-set MIN_CLK_ROUTING_LAYER M4
+set MIN_CLK_ROUTING_LAYER M5
 
 # placement
 set placement_density 0.62
+
+# clock tree: LVT buffers, whose lower insertion delay leaves less to the derates; clock trunks run on
+# M5 and M6, and their estimates take those layers' values
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layers {M6 M5}
+set clock_max_skew 40
+
+# repair after the tree, at the slow and the fast corner
+set setup_margin 20
+set hold_margin 15
+
+# repair on global routes; detailed routes and extraction have come out faster than global routes
+set routed_setup_margin 10
+
+# detailed routing: an hour at most
+set droute_time_limit 3600
+
+# last repairs on the routed layout: routing takes a few ps of the hold margin, which the parent's flat
+# timing needs back
+set eco_setup_margin 0
+set eco_hold_margin $hold_margin
+
+# fill: plain fillers, which carry only the rails, of the flavor next to them
+set filler_cells {}
+foreach flavor $vt_flavors {
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

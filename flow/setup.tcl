@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
+if {[info exists ::env(LAYOUT_PROCS)]} {
+    source $::env(LAYOUT_PROCS)
+}
 
 set timing_corners $::env(TIMING_CORNERS)
 if {[llength $timing_corners] > 1} {
