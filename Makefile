@@ -111,16 +111,16 @@ $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/merge_gds.py
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(LOGS_DIR)/$*.gds.log 2>&1
 
 # views of the block for a parent design: timing models one corner a session, without the input drivers
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
-        $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef)
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
+        $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/7_eco_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=slow VIEW=abstract \
-	    SPEF_FILE=$(BUILD_DIR)/6_final_slow.spef SPEF_CORNERS='$(REPAIR_CORNERS)' \
+	    SPEF_FILE=$(BUILD_DIR)/7_eco_slow.spef SPEF_CORNERS='$(REPAIR_CORNERS)' \
 	    $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=$* VIEW=timing \
-	    SPEF_FILE=$(BUILD_DIR)/6_final_$*.spef $(RUN_LAYOUT) -log $(LOGS_DIR)/views_$*.log flow/views.tcl > /dev/null
+	    SPEF_FILE=$(BUILD_DIR)/7_eco_$*.spef $(RUN_LAYOUT) -log $(LOGS_DIR)/views_$*.log flow/views.tcl > /dev/null
 
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	DEF_FILE=$(BUILD_DIR)/$*.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
@@ -138,3 +138,45 @@ clean:
 
 versions:
 	@for tool in $(VERSION_COMMANDS); do $$tool --version; done
+
+include tools/equiv.mk
+
+# the project's own checks of the final layout, beside the sign-off command
+FINAL_STAGE := 7_eco
+OWN_DIR := $(BUILD_DIR)/own
+
+four-state:
+	mkdir -p $(OWN_DIR)
+	python3 scripts/four_state_check.py --work $(OWN_DIR)/four_state
+
+scan-shift: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	mkdir -p $(OWN_DIR)
+	python3 scripts/scan_shift_check.py $(BUILD_DIR)/$(FINAL_STAGE).v --chains $(REPORTS_DIR)/scan_chains.txt \
+	    --work $(OWN_DIR)/scan_shift
+
+vt-mix: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	python3 scripts/vt_mix.py $(BUILD_DIR)/$(FINAL_STAGE).def
+
+outline: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	python3 scripts/floorplan_check.py $(BUILD_DIR)/2_5_pins.def --settings flow/settings.tcl --stage floorplan
+	python3 scripts/floorplan_check.py $(BUILD_DIR)/$(FINAL_STAGE).def --settings flow/settings.tcl --stage placed \
+	    --chains $(REPORTS_DIR)/scan_chains.txt
+
+# feed points of the chip's bumps for static IR; the file is committed with this generator
+BUMP_PITCH := 43.2
+bumps: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(BUILD_DIR)/$(FINAL_STAGE).def --pitch $(BUMP_PITCH) --origin 9.68 10 \
+	    > signoff/mcs.bumps.toml
+
+# clock skew, insertion and clock-pin slew at each corner come with the final timing reports
+clock-reports: eco-reports
+
+own-checks: vt-mix outline scan-shift four-state clock-reports
+
+signoff: eco views own-checks
+	signoff run signoff/mcs.toml
+
+ci:
+	bash scripts/ci.sh
+
+.PHONY: four-state scan-shift vt-mix outline bumps clock-reports own-checks signoff ci
