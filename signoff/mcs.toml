@@ -1,10 +1,10 @@
-include = "signoff/mcs.limits.toml"
+include = ["signoff/mcs.limits.toml", "signoff/mcs.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/mcs/synth.v"
-def = "build/mcs/6_final.def"
-gds = "build/mcs/6_final.gds"
+def = "build/mcs/7_eco.def"
+gds = "build/mcs/7_eco.gds"
 
 [[macro]]
 name = "fakeram7_256x34"
@@ -99,3 +99,21 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# control handshake between cfg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_cfg.request_level", "u_control.u_core.acknowledge_level"]
+reason = "four-phase request and acknowledge levels, each through a two-flop mcs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_cfg.held_write", "u_control.u_cfg.held_addr", "u_control.u_cfg.held_wdata"]
+to = ["u_control.u_core.access_write", "u_control.u_core.access_addr", "u_control.u_core.access_wdata"]
+reason = "held from the request level's rise until the acknowledge; the core side loads them on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_core.core_rdata"]
+to = ["u_control.u_cfg.ctl_rdata"]
+reason = "held by the core side from before the acknowledge level rises until the request falls; the cfg side loads it on the synchronized acknowledge"
