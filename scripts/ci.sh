@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# every step runs even after a failure, so one landing shows all that is broken
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# signoff exits 0 on PARTIAL and OPEN; only a verdict line proves the run ended
+signoff_partial() {
+    local log=$1
+    shift
+    signoff run "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 0 ] && tail -n 1 "$log" | grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)'
+}
+
+expect_failure() {
+    local expected=$1
+    shift
+    "$@"
+    local status=$?
+    echo "exit $status, expected $expected"
+    [ $status -eq "$expected" ]
+}
+
+step function signoff_partial "$out/function.txt" signoff/mcs.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
+step flow make ci-flow
+step place make place
+step equivalence make equiv
+step early signoff_partial "$out/early.txt" signoff/mcs.toml --early build/mcs/3_2_detail.def --out "$out/signoff_early"
+step floorplan python3 scripts/floorplan_check.py build/mcs/2_5_pins.def --settings flow/settings.tcl --stage floorplan
+step placed python3 scripts/floorplan_check.py build/mcs/3_2_detail.def --settings flow/settings.tcl --stage placed --chains build/mcs/reports/scan_chains.txt
+step vt_mix python3 scripts/vt_mix.py build/mcs/3_2_detail.def
+step four_state make four-state
+
+# the project's own checks must fail on their bad inputs
+step floorplan_bad expect_failure 1 python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --chains tests/cases/scan_chains_bad.txt
+step floorplan_unparsed expect_failure 2 python3 scripts/floorplan_check.py tests/cases/floorplan_unparsed.def
+step vt_mix_bad expect_failure 1 python3 scripts/vt_mix.py tests/cases/vt_mix_slvt.v
+step vt_mix_unparsed expect_failure 2 python3 scripts/vt_mix.py tests/cases/vt_mix_unparsed.v
+
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
