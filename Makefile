@@ -165,7 +165,7 @@ outline: $(BUILD_DIR)/$(FINAL_STAGE).odb
 # feed points of the chip's bumps for static IR; the file is committed with this generator
 BUMP_PITCH := 43.2
 bumps: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/bump_sources.py
-	python3 scripts/bump_sources.py $(BUILD_DIR)/$(FINAL_STAGE).def --pitch $(BUMP_PITCH) --origin 9.68 10 \
+	python3 scripts/bump_sources.py $(BUILD_DIR)/$(FINAL_STAGE).def --pitch $(BUMP_PITCH) --origin 12.6 15.9 \
 	    > signoff/mcs.bumps.toml
 
 # clock skew, insertion and clock-pin slew at each corner come with the final timing reports

@@ -54,8 +54,10 @@ set upper_strap_width 0.288
 set macro_strap_pitch 2.16
 set macro_grid_halo 1.08
 set mesh_strap_width 0.544
-set mesh_width 1.6
-set mesh_pitch 21.6
+# the RAMs draw nine tenths of the power; M8 and M9 straps at the layers' 2 um maximum width every
+# 10.8 um of each rail keep their static drop near half the limit
+set mesh_width 2.0
+set mesh_pitch 10.8
 
 # pins
 set pin_depth 0.24
