@@ -279,7 +279,42 @@ block's supply pins are on M9.
 Power grid
 ----------
 
-The lower grid runs M1 rails under the rows and M5 and M6 straps, with straps over each RAM's M4 supply pins.
-M8 and M9 carry the mesh and join the lower grid through via stacks. For static IR analysis each
-``fakeram7_256x34`` draws 3 mW and each ``fakeram7_256x32`` 4 mW. The drop on each of VDD and VSS is at most
-3% of the supply.
+The lower grid runs M1 and M2 rails under the rows, M5 straps every 5.4 um and M6 straps above them, with M5
+straps every 2.16 um over each RAM's M4 supply pins. Sparse M7 straps step up to the M8 and M9 mesh, whose
+straps are 2 um wide (the layers' maximum) every 10.8 um for each rail. The block's supply pins are its M9
+straps. For static IR analysis each ``fakeram7_256x34`` draws 3 mW and each ``fakeram7_256x32`` 4 mW on top of
+their Liberty power. The drop on each of VDD and VSS is at most 3% of the supply.
+
+The RAMs dominate. On the workload the block draws 119 mW at the typical corner, 110 mW of it in the 20
+macros, so the current is concentrated at the RAM rows along the north edge of the west arm and the south and
+east edges of the east arm. The first mesh, 1.6 um straps every 21.6 um, dropped 3.97% at the north RAMs, and
+the present one 1.61% on VDD and 1.81% on VSS.
+
+The feed points stand for the chip's supply bumps. Each rail has a bump every 43.2 um in both directions, two
+mesh pitches of the first grid, and the VSS array is offset by half a pitch in both directions, so a bump of
+the other rail is 30.5 um away. That is the density of a fine-pitch micro-bump array, which a block drawing
+about 3 W/mm2 of its L needs to stay within the drop limit. The array is centred on the L, and each bump is
+represented by three points on every strap of its rail under a 16 um pad. ``scripts/bump_sources.py`` writes
+them from the final layout into ``signoff/mcs.bumps.toml``.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen as of commit dbd0c66, the last to change ``rtl/``. Later RTL changes need a reason from a
+report, a review or a failing test. The outline that the 46% utilization gives at that RTL is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value (um)
+   * - Die polygon
+     - (0, 0), (0, 183.060), (146.448, 183.060), (146.448, 91.530), (292.896, 91.530), (292.896, 0)
+   * - Core polygon
+     - (4.320, 4.320), (4.320, 178.740), (142.128, 178.740), (142.128, 87.210), (288.576, 87.210),
+       (288.576, 4.320)
+   * - Bounding-box die area
+     - 53,617.5 um2
+   * - Core area of the L
+     - 36,175.5 um2

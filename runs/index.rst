@@ -56,6 +56,28 @@ page give the paths, causes and fixes.
      - not run
      - 9,381 placed cells, 178 taps
 
+   * - 003
+     - 407c041
+     - GDS, ECO
+     - +72.4
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 9,946 cells, 7,405 macros
+   * - 004
+     - b513ddf
+     - GDS, ECO, sign-off pass
+     - +42.1
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 9,941 cells, 7,405 macros
+
+Rows 003 and 004 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
+markers of the kit's deck.
+
 Records
 -------
 
@@ -63,3 +85,5 @@ Records
 
    001_queues_trial
    002_first_placement
+   003_first_full_pass
+   004_static_ir_and_signoff
