@@ -328,7 +328,7 @@ The control port runs on ``cfg_clk`` with a four-phase handshake:
 4. The block lowers ``ctl_ack``. The host raises ``ctl_req`` again only after it has seen ``ctl_ack`` low.
 
 The port samples its inputs at every ``cfg_clk`` edge. The access itself is made in the ``core_clk`` domain.
-A register access takes about four ``cfg_clk`` cycles from ``ctl_req`` to ``ctl_ack``, and a group table
+A register access takes about five ``cfg_clk`` cycles from ``ctl_req`` to ``ctl_ack``, and a group table
 access at most two slots more. Accesses are performed one at a time in the order that the host makes them.
 
 Registers
@@ -396,8 +396,9 @@ Where a control access and the scheduler meet on one resource the outcome is as 
   the other). After a wait of 8 cycles it takes a cycle regardless, and the lookup of that cycle waits one
   slot. A lookup made before the write's cycle reads the old bitmap and one made after it the new one.
   ``ctl_ack`` rises after both copies are written.
-- Register write against the scheduler. ``ARRIVAL_ENABLE`` and ``INJECT`` take effect at the edge at which
-  they are written. A threshold write takes effect at the next cycle-7 edge.
+- Register write against the scheduler. ``ARRIVAL_ENABLE`` and ``INJECT`` take effect within two
+  ``core_clk`` edges of the register write, before ``ctl_ack`` rises. A threshold write takes effect at the
+  next cycle-7 edge after it.
 - Reads of ``EMPTY`` and the counters return their value at one edge of the access.
 
 Reset
