@@ -56,3 +56,7 @@ library's slew limit at every corner.
 The macros' power is their typical Liberty figure plus the specification's 3 and 4 mW, so power and IR drop
 are estimates. The kit ships no layout of the RAMs, which are empty cells in the GDS and are checked by DRC
 and LVS as black boxes at their LEF pins.
+
+``make signoff`` was then run from a clean copy of commit a8ac7fa, which rebuilt every stage from synthesis to
+the ECO and the views, ran the project's own checks and the sign-off command. It ended in ``SIGNOFF PASS mcs:
+29 passed``, the record check included, so the rebuilt figures lie within 2% of ``runs/signoff.csv``.

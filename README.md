@@ -15,7 +15,7 @@ of the elbow.
 
 **Status: signed off.** `signoff run signoff/mcs.toml` on the layout built from commit b513ddf ended in
 `SIGNOFF PASS` with every check passed or not applicable, and the project's own checks passed on the same
-layout (run 004 in `runs/`). The RTL is frozen as of commit dbd0c66 with the outline given in the plan
+layout (run 004 in `runs/`). `make signoff` from a clean copy of commit a8ac7fa gave `SIGNOFF PASS` again, 29 checks passed with the record check. The RTL is frozen as of commit dbd0c66 with the outline given in the plan
 (bounding-box die area 53,617.5 um2). Power and IR drop are estimates, because the RAMs have typical-only
 Liberty and no layout in the kit.
 
