@@ -227,15 +227,20 @@ that edge (an advance, a read landing):
 
 Refill. When a queue's next-descriptor register (or its head) is empty and its RAM part is not, the queue
 manager reads the oldest RAM entry in the first cycle that has no enqueue write and no other read in
-flight, lowest queue number first. The data lands at the end of the following cycle and fills the head if
-it is empty, else the next-descriptor register. A queue advanced at the end of cycle 7 is normally read in
-cycle 0 and refilled at the end of cycle 1.
+flight, lowest queue number first. The read data is registered at the end of the following cycle and
+lands, after its parity check, at the end of the cycle after that: a read in cycle ``r`` lands at the end
+of cycle ``r+2`` and fills the head if it is empty, else the next-descriptor register. A read is in flight,
+and pending for its queue, from cycle ``r`` until it lands, so the next read is issued in cycle ``r+3`` at
+the earliest. A queue advanced at the end of cycle 7 is normally read in cycle 0 and refilled at the end
+of cycle 2.
 
 Parity. Every descriptor is checked when it enters a head or next-descriptor register, from an arrival or
 from the RAM. One that fails is dropped: it produces a notice with ``deq_error`` set and ``deq_last`` clear,
 is counted in ``PARITY_DROPS``, leaves the queue, and its place is filled by the entry behind it (a further
-read in the same slot). The pointer of an error notice is untrusted and must not be freed, because one
-parity bit cannot tell which field is wrong. The buffer manager recovers that buffer by its own means.
+read in the same slot). The pointer of an error notice is bits 16:0 of the descriptor as it was checked
+(from the arrival, or as read from the RAM). It is given for the buffer manager's error log and must never
+be freed, because one parity bit cannot tell which field is wrong. The buffer manager recovers that buffer
+by its own means.
 
 Ordering. Cells of one queue leave in arrival order. Cells of one input in different queues can pass one
 another. A cell's group is looked up once, so after ``GROUP_TABLE`` is rewritten, a cell looked up before
@@ -313,7 +318,7 @@ the drop. A notice is presented for exactly one cycle.
    * - Parity drop
      - 0
      - 1
-     - The descriptor was corrupt; its pointer is not to be trusted or freed.
+     - The descriptor was corrupt; its pointer field as checked, for the error log, never to be freed.
 
 Control port
 ------------
