@@ -26,38 +26,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# size of the L: die W x H with W = aspect x H, the northeast quarter notched, the core inset by the margin
-set row_height 0.27
-set tap [$db findMaster $tap_master]
-set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
-set needed [expr {$cell_area + $scan_growth + $macro_area}]
-set low 20.0
-set high 2000.0
-while {$high - $low > 0.01} {
-    set height [expr {($low + $high) / 2}]
-    set width [expr {$aspect_ratio * $height}]
-    set core_l [expr {($width - 2 * $core_margin) * ($height / 2 - 2 * $core_margin)
-                      + ($width / 2 - 2 * $core_margin) * ($height / 2)}]
-    set rows [expr {($height - 2 * $core_margin) / $row_height}]
-    set taps [expr {$core_l / $row_height / (2.0 * $tap_distance) + 3 * $rows}]
-    if {$target_utilization * $core_l > $needed + $taps * $tap_area} {
-        set high $height
-    } else {
-        set low $height
-    }
-}
-lassign $die_grid grid_x grid_y
-set half_height [expr {$grid_y * ceil($high / 2 / $grid_y)}]
-set half_width [expr {$grid_x * ceil($aspect_ratio * $half_height / $grid_x)}]
-set die_width [expr {2 * $half_width}]
-set die_height [expr {2 * $half_height}]
-set die_outline [list 0 0 $die_width 0 $die_width $half_height $half_width $half_height $half_width $die_height 0 $die_height]
-set core_outline {}
-foreach {x y} $die_outline {
-    lappend core_outline [expr {$x < $half_width ? $core_margin : $x - $core_margin}]
-    lappend core_outline [expr {$y < $half_height ? $core_margin : $y - $core_margin}]
-}
-
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -66,10 +34,10 @@ set report [open $::env(REPORTS_DIR)/floorplan.txt w]
 puts $report [format "%-28s %12.1f um2" "standard cells" $cell_area]
 puts $report [format "%-28s %12.1f um2 (%d flops)" "scan swap allowance" $scan_growth $flop_count]
 puts $report [format "%-28s %12.1f um2" "macros" $macro_area]
-puts $report [format "%-28s %12.3f x %.3f um" "die bounding box" $die_width $die_height]
-puts $report [format "%-28s %12.3f x %.3f um" "notch" $half_width $half_height]
+puts $report [format "%-28s %s" "die polygon" $die_outline]
 puts $report [format "%-28s %12.1f um2" "core area of the L" $core_area]
-puts $report [format "%-28s %12.1f %%" "utilization without taps" [expr {100 * $needed / $core_area}]]
+puts $report [format "%-28s %12.1f %%" "utilization without taps" \
+    [expr {100 * ($cell_area + $scan_growth + $macro_area) / $core_area}]]
 close $report
 
 write_db $::env(OUTPUT_DB)

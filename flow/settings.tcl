@@ -32,13 +32,14 @@ set synthesis_dont_use_cells [concat $dont_use_cells {SDF* ICG*}]
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
-# floorplan
+# floorplan: the L fixed at RTL freeze, in um; the netlist's utilization in it may leave 46% by one point
 set target_utilization 0.46
-set aspect_ratio 1.6
+set utilization_tolerance 0.01
+set die_outline {0 0 292.896 0 292.896 91.530 146.448 91.530 146.448 183.060 0 183.060}
+set core_outline {4.320 4.320 288.576 4.320 288.576 87.210 142.128 87.210 142.128 178.740 4.320 178.740}
 set core_margin 4.32
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set tap_distance 25
-set die_grid {0.054 0.27}
 
 # macros
 set macro_grid {0.432 2.16}

@@ -55,7 +55,7 @@ step vt_mix python3 scripts/vt_mix.py build/mcs/3_2_detail.def
 step four_state make four-state
 
 # the project's own checks must fail on their bad inputs
-step floorplan_bad expect_failure 1 python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --chains tests/cases/scan_chains_bad.txt
+step floorplan_bad expect_failure 1 python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --settings flow/settings.tcl --chains tests/cases/scan_chains_bad.txt
 step floorplan_unparsed expect_failure 2 python3 scripts/floorplan_check.py tests/cases/floorplan_unparsed.def
 step vt_mix_bad expect_failure 1 python3 scripts/vt_mix.py tests/cases/vt_mix_slvt.v
 step vt_mix_unparsed expect_failure 2 python3 scripts/vt_mix.py tests/cases/vt_mix_unparsed.v

@@ -331,14 +331,22 @@ def port_index(name):
 
 def read_settings(path):
     layer = None
-    for line in read_text(path).splitlines():
+    values = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
         line = line.split("#")[0]
         match = (re.match(r"\s*(?:export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)", line)
                  or re.match(r"\s*set\s+(?:::)?(?:env\()?MAX_ROUTING_LAYER\)?\s+(\S+)", line)
                  or re.search(r"set_routing_layers\b.*-signal\s+\S+?-(\S+)", line))
         if match:
             layer = match.group(1).strip("\"'{}")
-    return layer
+        match = re.match(r"\s*set\s+(die_outline|core_outline|target_utilization|utilization_tolerance)\s+(.*)$", line)
+        if match:
+            try:
+                numbers = [float(word) for word in match.group(2).strip().strip("{}").split()]
+            except ValueError:
+                raise ParseError(f"{path}:{number}: {match.group(1)} not understood")
+            values[match.group(1)] = numbers
+    return layer, values
 
 
 def read_chain_report(path):
@@ -398,6 +406,7 @@ def main():
             lef.read(path)
         if not lef.routing_layers or not lef.sites:
             raise ParseError("no technology LEF among the LEF files")
+        settings_layer_read, settings_values = read_settings(arguments.settings) if arguments.settings else (None, {})
         design = Def(arguments.def_file)
         if design.dbu is None or design.die is None or not design.rows:
             raise ParseError(f"{arguments.def_file}: UNITS, DIEAREA or ROW missing")
@@ -418,6 +427,12 @@ def main():
         judge("outline", abs(ratio - 1.6) <= 0.05 and quarter,
               f"{x_max - x_min:.2f} x {y_max - y_min:.2f} um, ratio {ratio:.3f} (1.6 +- 0.05), notch corner at "
               f"({notch_x:.2f}, {notch_y:.2f})")
+        if "die_outline" in settings_values:
+            frozen = settings_values["die_outline"]
+            frozen_points = {(round(x, 3), round(y, 3)) for x, y in zip(frozen[0::2], frozen[1::2])}
+            drawn_points = {(round(x, 3), round(y, 3)) for x, y in die}
+            judge("frozen outline", frozen_points == drawn_points,
+                  f"die corners {sorted(drawn_points)} against the settings' {sorted(frozen_points)}")
 
         # L core from rows and macros
         site_height = {name: size[1] for name, size in lef.sites.items()}
@@ -473,12 +488,18 @@ def main():
                          for component in macros.values())
         utilization = 100.0 * (cell_area + macro_area) / core_area
         box_utilization = 100.0 * (cell_area + macro_area) / ((core_x1 - core_x0) * (core_y1 - core_y0))
+        target = arguments.target
+        tolerance = arguments.tolerance
+        if "target_utilization" in settings_values:
+            target = 100.0 * settings_values["target_utilization"][0]
+        if "utilization_tolerance" in settings_values:
+            tolerance = 100.0 * settings_values["utilization_tolerance"][0]
         if arguments.stage == "floorplan":
-            passed = abs(utilization - arguments.target) <= arguments.tolerance
-            bound = f"{arguments.target:.1f} +- {arguments.tolerance:.1f}"
+            passed = abs(utilization - target) <= tolerance
+            bound = f"{target:.1f} +- {tolerance:.1f}"
         else:
-            passed = utilization >= arguments.target - arguments.tolerance
-            bound = f"at least {arguments.target - arguments.tolerance:.1f} once placed"
+            passed = utilization >= target - tolerance
+            bound = f"at least {target - tolerance:.1f} once placed"
         judge("utilization", passed,
               f"{utilization:.2f}% ({bound}): cells and taps {cell_area:.1f} + macros {macro_area:.1f} um2 over the L; "
               f"{box_utilization:.2f}% over the bounding box; fill {fill_area:.1f} um2 left out")
@@ -680,7 +701,7 @@ def main():
             raise ParseError(f"wires on unknown layers {unknown}")
         high = [f"{layer} (net {net})" for layer, net in design.wire_layers.items()
                 if layer in order and order.index(layer) > order.index(arguments.top_layer)]
-        settings_layer = read_settings(arguments.settings) if arguments.settings else None
+        settings_layer = settings_layer_read
         if arguments.settings and settings_layer is None:
             raise ParseError(f"{arguments.settings}: no MAX_ROUTING_LAYER or set_routing_layers -signal")
         if settings_layer is not None and settings_layer not in order:
