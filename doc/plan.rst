@@ -139,10 +139,44 @@ Memories
      - Group table, two macros for each of the two copies, groups ``2w`` and ``2w+1`` in word ``w``.
 
 Both macros have one read-write port, all pins on one 42 um edge on M4, and obstructions on M1 to M4 only, so
-M5 to M7 pass over them. Their Liberty is typical only, so the constraints derate them by 10% and every figure
-that depends on their timing is an estimate. Read data is valid only in the cycle after a read, so the
-wrappers' users capture it there. The kit's simulation models OR a write into the old word, so the project has
+M5 to M7 pass over them. Their Liberty is typical only, so every figure that depends on their timing is an
+estimate, and the constraints derate them as the next section derives. Read data is valid only in the cycle
+after a read. The queue manager registers it there and checks its parity in the cycle after, because the
+RAM's clock-to-output at SS leaves too little of the cycle for the check and the queue updates behind it. A
+refill read lands six cycles before the next advance can need it, so the extra cycle costs no throughput. The kit's simulation models OR a write into the old word, so the project has
 its own models, in which a write replaces the word.
+
+Derates of the RAMs
+-------------------
+
+The RAMs' Liberty gives 218 ps from clock to output and 50 ps of setup and hold at the typical corner, with
+flat tables. A RAM in this process is assumed to scale between corners as the kit's own flip-flops do. The
+ratios below are read at the middle entry of each table of the kit's RVT ``DFFHQNx1`` Liberty by
+``scripts/corner_ratios.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Arc
+     - SS / TT
+     - FF / TT
+   * - Clock to output
+     - 1.48
+     - 0.71
+   * - Setup
+     - 1.57
+     - 0.62
+   * - Hold
+     - 1.42 to 1.55
+     - 0.50 to 0.81
+
+One set of derates serves every corner and both modes, since the layout tool repairs both corners in one
+session. Each factor is the worse corner's ratio with the cells' 5% on-chip variation on top. Delays through
+the RAMs take 1.55 late (1.48 x 1.05) and 0.67 early (0.71 x 0.95), so the RAM's clock-to-output is 338 ps for
+setup and 146 ps for hold at either corner. The setup check takes 1.65 (1.57 x 1.05). The timer scales a
+hold check by the early factor, and the longer hold requirement is the pessimistic side, so the hold check
+takes 1.63 (1.55 x 1.05) too. The RAM pins then need 83 ps of setup and 82 ps of hold.
 
 Clocks and reset
 ----------------
@@ -227,13 +261,22 @@ driver that stands for the neighbouring block's output buffer, and loaded with 5
    * - ``scan_*``
      - 4.0 ns
      - 4.0 ns
-     - 40% of the 10 ns shift period, in ``shift`` only. ``scan_en`` is held by case analysis in each mode.
+     - 40% of the 10 ns shift period, in ``shift`` only.
 
 In ``shift`` every port keeps its functional budget as the same share of its clock's period, so the arrival
 ports have 5.0 ns, ``deq_*`` 3.52 ns, ``xbar_*`` 4.0 ns, ``ctl_*`` 4.5 ns and the resets 3.2 ns and 2.0 ns of
 the 10 ns period. In ``func`` the scan ports get 40% of their chain's clock period, 0.5 ns on ``core_clk`` and
 2.0 ns on ``cfg_clk``, so that they are constrained although ``scan_en`` holds them idle. Minimum delays are
 0 ns, so every port keeps a hold check.
+
+``scan_en`` is held low by case analysis in ``func`` and is free in ``shift``, where its transition is timed
+to every scan flip-flop and every clock gate's test enable. It arrives 4.0 ns into the 10 ns shift period, so
+its buffer tree has 6 ns, and no earlier than the mean clock arrival, so the tree must outlast the clock skew
+and the flip-flops' hold time. It is timed from ``core_clk`` alone. Its paths into the ``cfg_clk`` chain then
+cross between two 10 ns clocks, and the ``core_clk`` tree, the later of the two, gives them hold margin.
+The layout's repairs run at the functional periods with a maximum input delay of 0 for ``scan_en``. That
+leaves the tree 1.25 ns, less than the shift mode's 6 ns but several times what the tree takes, and the same
+hold bound, so no exception is needed.
 
 Timing budget of the grant
 --------------------------
@@ -300,8 +343,17 @@ them from the final layout into ``signoff/mcs.bumps.toml``.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen as of commit dbd0c66, the last to change ``rtl/``. Later RTL changes need a reason from a
-report, a review or a failing test. The outline that the 46% utilization gives at that RTL is fixed with it.
+The RTL was frozen as of commit dbd0c66. Later RTL changes need a reason from a report, a review or a failing
+test. The outline that the 46% utilization gave at that RTL is fixed with it, and the floorplan stage draws it
+from ``flow/settings.tcl`` whatever the netlist. The one change since, the registered RAM read data (see
+Memories), followed the RAM derates.
+
+The die is a rectangle of 1.6:1 on the placement grid, its height the least that puts 46% of the L's core
+under the standard cells, their scan swap, the taps and the macros, with the northeast quarter notched and
+the core 4.32 um inside the die. The floorplan check reports the utilization that a netlist gives in the
+fixed L and fails outside 45% to 47%. One point of the L's core is 362 um2, about 4% of the standard-cell
+area. A netlist that moves the utilization further changes the routing margin that 46% was chosen for, and
+the outline is then to be derived again rather than kept.
 
 .. list-table::
    :header-rows: 1
