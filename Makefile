@@ -122,6 +122,26 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_%.sp
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=$* VIEW=timing \
 	    SPEF_FILE=$(BUILD_DIR)/7_eco_$*.spef $(RUN_LAYOUT) -log $(LOGS_DIR)/views_$*.log flow/views.tcl > /dev/null
 
+# timing models against the block: worst slack of each port group through a parent of one model and
+# through the flat layout, each corner and side in a session of its own
+MODEL_CHECK_DIR := $(BUILD_DIR)/model_check
+MODEL_TOLERANCE := 2
+PARENT_FILES := parent/mcs_parent.v parent/mcs_parent.sdc
+$(MODEL_CHECK_DIR)/block_%.txt: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_%.spef flow/model_check.tcl $(FLOW_COMMON) \
+        $(CONSTRAINTS)
+	mkdir -p $(MODEL_CHECK_DIR)
+	SIDE=block INPUT_DB=$< SPEF_FILE=$(BUILD_DIR)/7_eco_$*.spef TIMING_CORNERS=$* OUTPUT_TABLE=$@ \
+	    $(RUN_LAYOUT) -log $(LOGS_DIR)/model_check_block_$*.log flow/model_check.tcl > /dev/null
+$(MODEL_CHECK_DIR)/model_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(MODEL_CHECK_DIR)/block_%.txt $(PARENT_FILES) \
+        flow/model_check.tcl flow/settings.tcl
+	SIDE=model MODEL_LIB=$< BLOCK_TABLE=$(MODEL_CHECK_DIR)/block_$*.txt PARENT_NETLIST=parent/mcs_parent.v \
+	    PARENT_SDC=parent/mcs_parent.sdc TIMING_CORNERS=$* OUTPUT_TABLE=$@ \
+	    $(RUN_LAYOUT) -log $(LOGS_DIR)/model_check_model_$*.log flow/model_check.tcl > /dev/null
+model-check: $(foreach corner,$(REPAIR_CORNERS),$(MODEL_CHECK_DIR)/block_$(corner).txt $(MODEL_CHECK_DIR)/model_$(corner).txt)
+	python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE) $^ > $(MODEL_CHECK_DIR)/compare.txt; \
+	    status=$$?; cat $(MODEL_CHECK_DIR)/compare.txt; exit $$status
+.PHONY: model-check
+
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	DEF_FILE=$(BUILD_DIR)/$*.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/$*.picture.log 2>&1

@@ -1,0 +1,53 @@
+module mcs_parent (
+  input          core_clk,
+  input          core_rst_n,
+  input          cfg_clk,
+  input          cfg_rst_n,
+  input  [15:0]  arr_valid,
+  output [15:0]  arr_ready,
+  input  [271:0] arr_pointer,
+  input  [159:0] arr_group,
+  output [15:0]  deq_valid,
+  output [15:0]  deq_last,
+  output [15:0]  deq_error,
+  output [271:0] deq_pointer,
+  output [15:0]  xbar_valid,
+  output [63:0]  xbar_input,
+  input          ctl_req,
+  input          ctl_write,
+  input  [11:0]  ctl_addr,
+  input  [31:0]  ctl_wdata,
+  output         ctl_ack,
+  output [31:0]  ctl_rdata,
+  input          scan_en,
+  input  [16:0]  scan_in,
+  output [16:0]  scan_out
+);
+
+  mcs_top u_block (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .arr_valid   (arr_valid),
+    .arr_ready   (arr_ready),
+    .arr_pointer (arr_pointer),
+    .arr_group   (arr_group),
+    .deq_valid   (deq_valid),
+    .deq_last    (deq_last),
+    .deq_error   (deq_error),
+    .deq_pointer (deq_pointer),
+    .xbar_valid  (xbar_valid),
+    .xbar_input  (xbar_input),
+    .ctl_req     (ctl_req),
+    .ctl_write   (ctl_write),
+    .ctl_addr    (ctl_addr),
+    .ctl_wdata   (ctl_wdata),
+    .ctl_ack     (ctl_ack),
+    .ctl_rdata   (ctl_rdata),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+endmodule

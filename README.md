@@ -64,6 +64,7 @@ before it.
 | `make eco views` | clock tree, routing, fill, final database and GDS, ECO stage, then the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/mcs/views/` |
 | `make signoff` | everything above from a clean checkout, the project's own checks and the sign-off command |
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
+| `make model-check` | times a parent of one Liberty view at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
 
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
 KLayout's Python module for the GDS merge, and the sign-off command `signoff`, which reads `signoff/mcs.toml` and the locked limits `signoff/mcs.limits.toml`.
@@ -77,6 +78,7 @@ Only its `SIGNOFF PASS` verdict counts as signed off.
 | `tb/`, `model/` | self-checking testbench and its reference model |
 | `constraints/` | constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, pins, placement, scan and later stages |
+| `parent/` | a parent netlist of one block and its constraints, for checking the timing views |
 | `scripts/` | the project's own checks (Vt mix, floorplan targets, scan shift, four-state reset, clock report) |
 | `signoff/` | sign-off configuration and pending list |
 | `doc/` | plan, interface specification, integration notes, design review |
