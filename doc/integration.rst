@@ -41,6 +41,20 @@ and the buffer manager has 810 ps to take ``deq_*``. Each port is assumed to be 
 ``cfg_clk`` and ``core_clk`` need no phase relation. Both resets are synchronous to their own clocks and must
 meet the plan's input budgets, 400 ps on ``core_clk`` and 1.0 ns on ``cfg_clk``.
 
+Timing views
+------------
+
+The Liberty views, one for SS and one for FF, hold the block's clock insertion delay and its on-chip
+variation of 5% early and late in every arc, so the parent sets no derate on the block. Clock uncertainty is
+not in the views and is the parent's to set.
+
+A parent that times a port against the block's clock pin must add to the port's budget the clock arrival at
+the register that the budgets count from, late for a setup launch or a hold capture and early for a setup
+capture or a hold launch. ``make model-check`` reads these arrivals from the block at each corner and times a
+parent of one view with them. The view then matches the flat block to within 1 ps at every port group, except
+that the block takes a reconvergence credit between that register and the launching one at its outputs
+(3.8 to 15.7 ps in run 005), which the view cannot, so the view is pessimistic there by that much.
+
 Bring-up sequence
 -----------------
 
