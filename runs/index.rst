@@ -87,3 +87,4 @@ Records
    002_first_placement
    003_first_full_pass
    004_static_ir_and_signoff
+   005_timing_models
