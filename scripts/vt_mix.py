@@ -10,6 +10,10 @@ CELL_NAME = re.compile(r"^(?P<base>[A-Za-z0-9_]+?)_ASAP7_75t_(?P<vt>R|L|SL|SRAM)
 MACRO_NAME = re.compile(r"^fakeram7?_[A-Za-z0-9_]+$")
 TAP_BASE = re.compile(r"^TAPCELL")
 FILL_BASE = re.compile(r"^(FILLER|DECAP)")
+TIE_BASE = re.compile(r"^TIE(HI|LO)")
+GATE_BASE = re.compile(r"^ICG")
+TREE_NAME = re.compile(r"^\\?(clkbuf|clkload)_")
+KINDS = ["logic", "clock tree", "tie", "filler", "tap"]
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 VERILOG_KEYWORDS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "assign", "reg", "logic",
                     "parameter", "localparam", "specify", "defparam"}
@@ -97,11 +101,11 @@ def verilog_instances(path):
     counts = Counter()
 
     def expand(module, times):
-        for cell, _ in modules[module]:
+        for cell, instance in modules[module]:
             if cell in modules:
                 expand(cell, times)
             else:
-                counts[cell] += times
+                counts[(cell, bool(TREE_NAME.match(instance)))] += times
     expand(tops[0], 1)
     return counts
 
@@ -120,7 +124,7 @@ def def_instances(path):
             continue
         if words[0] != "-" or len(words) < 3:
             raise ParseError(f"{path}: component not understood: {' '.join(words[:6])}")
-        counts[words[2]] += 1
+        counts[(words[2], bool(TREE_NAME.match(words[1])))] += 1
         found += 1
     if found != declared:
         raise ParseError(f"{path}: COMPONENTS declares {declared}, {found} found")
@@ -131,6 +135,7 @@ def main():
     parser = argparse.ArgumentParser(description="Threshold-voltage mix of a netlist or DEF.")
     parser.add_argument("design", help="gate netlist (.v, .v.gz) or DEF (.def, .def.gz)")
     parser.add_argument("--min-rvt", type=float, default=30.0, help="least RVT share of standard cells, percent")
+    parser.add_argument("--report", help="write the table and the verdict to this file as well")
     arguments = parser.parse_args()
 
     try:
@@ -143,7 +148,7 @@ def main():
             raise ParseError(f"{name}: neither .v nor .def")
         table = Counter()
         unknown = []
-        for master, count in counts.items():
+        for (master, tree_named), count in counts.items():
             if MACRO_NAME.match(master):
                 table[("macro", "-")] += count
                 continue
@@ -151,10 +156,15 @@ def main():
             if not cell:
                 unknown.append(master)
                 continue
-            if TAP_BASE.match(cell.group("base")):
+            base = cell.group("base")
+            if TAP_BASE.match(base):
                 kind = "tap"
-            elif FILL_BASE.match(cell.group("base")):
-                kind = "fill"
+            elif FILL_BASE.match(base):
+                kind = "filler"
+            elif TIE_BASE.match(base):
+                kind = "tie"
+            elif tree_named or GATE_BASE.match(base):
+                kind = "clock tree"
             else:
                 kind = "logic"
             table[(kind, VT_NAMES[cell.group("vt")])] += count
@@ -164,39 +174,49 @@ def main():
         print(f"vt_mix: cannot judge: {error}", file=sys.stderr)
         return 2
 
+    # the clock tree is the tree builder's buffers and the clock gates; filler includes the decaps
     flavours = ["RVT", "LVT", "SLVT", "SRAM"]
-    print(f"{'kind':8} {'RVT':>8} {'LVT':>8} {'SLVT':>8} {'SRAM':>8} {'total':>8}")
-    for kind in ("logic", "tap", "fill"):
+    lines = [f"Vt mix of {arguments.design}", "",
+             f"{'kind':10} {'RVT':>8} {'LVT':>8} {'SLVT':>8} {'SRAM':>8} {'total':>8}"]
+    for kind in KINDS:
         row = [table[(kind, flavour)] for flavour in flavours]
-        print(f"{kind:8} " + " ".join(f"{value:8d}" for value in row) + f" {sum(row):8d}")
-    print(f"{'macro':8} {'':8} {'':8} {'':8} {'':8} {table[('macro', '-')]:8d}")
+        lines.append(f"{kind:10} " + " ".join(f"{value:8d}" for value in row) + f" {sum(row):8d}")
+    lines.append(f"{'macro':10} {'':8} {'':8} {'':8} {'':8} {table[('macro', '-')]:8d}")
+    lines.append("")
 
-    logic_total = sum(table[("logic", flavour)] for flavour in flavours)
+    standard = ("logic", "clock tree", "tie")
+    standard_total = sum(table[(kind, flavour)] for kind in standard for flavour in flavours)
     misses = []
-    if logic_total == 0:
+    if standard_total == 0:
         misses.append("no standard cells")
         rvt_share = 0.0
     else:
-        rvt_share = 100.0 * table[("logic", "RVT")] / logic_total
-    print(f"RVT share {rvt_share:.1f}% of {logic_total} standard cells (taps and fill apart); least {arguments.min_rvt:.1f}%")
-    physical_total = logic_total + sum(table[(kind, flavour)] for kind in ("tap", "fill") for flavour in flavours)
+        rvt_share = 100.0 * sum(table[(kind, "RVT")] for kind in standard) / standard_total
+    lines.append(f"RVT share {rvt_share:.1f}% of {standard_total} standard cells (logic, clock tree and tie; taps and "
+                 f"filler apart); least {arguments.min_rvt:.1f}%")
+    physical_total = sum(table[(kind, flavour)] for kind in KINDS for flavour in flavours)
     if physical_total:
-        physical_rvt = sum(table[(kind, "RVT")] for kind in ("logic", "tap", "fill"))
-        print(f"RVT share with taps and fill {100.0 * physical_rvt / physical_total:.1f}% of {physical_total} (for information)")
-    if logic_total and rvt_share < arguments.min_rvt:
+        physical_rvt = sum(table[(kind, "RVT")] for kind in KINDS)
+        lines.append(f"RVT share with taps and filler {100.0 * physical_rvt / physical_total:.1f}% of {physical_total} "
+                     "(for information)")
+    if standard_total and rvt_share < arguments.min_rvt:
         misses.append(f"RVT share {rvt_share:.1f}% is under {arguments.min_rvt:.1f}%")
     for flavour in ("SLVT", "SRAM"):
-        flavour_total = sum(table[(kind, flavour)] for kind in ("logic", "tap", "fill"))
+        flavour_total = sum(table[(kind, flavour)] for kind in KINDS)
         if flavour_total:
             code = {"SLVT": "SL", "SRAM": "SRAM"}[flavour]
-            examples = sorted(master for master in counts if master.endswith(f"_ASAP7_75t_{code}"))
+            examples = sorted({master for master, _ in counts if master.endswith(f"_ASAP7_75t_{code}")})
             misses.append(f"{flavour_total} {flavour} cells ({', '.join(examples[:5])})")
-    for miss in misses:
-        print(f"vt_mix: MISS: {miss}")
-    if misses:
-        return 1
-    print("vt_mix: PASS")
-    return 0
+    lines += [f"vt_mix: MISS: {miss}" for miss in misses] or ["vt_mix: PASS"]
+
+    print("\n".join(lines[2:]))
+    if arguments.report:
+        try:
+            Path(arguments.report).write_text("\n".join(lines) + "\n")
+        except OSError as error:
+            print(f"vt_mix: cannot write the report: {error}", file=sys.stderr)
+            return 2
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
