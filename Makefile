@@ -111,12 +111,13 @@ $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/merge_gds.py
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(LOGS_DIR)/$*.gds.log 2>&1
 
 # views of the block for a parent design: timing models one corner a session, without the input drivers
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl flow/abstract_lef.py $(FLOW_COMMON) $(CONSTRAINTS) \
         $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/7_eco_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=slow VIEW=abstract \
-	    SPEF_FILE=$(BUILD_DIR)/7_eco_slow.spef SPEF_CORNERS='$(REPAIR_CORNERS)' \
+	    ABSTRACT_LEF=$(BUILD_DIR)/7_eco_abstract.lef SPEF_FILE=$(BUILD_DIR)/7_eco_slow.spef SPEF_CORNERS='$(REPAIR_CORNERS)' \
 	    $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
+	python3 flow/abstract_lef.py $(BUILD_DIR)/7_eco_abstract.lef --def $(BUILD_DIR)/7_eco.def --output $@
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=$* VIEW=timing \

@@ -11,7 +11,8 @@ read_spef $::env(SPEF_FILE)
 if {$::env(VIEW) eq "timing"} {
     write_timing_model -library_name ${name}_$timing_corners $views/${name}_$timing_corners.lib
 } else {
-    write_abstract_lef -bloat_occupied_layers $views/$name.lef
+    # the tool obstructs every occupied layer over the bounding box; flow/abstract_lef.py cuts that to the L
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
     write_verilog $views/$name.v
     write_sdc -map_hpins $views/$name.sdc
     foreach corner $::env(SPEF_CORNERS) {
