@@ -158,6 +158,9 @@ scan-shift: $(BUILD_DIR)/$(FINAL_STAGE).odb
 vt-mix: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	python3 scripts/vt_mix.py $(BUILD_DIR)/$(FINAL_STAGE).def
 
+abstract: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	python3 scripts/abstract_check.py $< --def $(BUILD_DIR)/$(FINAL_STAGE).def
+
 outline: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	python3 scripts/floorplan_check.py $(BUILD_DIR)/2_5_pins.def --settings flow/settings.tcl --stage floorplan
 	python3 scripts/floorplan_check.py $(BUILD_DIR)/$(FINAL_STAGE).def --settings flow/settings.tcl --stage placed \
@@ -172,7 +175,7 @@ bumps: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/bump_sources.py
 # clock skew, insertion and clock-pin slew at each corner come with the final timing reports
 clock-reports: eco-reports
 
-own-checks: vt-mix outline scan-shift four-state clock-reports
+own-checks: vt-mix outline abstract scan-shift four-state clock-reports
 
 signoff: eco views own-checks
 	signoff run signoff/mcs.toml
@@ -180,4 +183,4 @@ signoff: eco views own-checks
 ci:
 	bash scripts/ci.sh
 
-.PHONY: four-state scan-shift vt-mix outline bumps clock-reports own-checks signoff ci
+.PHONY: four-state scan-shift vt-mix outline abstract bumps clock-reports own-checks signoff ci
