@@ -17,6 +17,9 @@ export LAYOUT_PROCS
 CHECK_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit --no-guess
 CHECK_SCRIPT = tools/check.tcl
 
+# read-back of the views' SDC under the same stops, ended on the clocks alone
+SDC_READBACK_SCRIPT = tools/sdc_readback.tcl
+
 VERSION_COMMANDS = $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
 
 # scan shift check: the simulator compiles the stitched netlist with the cell models
