@@ -40,7 +40,6 @@ route: $(BUILD_DIR)/5_2_drt.odb $(BUILD_DIR)/5_2_drt.png
 final: $(BUILD_DIR)/6_final.odb reports gds
 gds: $(BUILD_DIR)/6_final.gds
 eco: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds eco-reports
-views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(REPAIR_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 
 $(BUILD_DIR) $(REPORTS_DIR) $(LOGS_DIR):
 	mkdir -p $@
@@ -110,18 +109,52 @@ $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/merge_gds.py
 	    $(foreach file,$(GDS_LEF_FILES),--lef $(file)) $(foreach file,$(CELL_GDS_FILES),--gds $(file)) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(LOGS_DIR)/$*.gds.log 2>&1
 
-# views of the block for a parent design: timing models one corner a session, without the input drivers
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl flow/abstract_lef.py $(FLOW_COMMON) $(CONSTRAINTS) \
+# views of the block for a parent design, all from the final layout
+VIEW_TARGETS := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef $(foreach corner,$(REPAIR_CORNERS),_$(corner).lib) \
+    $(foreach mode,$(MODES),_$(mode).sdc) _vt_mix.txt)
+VIEW_FILES := $(sort $(VIEW_TARGETS) $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.v $(foreach corner,$(REPAIR_CORNERS),_$(corner).spef)))
+views: $(VIEW_TARGETS)
+	@for file in $(VIEW_FILES); do \
+	    if [ -s $$file ]; then ls -l $$file; else echo "views: $$file is missing"; exit 1; fi; \
+	done
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BUILD_DIR)/7_eco.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# the abstract of the L, the netlist and the parasitics of each corner
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl flow/abstract_lef.py $(FLOW_COMMON) \
         $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/7_eco_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
-	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=slow VIEW=abstract \
-	    ABSTRACT_LEF=$(BUILD_DIR)/7_eco_abstract.lef SPEF_FILE=$(BUILD_DIR)/7_eco_slow.spef SPEF_CORNERS='$(REPAIR_CORNERS)' \
-	    $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
+	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=slow VIEW=abstract ABSTRACT_LEF=$(BUILD_DIR)/7_eco_abstract.lef \
+	    SPEF_CORNERS='$(REPAIR_CORNERS)' $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
 	python3 flow/abstract_lef.py $(BUILD_DIR)/7_eco_abstract.lef --def $(BUILD_DIR)/7_eco.def --output $@
+
+# timing models one corner a session, without the input drivers
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=$* VIEW=timing \
 	    SPEF_FILE=$(BUILD_DIR)/7_eco_$*.spef $(RUN_LAYOUT) -log $(LOGS_DIR)/views_$*.log flow/views.tcl > /dev/null
+
+# the SDC of each mode, written at the slow corner and read back alone on the views' netlist and parasitics
+# (written with the abstract) at each corner: every name must match, nothing may be sourced, and the slow
+# corner must give the writer's slacks
+VIEW_SDC_CORNER := slow
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/7_eco.odb $(VIEWS_DIR)/$(DESIGN_TOP).lef flow/views.tcl flow/sdc_readback.tcl \
+        $(SDC_READBACK_SCRIPT) $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/7_eco_$(VIEW_SDC_CORNER).spef
+	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(MODE_SDC_$*) TIMING_CORNERS=$(VIEW_SDC_CORNER) VIEW=sdc MODE=$* \
+	    SPEF_FILE=$(BUILD_DIR)/7_eco_$(VIEW_SDC_CORNER).spef SLACK_FILE=$(LOGS_DIR)/views_$*.slack \
+	    $(RUN_LAYOUT) -log $(LOGS_DIR)/views_$*.log flow/views.tcl > /dev/null
+	for corner in $(REPAIR_CORNERS); do \
+	    SYNTH_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v SPEF_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef SDC_FILE=$@ \
+	        TIMING_CORNERS=$$corner SLACK_FILE=$(LOGS_DIR)/views_$*.slack SLACK_CORNER=$(VIEW_SDC_CORNER) \
+	        $(CHECK_LAYOUT) -log $(LOGS_DIR)/views_$*_$${corner}_readback.log $(SDC_READBACK_SCRIPT) > /dev/null || exit 1; \
+	done
+	if grep -nE '^[[:space:]]*source([[:space:]]|$$)' $@; then echo "$@ sources another file"; exit 1; fi
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_vt_mix.txt: $(BUILD_DIR)/7_eco.odb scripts/vt_mix.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/vt_mix.py $(BUILD_DIR)/7_eco.def --report $@
 
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	DEF_FILE=$(BUILD_DIR)/$*.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \

@@ -2,20 +2,41 @@ source [file join [file dirname [info script]] setup.tcl]
 set views $::env(VIEWS_DIR)
 set name $::env(DESIGN_TOP)
 
-read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF_FILE)
+# the SPEF again after the constraints, whose loads are timed wrongly until it is read anew
+proc read_constraints {} {
+    read_spef $::env(SPEF_FILE)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    read_spef $::env(SPEF_FILE)
+}
 
-# one corner a session, since with several loaded the fast model takes the slow clock-to-output times
-if {$::env(VIEW) eq "timing"} {
-    write_timing_model -library_name ${name}_$timing_corners $views/${name}_$timing_corners.lib
-} else {
-    # the tool obstructs every occupied layer over the bounding box; flow/abstract_lef.py cuts that to the L
-    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
-    write_verilog $views/$name.v
-    write_sdc -map_hpins $views/$name.sdc
-    foreach corner $::env(SPEF_CORNERS) {
-        file copy -force [file rootname $::env(INPUT_DB)]_$corner.spef $views/${name}_$corner.spef
+# one corner a session: with several loaded the fast model takes the slow clock-to-output times, and the SDC
+# names the first corner's library in every driving cell
+switch $::env(VIEW) {
+    abstract {
+        # the tool obstructs every occupied layer over the bounding box; flow/abstract_lef.py cuts that to the L
+        write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+        write_verilog -remove_cells [concat $filler_cells $tap_master] $views/$name.v
+        foreach corner $::env(SPEF_CORNERS) {
+            file copy -force [file rootname $::env(INPUT_DB)]_$corner.spef $views/${name}_$corner.spef
+        }
+    }
+    timing {
+        read_constraints
+        write_timing_model -library_name ${name}_$timing_corners $views/${name}_$timing_corners.lib
+    }
+    sdc {
+        # the mode's constraints with the port budgets resolved against this tree, so that the file needs
+        # nothing else; the slacks are kept for the read-back
+        read_constraints
+        write_sdc -map_hpins $views/${name}_$::env(MODE).sdc
+        set stream [open $::env(SLACK_FILE) w]
+        foreach check {max min} {
+            puts $stream "$check [format %.3f [worst_slack -$check]] [format %.3f [total_negative_slack -$check]]"
+        }
+        close $stream
+    }
+    default {
+        error "VIEW $::env(VIEW) is none of abstract, timing and sdc"
     }
 }
