@@ -43,8 +43,6 @@ This is one flat level, so no flat timing across a hierarchy is needed.
 
 Open items, none of which the sign-off command judges:
 
-- The abstract LEF blocks the notch on every layer, so a parent design can reach the `deq_` pins on the notch
-  edges only once the notch is freed in the abstract.
 - The router's own check marks the 640 pins on the notch edges (DRT-9950); sign-off's routing check finds no
   violation there.
 - Four mutant survivors of the default draw change no output that the specification defines (see
@@ -61,7 +59,7 @@ before it.
 | `make synth` | synthesized netlist |
 | `make floorplan` | L outline, macros, taps and scan swap, power grid, pins |
 | `make place` | global placement with scan stitching, detailed placement, placed timing and picture |
-| `make eco views` | clock tree, routing, fill, final database and GDS, ECO stage, then the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/mcs/views/` |
+| `make eco views` | clock tree, routing, fill, final database and GDS, ECO stage, then the hand-off views: GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the SDC of each mode and the Vt-mix report in `build/mcs/views/` |
 | `make signoff` | everything above from a clean checkout, the project's own checks and the sign-off command |
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
 
