@@ -2,51 +2,73 @@ source [file join [file dirname [info script]] setup.tcl]
 set views $::env(VIEWS_DIR)
 set name $::env(DESIGN_TOP)
 
-read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF_FILE)
+# the SPEF again after the constraints, whose loads are timed wrongly until it is read anew
+proc read_constraints {} {
+    read_spef $::env(SPEF_FILE)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    read_spef $::env(SPEF_FILE)
+}
 
-# one corner a session, since with several loaded the fast model takes the slow clock-to-output times
-if {$::env(VIEW) eq "timing"} {
-    set model $views/${name}_$timing_corners.lib
-    write_timing_model -library_name ${name}_$timing_corners $model
-
-    # the model's port checks carry the on-chip variation, but its clock-to-output and clock tree arcs come
-    # out nominal; scale those by the views' factors, early where the writer marks early times with an
-    # sdf_cond, so that the parent can leave the whole model underated
-    set stream [open $model]
-    set lines [split [read -nonewline $stream] \n]
-    close $stream
-    set factor 1.0
-    set scaling 0
-    set scaled {}
-    foreach line $lines {
-        if {[regexp {^\s*timing\(\)} $line]} {
-            set factor 1.0
-        } elseif {[regexp {timing_type : (rising_edge|falling_edge|max_clock_tree_path)} $line]} {
-            set factor [dict get $model_derates late]
-        } elseif {[regexp {timing_type : min_clock_tree_path|sdf_cond :} $line]} {
-            set factor [dict get $model_derates early]
-        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line]} {
-            set scaling 1
-        } elseif {[regexp {^\s*\}} $line]} {
-            set scaling 0
-        } elseif {$scaling && $factor != 1.0} {
-            regexp {^(\s*values\(|\s*)(.*)$} $line -> head body
-            set line $head[regsub -all {[-0-9.]+} $body {[format %.2f [expr {\0 * $factor}]]}]
-            set line [subst -novariables -nobackslashes $line]
+# one corner a session: with several loaded the fast model takes the slow clock-to-output times, and the SDC
+# names the first corner's library in every driving cell
+switch $::env(VIEW) {
+    abstract {
+        # the tool obstructs every occupied layer over the bounding box; flow/abstract_lef.py cuts that to the L
+        write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+        write_verilog -remove_cells [concat $filler_cells $tap_master] $views/$name.v
+        foreach corner $::env(SPEF_CORNERS) {
+            file copy -force [file rootname $::env(INPUT_DB)]_$corner.spef $views/${name}_$corner.spef
         }
-        lappend scaled $line
     }
-    set stream [open $model w]
-    puts $stream [join $scaled \n]
-    close $stream
-} else {
-    write_abstract_lef -bloat_occupied_layers $views/$name.lef
-    write_verilog $views/$name.v
-    write_sdc -map_hpins $views/$name.sdc
-    foreach corner $::env(SPEF_CORNERS) {
-        file copy -force [file rootname $::env(INPUT_DB)]_$corner.spef $views/${name}_$corner.spef
+    timing {
+        read_constraints
+        set model $views/${name}_$timing_corners.lib
+        write_timing_model -library_name ${name}_$timing_corners $model
+
+        # the model's port checks carry the on-chip variation, but its clock-to-output and clock tree arcs come
+        # out nominal; scale those by the views' factors, early where the writer marks early times with an
+        # sdf_cond, so that the parent can leave the whole model underated
+        set stream [open $model]
+        set lines [split [read -nonewline $stream] \n]
+        close $stream
+        set factor 1.0
+        set scaling 0
+        set scaled {}
+        foreach line $lines {
+            if {[regexp {^\s*timing\(\)} $line]} {
+                set factor 1.0
+            } elseif {[regexp {timing_type : (rising_edge|falling_edge|max_clock_tree_path)} $line]} {
+                set factor [dict get $model_derates late]
+            } elseif {[regexp {timing_type : min_clock_tree_path|sdf_cond :} $line]} {
+                set factor [dict get $model_derates early]
+            } elseif {[regexp {^\s*cell_(rise|fall)\(} $line]} {
+                set scaling 1
+            } elseif {[regexp {^\s*\}} $line]} {
+                set scaling 0
+            } elseif {$scaling && $factor != 1.0} {
+                regexp {^(\s*values\(|\s*)(.*)$} $line -> head body
+                set line $head[regsub -all {[-0-9.]+} $body {[format %.2f [expr {\0 * $factor}]]}]
+                set line [subst -novariables -nobackslashes $line]
+            }
+            lappend scaled $line
+        }
+        set stream [open $model w]
+        puts $stream [join $scaled \n]
+        close $stream
+    }
+    sdc {
+        # the mode's constraints with the port budgets resolved against this tree, so that the file needs
+        # nothing else; the slacks are kept for the read-back
+        read_constraints
+        write_sdc -map_hpins $views/${name}_$::env(MODE).sdc
+        set stream [open $::env(SLACK_FILE) w]
+        foreach check {max min} {
+            puts $stream "$check [format %.3f [worst_slack -$check]] [format %.3f [total_negative_slack -$check]]"
+        }
+        close $stream
+    }
+    default {
+        error "VIEW $::env(VIEW) is none of abstract, timing and sdc"
     }
 }
