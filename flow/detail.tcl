@@ -2,9 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] util.tcl]
 read_sdc $::env(SDC_FILE)
 
-# each switching port meets a buffer of its own, which later repairs keep; the constant scan enable needs none
+# each switching port meets a buffer of its own, which later repairs keep
 keep_port_buffers
 buffer_ports
+
+# buffer_ports passes over scan_en, which the functional constraints hold constant, but it switches in shift
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name input_scan_en -net_name scan_en_buffered
 
 estimate_parasitics -placement
 repair_design
