@@ -3,60 +3,162 @@ Integration notes
 
 Antigorite-MCS is delivered as one hard block, four copies on the chip, one per switching pipe. This page
 says what chip integration has to provide and what it gets. Port behaviour is in the interface specification,
-and the outline and budgets are derived in the plan.
+and the outline and budgets are derived in the plan. Figures without a run named come from the layout of
+release 1.0 and its sign-off run, recorded in the runs.
 
-Outline and pins
-----------------
+Views
+-----
 
-The block is an L. Its bounding rectangle is 1.6:1 with the northeast quarter notched out, and the
-shared-buffer manager sits in the notch. Pins are on M4 and M5.
+``make eco views`` builds the final layout and writes every view into ``build/mcs/views/``. The target fails
+when one of them is missing.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
+   * - File
+     - Contents
+   * - ``mcs_top.gds``
+     - Layout, with the RAMs as empty cells (see Estimates).
+   * - ``mcs_top.lef``
+     - Abstract of the L. Obstructions over the L only, the outline as an ``OVERLAP`` polygon, signal pins on
+       M4 and M5, ``VDD`` and ``VSS`` pins on the M9 straps.
+   * - ``mcs_top_slow.lib``, ``mcs_top_fast.lib``
+     - Timing models at SS and FF, each written in a session of its own.
+   * - ``mcs_top.v``
+     - Final netlist, without filler and tap cells.
+   * - ``mcs_top_slow.spef``, ``mcs_top_fast.spef``
+     - Parasitics at SS (maximum RC) and FF (minimum RC).
+   * - ``mcs_top_func.sdc``, ``mcs_top_shift.sdc``
+     - The constraints of each mode with the port budgets resolved against the built clock tree. Each reads
+       alone, sourcing no other file.
+   * - ``mcs_top_vt_mix.txt``
+     - RVT, LVT and SLVT counts of logic, clock tree, tie, filler and tap cells, and the RVT share of the
+       standard cells.
+
+``make abstract`` checks the abstract against the final DEF and the plan's pin sides, and ``make
+model-check`` times a parent of one model against the flat block at each corner.
+
+Outline, notch and layers
+-------------------------
+
+The block is an L, 292.896 um by 183.060 um, with the northeast quarter from (146.448, 91.530) notched out
+for the shared-buffer manager. The abstract leaves the notch free on every layer. Pins sit on the edges of the
+L at the die boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 44 14
+
    * - Edge
+     - Layer
      - Ports
+     - Pins
    * - West
+     - M4
      - ``arr_*``, inputs 0 to 7 on the west arm and 8 to 15 below them
+     - 464
    * - Notch, vertical edge
+     - M4
      - ``deq_*`` of inputs 0 to 7
+     - 160
    * - Notch, horizontal edge
+     - M5
      - ``deq_*`` of inputs 8 to 15
+     - 160
    * - South
+     - M5
      - ``xbar_*``, ``ctl_*``, ``scan_*``, both clocks and both resets
+     - 198
 
-The supply pins ``VDD`` and ``VSS`` are on M9. M8 and M9 are the block's mesh, and the chip's bumps land on its
-M9 straps. Signals inside the block use M1 to M7, so the chip may route over the block on M8 and M9 only.
+The block's signals use M1 to M7 over the whole L, and M8 and M9 carry its supply mesh, so the chip routes
+no signal over the L. The buffer manager in the notch must leave the routing channel along the notch edges
+free, as given under Notch halo.
 
-Timing assumptions
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's M9 straps, 2 um wide, one every 10.8 um for each rail. The static IR
+figure assumes that the chip feeds them from a bump array over the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Requirement
+   * - Bump pitch
+     - 43.2 um in both directions for each of ``VDD`` and ``VSS``
+   * - Offset between the rails
+     - ``VSS`` array shifted by 21.6 um in x and y from the ``VDD`` array
+   * - Array position
+     - first ``VDD`` bump at (12.6, 15.9) um in the block's coordinates
+   * - Pad
+     - 16 um, landing on the M9 straps of its rail below it
+
+Fed so, the drop on the workload is @IR_VDD@ on ``VDD`` and @IR_VSS@ on ``VSS``, against a limit of 3% of each
+supply. A sparser array raises the drop at the RAM rows along the north edge of the west arm and the south and
+east edges of the east arm, where most of the current is drawn.
+
+Clocks
+------
+
+Both clocks enter on M5 at the south edge, ``core_clk`` at x = 122.028 um and ``cfg_clk`` at x = 83.916 um.
+The insertion delay from each pin to the register clock pins, with the block's own parasitics, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``core_clk``
+     - 211 ps
+     - 301 ps
+     - 123 ps
+     - 178 ps
+   * - ``cfg_clk``
+     - 108 ps
+     - 134 ps
+     - 60 ps
+     - 75 ps
+
+The port budgets count from the clock arrival at one register near the mean arrival, 240 to 280 ps at SS and
+140 to 161 ps at FF for ``core_clk``, and 110 to 127 ps at SS and 61 to 71 ps at FF for ``cfg_clk`` (early to
+late, from ``make model-check``). The chip's clock tree balances the neighbouring blocks' registers against
+these arrivals. ``cfg_clk`` and ``core_clk`` need no phase relation.
+
+Timing
+------
+
+Every port is registered inside the block next to its pin. The neighbouring blocks must meet the
+complementary share of each period. For example the ingress pipes get 625 ps of the 1.25 ns ``core_clk``
+cycle to deliver ``arr_*`` to the west edge, and the buffer manager has 810 ps to take ``deq_*``. Each port
+is assumed to be driven by a cell no weaker than ``BUFx4_ASAP7_75t_R`` and to see at most 5 fF of load.
+
+The Liberty views hold the block's clock insertion delay and its on-chip variation of 5% early and late in
+every arc, so the parent sets no derate on the block. Clock uncertainty is not in the views and is the
+parent's to set. A parent that times a port against the block's clock pin adds to the port's budget the
+clock arrival at the reference register, late for a setup launch or a hold capture and early for a setup
+capture or a hold launch. The views then match the flat block to within 2 ps at every port group, except
+that the block takes a reconvergence credit at its outputs that a model cannot, so the views are pessimistic
+there by up to 16 ps.
+
+Notch halo
+----------
+
+@HALO@
+
+Reset and bring-up
 ------------------
 
-Every port is registered inside the block next to its pin, and its budget counts from the mean clock arrival
-at the block's registers. The neighbouring blocks must meet the complementary share of each period: for
-example the ingress pipes get 625 ps of the 1.25 ns ``core_clk`` cycle to deliver ``arr_*`` to the west edge,
-and the buffer manager has 810 ps to take ``deq_*``. Each port is assumed to be driven by a cell no weaker than
-``BUFx4_ASAP7_75t_R`` and to see at most 5 fF of load.
-
-``cfg_clk`` and ``core_clk`` need no phase relation. Both resets are synchronous to their own clocks and must
-meet the plan's input budgets, 400 ps on ``core_clk`` and 1.0 ns on ``cfg_clk``.
-
-Timing views
-------------
-
-The Liberty views, one for SS and one for FF, hold the block's clock insertion delay and its on-chip
-variation of 5% early and late in every arc, so the parent sets no derate on the block. Clock uncertainty is
-not in the views and is the parent's to set.
-
-A parent that times a port against the block's clock pin must add to the port's budget the clock arrival at
-the register that the budgets count from, late for a setup launch or a hold capture and early for a setup
-capture or a hold launch. ``make model-check`` reads these arrivals from the block at each corner and times a
-parent of one view with them. The view then matches the flat block to within 1 ps at every port group, except
-that the block takes a reconvergence credit between that register and the launching one at its outputs
-(3.8 to 15.7 ps in run 005), which the view cannot, so the view is pessimistic there by that much.
-
-Bring-up sequence
------------------
+Both resets are synchronous to their own clocks and must meet the plan's input budgets, 400 ps on
+``core_clk`` and 1.0 ns on ``cfg_clk``. ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles and
+``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles, with the clocks running. They may be applied in either
+order or together.
 
 1. Hold ``core_rst_n`` and ``cfg_rst_n`` low for at least 4 cycles of their clocks.
 2. Write every group of ``GROUP_TABLE`` that traffic will use.
@@ -67,12 +169,24 @@ To rewrite a group whose cells must stay in order, clear ``ARRIVAL_ENABLE`` for 
 them), wait until ``EMPTY`` shows the inputs drained, write the group, and enable arrivals again.
 
 The buffer manager frees a buffer on a notice with ``deq_last`` set and ``deq_error`` clear. A notice with
-``deq_error`` set carries a pointer that must not be freed.
+``deq_error`` set carries the pointer field of the corrupt descriptor for the error log, and that buffer must
+not be freed.
 
 Scan
 ----
 
-``scan_en`` high shifts all 17 chains at up to 100 MHz, with both clocks at 10 ns. Chains 0 to 15 are on
-``core_clk`` and about 711 flip-flops long, chain 16 is on ``cfg_clk`` and 127 long. The chain report of each
-build (``build/mcs/reports/scan_chains.txt``) lists the exact lengths and orders. The scan flip-flops have only
-an inverted output, so each stage inverts the data.
+``scan_en`` high shifts all 17 chains at up to 100 MHz, with both clocks at 10 ns. ``scan_en`` has 4.0 ns of
+the shift period outside the block and must not change before the mean clock arrival. Chains 0 to 15 are on
+``core_clk`` and 749 or 750 flip-flops long, chain 16 is on ``cfg_clk`` and 127 long, 12,113 flip-flops in
+all. The chain report of each build (``build/mcs/reports/scan_chains.txt``) lists the exact orders. The scan
+flip-flops have only an inverted output, so each stage inverts the data.
+
+Estimates
+---------
+
+The kit ships the RAMs with a typical Liberty view and a LEF only. The GDS holds the 20 RAMs as empty cells,
+and the chip must merge their layout. DRC and LVS see them as black boxes at their LEF pins. Every figure that
+rests on the RAMs' models is an estimate: the RAMs' timing at SS and FF, which the constraints derive from the
+kit's flip-flops (see the plan, Derates of the RAMs), the power, in which the RAMs' typical figure and the
+specification's allowance of 3 mW and 4 mW per macro make up nine tenths, and the static IR drop that
+follows from it.
