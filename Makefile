@@ -176,6 +176,24 @@ model-check: $(foreach corner,$(REPAIR_CORNERS),$(MODEL_CHECK_DIR)/block_$(corne
 	    status=$$?; cat $(MODEL_CHECK_DIR)/compare.txt; exit $$status
 .PHONY: model-check
 
+# a parent routed to the block's notch pins through the abstract, with a stand-in for the buffer manager in the
+# notch; the kit's technology LEF leaves out the OVERLAP layer that the abstract states the L on, so the parent
+# reads a copy with it
+NOTCH_DIR := build/notch_route
+NOTCH_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(NOTCH_DIR)/asap7_tech_overlap.lef: $(NOTCH_TECH_LEF) parent/tech_lef.py
+	mkdir -p $(NOTCH_DIR)
+	python3 parent/tech_lef.py $< --output $@
+$(NOTCH_DIR)/notch_route.txt: THREADS := 4
+$(NOTCH_DIR)/notch_route.txt: $(NOTCH_DIR)/asap7_tech_overlap.lef $(VIEWS_DIR)/$(DESIGN_TOP).lef parent/notch_route.tcl \
+        parent/notch_parent.v flow/settings.tcl
+	OUTPUT_DIR=$(NOTCH_DIR) TECH_LEF=$< BLOCK_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef PARENT_NETLIST=parent/notch_parent.v \
+	    $(RUN_LAYOUT) -log $(NOTCH_DIR)/notch_route.log parent/notch_route.tcl > /dev/null
+notch-route: $(NOTCH_DIR)/notch_route.txt
+	cat $<
+	grep -q '^notch routing: clean$$' $<
+.PHONY: notch-route
+
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	DEF_FILE=$(BUILD_DIR)/$*.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/$*.picture.log 2>&1
