@@ -122,13 +122,15 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BUILD_DIR)/7_eco.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# the abstract of the L, the netlist and the parasitics of each corner
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl flow/abstract_lef.py $(FLOW_COMMON) \
+# the abstract of the L, the netlist and the parasitics of each corner; the pins are cut out of the obstruction
+# by their layers' spacings from the technology LEF
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl flow/abstract_lef.py $(TECH_LEF) $(FLOW_COMMON) \
         $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/7_eco_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=slow VIEW=abstract ABSTRACT_LEF=$(BUILD_DIR)/7_eco_abstract.lef \
 	    SPEF_CORNERS='$(REPAIR_CORNERS)' $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
-	python3 flow/abstract_lef.py $(BUILD_DIR)/7_eco_abstract.lef --def $(BUILD_DIR)/7_eco.def --output $@
+	python3 flow/abstract_lef.py $(BUILD_DIR)/7_eco_abstract.lef --def $(BUILD_DIR)/7_eco.def --tech $(TECH_LEF) --output $@
 
 # timing models one corner a session, without the input drivers
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
@@ -180,8 +182,7 @@ model-check: $(foreach corner,$(REPAIR_CORNERS),$(MODEL_CHECK_DIR)/block_$(corne
 # notch; the kit's technology LEF leaves out the OVERLAP layer that the abstract states the L on, so the parent
 # reads a copy with it
 NOTCH_DIR := build/notch_route
-NOTCH_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-$(NOTCH_DIR)/asap7_tech_overlap.lef: $(NOTCH_TECH_LEF) parent/tech_lef.py
+$(NOTCH_DIR)/asap7_tech_overlap.lef: $(TECH_LEF) parent/tech_lef.py
 	mkdir -p $(NOTCH_DIR)
 	python3 parent/tech_lef.py $< --output $@
 $(NOTCH_DIR)/notch_route.txt: THREADS := 4

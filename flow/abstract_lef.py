@@ -124,10 +124,87 @@ def read_lef(path):
     raise ParseError(f"{path}: no complete MACRO")
 
 
+def wide_spacings(path):
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    text = re.sub(r'"[^"]*"', "", text)
+    spacings = {}
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.M | re.S):
+        values = []
+        for statement in match.group(2).split(";"):
+            words = statement.split()
+            if words[:1] == ["SPACING"]:
+                values.append(float(words[1]))
+            elif words[:1] == ["SPACINGTABLE"]:
+                for group in " ".join(words).split("WIDTH")[1:]:
+                    values += [float(value) for value in group.split()[1:]]
+        if values:
+            spacings[match.group(1)] = max(values)
+    return spacings
+
+
+def pin_rects(lines, dbu):
+    rects = []
+    layer = None
+    for line in lines:
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            if layer is None or len(words) != 5:
+                raise ParseError(f"pin shape '{line.strip()}' not understood")
+            rects.append((layer, tuple(round(float(value) * dbu) for value in words[1:])))
+        elif words[:1] in (["POLYGON"], ["VIA"]):
+            raise ParseError(f"pin shape '{line.strip()}' is not cut out of the obstruction")
+    return rects
+
+
+def merge_spans(spans):
+    merged = []
+    for low, high in sorted(spans):
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return merged
+
+
+def subtract(region, holes, axis):
+    low, high = (0, 2) if axis == "x" else (1, 3)
+    across_low, across_high = (1, 3) if axis == "x" else (0, 2)
+    cuts = sorted({rect[side] for rect in region + holes for side in (low, high)})
+    slabs = []
+    for start, end in zip(cuts, cuts[1:]):
+        spans = merge_spans([(rect[across_low], rect[across_high]) for rect in region
+                             if rect[low] <= start and rect[high] >= end])
+        for hole in holes:
+            if hole[low] <= start and hole[high] >= end:
+                kept = []
+                for span_low, span_high in spans:
+                    if hole[across_low] > span_low:
+                        kept.append([span_low, min(span_high, hole[across_low])])
+                    if hole[across_high] < span_high:
+                        kept.append([max(span_low, hole[across_high]), span_high])
+                spans = [span for span in kept if span[0] < span[1]]
+        if slabs and slabs[-1][1] == start and slabs[-1][2] == spans:
+            slabs[-1][1] = end
+        elif spans:
+            slabs.append([start, end, spans])
+    if axis == "x":
+        return [(start, span[0], end, span[1]) for start, end, spans in slabs for span in spans]
+    return [(span[0], start, span[1], end) for start, end, spans in slabs for span in spans]
+
+
+def clip(rect, box):
+    x0, y0 = max(rect[0], box[0]), max(rect[1], box[1])
+    x1, y1 = min(rect[2], box[2]), min(rect[3], box[3])
+    return (x0, y0, x1, y1) if x0 < x1 and y0 < y1 else None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Abstract of the L from the tool's abstract of the bounding box.")
     parser.add_argument("lef", help="abstract written with every occupied layer obstructed over the bounding box")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
+    parser.add_argument("--tech", required=True, help="technology LEF, for the spacing of each layer")
     parser.add_argument("--output", required=True)
     parser.add_argument("--top-signal-layer", default="M7")
     parser.add_argument("--supply-layer", default="M9")
@@ -150,6 +227,25 @@ def main():
         notch_x, notch_y = inner[0]
         arms = [(xs[0], ys[0], xs[-1], notch_y), (xs[0], notch_y, notch_x, ys[-1])]
 
+        # each signal pin is cut out of its layer's obstruction by the spacing that the layer asks next to wide
+        # metal, which is what a router takes the obstruction for (USEMINSPACING OBS OFF below), so a parent's
+        # wire fits into the cut only on the pin itself and never reaches the block's metal beside it
+        spacings = wide_spacings(arguments.tech)
+        cutouts = {}
+        for name, lines in pins:
+            if name in arguments.supplies:
+                continue
+            for layer, rect in pin_rects(lines, dbu):
+                if layer not in spacings:
+                    raise ParseError(f"{arguments.tech}: no spacing on {layer}, the layer of pin {name}")
+                grow = round(spacings[layer] * dbu)
+                grown = (rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow)
+                cutouts.setdefault(layer, []).extend(part for part in (clip(grown, arm) for arm in arms) if part)
+        obstruction = {}
+        for layer in signal_layers:
+            holes = cutouts.get(layer, [])
+            obstruction[layer] = min((subtract(arms, holes, axis) for axis in "xy"), key=len) if holes else arms
+
         # the mesh above the signal layers: straps of the supply pin layer are the pins, the others obstruct
         power, ground = arguments.supplies
         supply_rects = {net: straps.get((net, arguments.supply_layer), []) for net in (power, ground)}
@@ -171,7 +267,9 @@ def main():
         return "      RECT  " + " ".join(microns(value, dbu) for value in rect) + " ;"
 
     signal_pins = [(name, lines) for name, lines in pins if name not in (power, ground)]
-    out = preamble + ["", f"MACRO {macro}"] + head
+    out = [line for line in preamble if not line.split()[:1] == ["USEMINSPACING"]]
+    out.insert(next(index for index, line in enumerate(out) if line.split()[:1] == ["UNITS"]), "USEMINSPACING OBS OFF ;")
+    out += ["", f"MACRO {macro}"] + head
     for _, lines in signal_pins:
         out += lines
     for net, use in ((power, "POWER"), (ground, "GROUND")):
@@ -182,7 +280,7 @@ def main():
     out.append("  OBS")
     for layer in signal_layers:
         out.append(f"    LAYER {layer} ;")
-        out += [rect_line(arm) for arm in arms]
+        out += [rect_line(rect) for rect in obstruction[layer]]
     for layer, rects in mesh.items():
         if rects:
             out.append(f"    LAYER {layer} ;")
@@ -196,7 +294,8 @@ def main():
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(out) + "\n")
     print(f"abstract_lef: {len(signal_pins)} signal pins, {power} and {ground} on {len(supply_rects[power])} and "
-          f"{len(supply_rects[ground])} {arguments.supply_layer} straps; L obstructed on {', '.join(signal_layers)}; "
+          f"{len(supply_rects[ground])} {arguments.supply_layer} straps; L obstructed on {', '.join(signal_layers)}, "
+          f"less {sum(len(holes) for holes in cutouts.values())} pin cut-outs on {', '.join(sorted(cutouts))}; "
           + "; ".join(f"{len(rects)} {layer} straps obstructed" for layer, rects in mesh.items() if rects))
     return 0
 
