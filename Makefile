@@ -231,7 +231,7 @@ vt-mix: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	python3 scripts/vt_mix.py $(BUILD_DIR)/$(FINAL_STAGE).def
 
 abstract: $(VIEWS_DIR)/$(DESIGN_TOP).lef
-	python3 scripts/abstract_check.py $< --def $(BUILD_DIR)/$(FINAL_STAGE).def
+	python3 scripts/abstract_check.py $< --def $(BUILD_DIR)/$(FINAL_STAGE).def --tech $(TECH_LEF)
 
 outline: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	python3 scripts/floorplan_check.py $(BUILD_DIR)/2_5_pins.def --settings flow/settings.tcl --stage floorplan

@@ -101,6 +101,7 @@ def read_lef(path):
     tokens = lef_tokens(path)
     macros = {}
     position = 0
+    min_spacing_obs = None
 
     def statement():
         nonlocal position
@@ -196,13 +197,78 @@ def read_lef(path):
                         if len(words) != 4 or words[2] != "BY":
                             raise ParseError(f"{path}: SIZE of {name} not understood")
                         macro["size"] = tuple(numbers([words[1], words[3]], f"SIZE of {name}"))
+        elif keyword == "USEMINSPACING":
+            words = statement()
+            if len(words) != 3 or words[1] != "OBS" or words[2] not in ("ON", "OFF"):
+                raise ParseError(f"{path}: '{' '.join(words)}' not understood")
+            min_spacing_obs = words[2]
         elif keyword in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
             statement()
         else:
             raise ParseError(f"{path}: {keyword} not understood; an abstract holds one MACRO")
     if len(macros) != 1:
         raise ParseError(f"{path}: {len(macros)} macros, one expected")
-    return next(iter(macros.items()))
+    name, macro = next(iter(macros.items()))
+    macro["min_spacing_obs"] = min_spacing_obs
+    return name, macro
+
+
+def wide_spacings(path):
+    text = re.sub(r'"[^"]*"', " ", re.sub(r"#[^\n]*", " ", read_text(path)))
+    spacings = {}
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        values = []
+        for statement in match.group(2).split(";"):
+            words = statement.split()
+            try:
+                if words[:1] == ["SPACING"]:
+                    values.append(float(words[1]))
+                elif words[:1] == ["SPACINGTABLE"]:
+                    rows = " ".join(words).split(" WIDTH ")[1:]
+                    if not rows:
+                        raise ParseError(f"{path}: spacing table of {match.group(1)} has no WIDTH row")
+                    for row in rows:
+                        values += [float(value) for value in row.split()[1:]]
+            except (ValueError, IndexError):
+                raise ParseError(f"{path}: spacing of {match.group(1)} not understood: {' '.join(words)}")
+        if values:
+            spacings[match.group(1)] = max(values)
+    if not spacings:
+        raise ParseError(f"{path}: no layer with a spacing")
+    return spacings
+
+
+def extent(kind, values):
+    if kind == "RECT":
+        return values
+    return [min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])]
+
+
+def nanometres(box):
+    return tuple(round(value * 1000) for value in box)
+
+
+def uncovered(region, rects):
+    # area of the region outside the rectangles and one place in it, slab by slab across x
+    xs = sorted({rect[side] for rect in region + rects for side in (0, 2)})
+    area = 0
+    place = None
+    for start, end in zip(xs, xs[1:]):
+        wanted = sorted((rect[1], rect[3]) for rect in region if rect[0] <= start and rect[2] >= end)
+        covered = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= start and rect[2] >= end)
+        for low, high in wanted:
+            reach = low
+            for cover_low, cover_high in covered:
+                if cover_high <= reach or cover_low >= high:
+                    continue
+                if cover_low > reach:
+                    area += (end - start) * (cover_low - reach)
+                    place = place or (start, reach)
+                reach = max(reach, cover_high)
+            if reach < high:
+                area += (end - start) * (high - reach)
+                place = place or (start, reach)
+    return area, place
 
 
 def def_design(path):
@@ -291,6 +357,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold an abstract LEF of the block to the L and the plan's pin sides.")
     parser.add_argument("lef", help="abstract LEF of the block")
     parser.add_argument("--def", dest="def_file", help="final DEF: the L from its DIEAREA, and its pins to compare")
+    parser.add_argument("--tech", required=True, help="technology LEF, for the spacing of each layer")
+    parser.add_argument("--top-signal-layer", default="M7")
     parser.add_argument("--plan", default=str(DOC_DIR / "plan.rst"))
     parser.add_argument("--interface", default=str(DOC_DIR / "interface.rst"))
     parser.add_argument("--supply-layer", default="M9")
@@ -378,6 +446,54 @@ def main():
                     notch_misses.append(f"pin {pin_name} has a {layer} shape in the notch")
         judge("notch clear", notch_misses,
               f"nothing in ({notch_x:.3f}, {notch_y:.3f}) to ({x1:.3f}, {y1:.3f}) on any layer")
+
+        # pin clearance: a pin's own layer is obstructed no nearer to it than the spacing that the layer asks
+        # next to wide metal, and readers are told to take obstructions at their width
+        spacings = wide_spacings(arguments.tech)
+        obstruction_boxes = {}
+        for layer, kind, values in macro["obstructions"]:
+            if layer != "OVERLAP":
+                obstruction_boxes.setdefault(layer, []).append(nanometres(extent(kind, values)))
+        clearance_misses = []
+        if macro["min_spacing_obs"] != "OFF":
+            clearance_misses.append(f"USEMINSPACING OBS is {macro['min_spacing_obs'] or 'not stated'}, not OFF")
+        clearances = {}
+        shape_count = 0
+        for pin_name, pin in sorted(macro["pins"].items()):
+            for layer, kind, values in pin["shapes"]:
+                if layer not in spacings:
+                    raise ParseError(f"{arguments.tech}: no spacing on {layer}, the layer of pin {pin_name}")
+                grow = round(spacings[layer] * 1000)
+                low_x, low_y, high_x, high_y = nanometres(extent(kind, values))
+                grown = (low_x - grow, low_y - grow, high_x + grow, high_y + grow)
+                clearances.setdefault(layer, []).append(grown)
+                shape_count += 1
+                for other in obstruction_boxes.get(layer, []):
+                    if min(grown[2], other[2]) > max(grown[0], other[0]) and min(grown[3], other[3]) > max(grown[1], other[1]):
+                        clearance_misses.append(f"{pin_name} has {layer} obstruction within {spacings[layer]:g} um")
+                        break
+        judge("pin clearance", clearance_misses,
+              f"{shape_count} pin shapes clear of their layer's obstruction by "
+              + ", ".join(f"{spacings[layer]:g} um on {layer}" for layer in sorted(clearances))
+              + "; USEMINSPACING OBS OFF")
+
+        # cover: every layer up to the top signal layer is obstructed over the whole L but for the
+        # pins' clearances
+        obstructed_layers = list(dict.fromkeys(layer for layer, kind, values in macro["obstructions"] if layer != "OVERLAP"))
+        cover_misses = []
+        if arguments.top_signal_layer in obstructed_layers:
+            cover_layers = obstructed_layers[:obstructed_layers.index(arguments.top_signal_layer) + 1]
+        else:
+            cover_layers = []
+            cover_misses.append(f"{arguments.top_signal_layer} is not obstructed")
+        arms = [nanometres((x0, y0, x1, notch_y)), nanometres((x0, notch_y, notch_x, y1))]
+        for layer in cover_layers:
+            area, place = uncovered(arms, obstruction_boxes[layer] + clearances.get(layer, []))
+            if area:
+                cover_misses.append(f"{layer} leaves {area / 1e6:.4f} um2 of the L open, first at "
+                                    f"({place[0] / 1000:.3f}, {place[1] / 1000:.3f})")
+        judge("layers covered", cover_misses,
+              f"{', '.join(cover_layers)} obstructed over the L but for the pins' clearances")
 
         # signal pins by side
         edges = {

@@ -61,7 +61,9 @@ step vt_mix_bad expect_failure 1 python3 scripts/vt_mix.py tests/cases/vt_mix_sl
 step vt_mix_unparsed expect_failure 2 python3 scripts/vt_mix.py tests/cases/vt_mix_unparsed.v
 step model_compare_bad expect_failure 1 python3 scripts/model_compare.py --tolerance 2 tests/cases/model_check_block.txt tests/cases/model_check_model_bad.txt
 step model_compare_unparsed expect_failure 2 python3 scripts/model_compare.py --tolerance 2 tests/cases/model_check_block.txt tests/cases/model_check_model_unparsed.txt
-step abstract_bad expect_failure 1 python3 scripts/abstract_check.py tests/cases/abstract_bad.lef
+tech_lef=${FLOW_HOME:?}/platforms/asap7/lef/asap7_tech_1x_201209.lef
+step abstract_bad expect_failure 1 python3 scripts/abstract_check.py tests/cases/abstract_bad.lef --tech "$tech_lef"
+step abstract_pin_covered expect_failure 1 python3 scripts/abstract_check.py tests/cases/abstract_pin_covered.lef --tech "$tech_lef"
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
