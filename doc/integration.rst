@@ -26,6 +26,13 @@ shared-buffer manager sits in the notch. Pins are on M4 and M5.
    * - South
      - ``xbar_*``, ``ctl_*``, ``scan_*``, both clocks and both resets
 
+The abstract LEF obstructs M1 to M7 over the whole L, and cuts each signal pin out of the obstruction on its
+own layer by the spacing that the layer needs next to wide metal (0.072 um on M4 and M5). It states
+``USEMINSPACING OBS OFF``, so a parent's router keeps that spacing from the obstruction and can enter a pin
+only on the pin itself. The L is given by a polygon on the OVERLAP layer, which the kit's technology LEF
+leaves commented out. A parent reads a copy of the technology LEF with that layer restored, as
+``make notch-route`` does.
+
 The supply pins ``VDD`` and ``VSS`` are on M9. M8 and M9 are the block's mesh, and the chip's bumps land on its
 M9 straps. Signals inside the block use M1 to M7, so the chip may route over the block on M8 and M9 only.
 

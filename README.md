@@ -63,6 +63,7 @@ before it.
 | `make signoff` | everything above from a clean checkout, the project's own checks and the sign-off command |
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
 | `make model-check` | times a parent of one Liberty view at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
+| `make notch-route` | routes a parent of one block with a flop on each of the 320 `deq_` pins through the abstract LEF, in `build/notch_route/`, and fails on a pin without access, global overflow, a router marker or an open |
 
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
 KLayout's Python module for the GDS merge, and the sign-off command `signoff`, which reads `signoff/mcs.toml` and the locked limits `signoff/mcs.limits.toml`.
@@ -76,7 +77,7 @@ Only its `SIGNOFF PASS` verdict counts as signed off.
 | `tb/`, `model/` | self-checking testbench and its reference model |
 | `constraints/` | constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, pins, placement, scan and later stages |
-| `parent/` | a parent netlist of one block and its constraints, for checking the timing views |
+| `parent/` | parent netlists of one block: one with constraints for checking the timing views, one routed to the notch pins through the abstract |
 | `scripts/` | the project's own checks (Vt mix, floorplan targets, scan shift, four-state reset, clock report) |
 | `signoff/` | sign-off configuration and pending list |
 | `doc/` | plan, interface specification, integration notes, design review |
