@@ -88,3 +88,4 @@ Records
    003_first_full_pass
    004_static_ir_and_signoff
    005_timing_models
+   006_notch_routing
