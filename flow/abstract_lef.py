@@ -267,8 +267,9 @@ def main():
         return "      RECT  " + " ".join(microns(value, dbu) for value in rect) + " ;"
 
     signal_pins = [(name, lines) for name, lines in pins if name not in (power, ground)]
-    out = [line for line in preamble if not line.split()[:1] == ["USEMINSPACING"]]
-    out.insert(next(index for index, line in enumerate(out) if line.split()[:1] == ["UNITS"]), "USEMINSPACING OBS OFF ;")
+    out = [line for line in preamble if line.split()[:1] != ["USEMINSPACING"]]
+    units = [index for index, line in enumerate(out) if line.split()[:1] == ["UNITS"]]
+    out.insert(units[0] if units else len(out), "USEMINSPACING OBS OFF ;")
     out += ["", f"MACRO {macro}"] + head
     for _, lines in signal_pins:
         out += lines
