@@ -122,13 +122,15 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BUILD_DIR)/7_eco.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# the abstract of the L, the netlist and the parasitics of each corner
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl flow/abstract_lef.py $(FLOW_COMMON) \
+# the abstract of the L, the netlist and the parasitics of each corner; the pins are cut out of the obstruction
+# by their layers' spacings from the technology LEF
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl flow/abstract_lef.py $(TECH_LEF) $(FLOW_COMMON) \
         $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/7_eco_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=slow VIEW=abstract ABSTRACT_LEF=$(BUILD_DIR)/7_eco_abstract.lef \
 	    SPEF_CORNERS='$(REPAIR_CORNERS)' $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
-	python3 flow/abstract_lef.py $(BUILD_DIR)/7_eco_abstract.lef --def $(BUILD_DIR)/7_eco.def --output $@
+	python3 flow/abstract_lef.py $(BUILD_DIR)/7_eco_abstract.lef --def $(BUILD_DIR)/7_eco.def --tech $(TECH_LEF) --output $@
 
 # timing models one corner a session, without the input drivers
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
@@ -176,6 +178,23 @@ model-check: $(foreach corner,$(REPAIR_CORNERS),$(MODEL_CHECK_DIR)/block_$(corne
 	    status=$$?; cat $(MODEL_CHECK_DIR)/compare.txt; exit $$status
 .PHONY: model-check
 
+# a parent routed to the block's notch pins through the abstract, with a stand-in for the buffer manager in the
+# notch; the kit's technology LEF leaves out the OVERLAP layer that the abstract states the L on, so the parent
+# reads a copy with it
+NOTCH_DIR := build/notch_route
+$(NOTCH_DIR)/asap7_tech_overlap.lef: $(TECH_LEF) parent/tech_lef.py
+	mkdir -p $(NOTCH_DIR)
+	python3 parent/tech_lef.py $< --output $@
+$(NOTCH_DIR)/notch_route.txt: THREADS := 4
+$(NOTCH_DIR)/notch_route.txt: $(NOTCH_DIR)/asap7_tech_overlap.lef $(VIEWS_DIR)/$(DESIGN_TOP).lef parent/notch_route.tcl \
+        parent/notch_parent.v flow/settings.tcl
+	OUTPUT_DIR=$(NOTCH_DIR) TECH_LEF=$< BLOCK_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef PARENT_NETLIST=parent/notch_parent.v \
+	    $(RUN_LAYOUT) -log $(NOTCH_DIR)/notch_route.log parent/notch_route.tcl > /dev/null
+notch-route: $(NOTCH_DIR)/notch_route.txt
+	cat $<
+	grep -q '^notch routing: clean$$' $<
+.PHONY: notch-route
+
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	DEF_FILE=$(BUILD_DIR)/$*.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/$*.picture.log 2>&1
@@ -212,7 +231,7 @@ vt-mix: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	python3 scripts/vt_mix.py $(BUILD_DIR)/$(FINAL_STAGE).def
 
 abstract: $(VIEWS_DIR)/$(DESIGN_TOP).lef
-	python3 scripts/abstract_check.py $< --def $(BUILD_DIR)/$(FINAL_STAGE).def
+	python3 scripts/abstract_check.py $< --def $(BUILD_DIR)/$(FINAL_STAGE).def --tech $(TECH_LEF)
 
 outline: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	python3 scripts/floorplan_check.py $(BUILD_DIR)/2_5_pins.def --settings flow/settings.tcl --stage floorplan
@@ -228,7 +247,7 @@ bumps: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/bump_sources.py
 # clock skew, insertion and clock-pin slew at each corner come with the final timing reports
 clock-reports: eco-reports
 
-own-checks: vt-mix outline abstract model-check scan-shift four-state clock-reports
+own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state clock-reports
 
 signoff: eco views own-checks
 	signoff run signoff/mcs.toml

@@ -71,6 +71,13 @@ L at the die boundary.
      - ``xbar_*``, ``ctl_*``, ``scan_*``, both clocks and both resets
      - 198
 
+The abstract LEF obstructs M1 to M7 over the whole L, and cuts each signal pin out of the obstruction on its
+own layer by the spacing that the layer needs next to wide metal (0.072 um on M4 and M5). It states
+``USEMINSPACING OBS OFF``, so a parent's router keeps that spacing from the obstruction and can enter a pin
+only on the pin itself. The L is given by a polygon on the OVERLAP layer, which the kit's technology LEF
+leaves commented out. A parent reads a copy of the technology LEF with that layer restored, as
+``make notch-route`` does.
+
 The block's signals use M1 to M7 over the whole L, and M8 and M9 carry its supply mesh, so the chip routes
 no signal over the L. The buffer manager in the notch must leave the routing channel along the notch edges
 free, as given under Notch halo.
@@ -150,7 +157,11 @@ there by up to 16 ps.
 Notch halo
 ----------
 
-@HALO@
+The buffer manager keeps its cells 2.16 um away from both notch edges. That strip is its routing channel to
+the 320 ``deq_`` pins, which are entered from the notch side on their own layer, M4 on the vertical edge and
+M5 on the horizontal one. ``make notch-route`` places a flip-flop for each ``deq_`` net in rows 2.16 um inside
+the notch and routes them through the abstract. In run 006 every pin had an access point and the route ended
+with no overflow, no router marker and no open.
 
 Reset and bring-up
 ------------------
