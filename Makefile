@@ -149,6 +149,14 @@ four-state:
 	mkdir -p $(OWN_DIR)
 	python3 scripts/four_state_check.py --work $(OWN_DIR)/four_state
 
+# the same runs against a drop FIFO that gives a parity notice from the RAM the arrival's pointer; the bench
+# must fail them on that pointer
+bench-bad-pointer:
+	mkdir -p $(OWN_DIR)
+	python3 scripts/four_state_check.py --rtl tests/cases/drop_fifo_error_pointer --work $(OWN_DIR)/bench_bad_pointer \
+	    > $(OWN_DIR)/bench_bad_pointer.txt; status=$$?; cat $(OWN_DIR)/bench_bad_pointer.txt; \
+	    [ $$status -eq 1 ] && grep -q '^four-state check FAILED: drops: ERROR .*deq_error 1 pointer' $(OWN_DIR)/bench_bad_pointer.txt
+
 scan-shift: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	mkdir -p $(OWN_DIR)
 	python3 scripts/scan_shift_check.py $(BUILD_DIR)/$(FINAL_STAGE).v --chains $(REPORTS_DIR)/scan_chains.txt \
@@ -179,4 +187,4 @@ signoff: eco views own-checks
 ci:
 	bash scripts/ci.sh
 
-.PHONY: four-state scan-shift vt-mix outline bumps clock-reports own-checks signoff ci
+.PHONY: four-state bench-bad-pointer scan-shift vt-mix outline bumps clock-reports own-checks signoff ci

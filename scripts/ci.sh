@@ -59,6 +59,7 @@ step floorplan_bad expect_failure 1 python3 scripts/floorplan_check.py tests/cas
 step floorplan_unparsed expect_failure 2 python3 scripts/floorplan_check.py tests/cases/floorplan_unparsed.def
 step vt_mix_bad expect_failure 1 python3 scripts/vt_mix.py tests/cases/vt_mix_slvt.v
 step vt_mix_unparsed expect_failure 2 python3 scripts/vt_mix.py tests/cases/vt_mix_unparsed.v
+step bench_bad_pointer make bench-bad-pointer
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -1,0 +1,1 @@
+../../../rtl/mcs_accept_arbiter.sv

@@ -1,0 +1,1 @@
+../../../rtl/mcs_control_core.sv

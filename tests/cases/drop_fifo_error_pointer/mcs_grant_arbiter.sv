@@ -1,0 +1,1 @@
+../../../rtl/mcs_grant_arbiter.sv

@@ -1,0 +1,1 @@
+../../../rtl/mcs_slot_counter.sv

@@ -1,0 +1,1 @@
+../../../rtl/mcs_sync.sv

@@ -1,0 +1,1 @@
+../../../rtl/mcs_xbar_out.sv
