@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, each time against the requirements and the plan alone.
 Every finding came with a concrete failing case. The table keeps each finding, its severity, the fix that
-was made in the plan or the interface specification, and the test or run that shows the fix. Bench runs are
-named by their ``+test=`` plusarg.
+was made in the plan or the interface specification, and the test or run that shows the fix. Findings made
+in verification after sign-off are kept in the same form. Bench runs are named by their ``+test=`` plusarg.
 
 First review
 ------------
@@ -140,6 +140,39 @@ Second review
      - The interface specification states the window, and the ``EMPTY`` register lets software drain an
        input before rewriting a group.
      - ``table`` (rewrite with a long queue behind, order rule checked), ``control`` (``EMPTY``).
+
+Findings after sign-off
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Error notice pointer untrusted and unchecked. The interface specification called the pointer of a
+       parity notice untrusted, and the bench took any pointer on such a notice, so a drop FIFO that gave the
+       notice another entry's pointer passed every run.
+     - minor
+     - The interface specification defines the pointer as bits 16:0 of the descriptor as it was checked, for
+       the buffer manager's error log and never to be freed. The model and the bench's buffer manager fail a
+       parity notice whose pointer is not that of a corrupted descriptor.
+     - ``drops`` (parity notices of heads, next descriptors and RAM entries on every input),
+       ``make bench-bad-pointer``, which must fail on ``tests/cases/drop_fifo_error_pointer/``.
+   * - T2
+     - Mutant survivors: drop FIFO error pointer, bypass at an advance edge, age gate reset term, clock-gate
+       enables. The default draw at sign-off left 4 of 30 and 4 of 20 survivors, answered in Verification
+       without a test or a proof.
+     - minor
+     - The two drop FIFO mutants are caught since T1. The bypass at an advance edge of input 1, the age gate's
+       reset term and ``landing_next[1]`` of the queue state are proved to change no output. Clock-gate
+       enables stuck at 1 are recorded as power only.
+     - Sign-off mutants at commit dc155f9, 28 of 30 and 17 of 20 caught. The proofs and the remaining
+       survivors are in Verification, section Survivors.
 
 Not reviewed
 ------------

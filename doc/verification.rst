@@ -6,7 +6,15 @@ model is cycle-exact wherever the specification fixes the timing, and the bench 
 ``xbar_valid``, ``xbar_input`` and every notice against it in every cycle. Control accesses cross between
 asynchronous clocks, so the bench keeps one copy of the model for each edge at which an access could take
 effect and drops each copy as soon as the pins contradict it. A buffer-manager model checks that every cell
-is finished exactly once, that cells of one queue leave in order and that no error pointer is ever freed.
+is finished exactly once, that cells of one queue leave in order, that every parity notice carries the pointer
+of a descriptor that was corrupted, and that no such pointer is ever freed.
+
+The model refills a queue as the interface specification gives it in section Queues. A read in cycle ``r``
+lands at the end of cycle ``r+2`` and is pending for its queue from cycle ``r`` until it lands, so an arrival
+for that queue in between is written to the RAM. The model of the earlier one-cycle refill still passed every
+run of the bench as it then stood on the current RTL, because a refill that lands one cycle later is seldom
+seen at the pins. The run of five corrupted RAM entries in ``drops`` is built so that it is, and that model
+now fails it.
 
 Runs
 ----
@@ -23,10 +31,14 @@ Runs
      - Heads first matched in iteration 2 and in iteration 3, back-to-back dequeues of one queue.
    * - ``enqueue``
      - An enqueue in every cycle of the slot into empty, head-only, head-and-next and RAM-backed queues, and
-       while the queue's refill read is pending.
+       while the queue's refill read is pending. Inputs 5 and 13, which enqueue in cycle 1, then send one cell a
+       slot behind a small backlog, so that the cell arrives while the refill read of cycle 0 is in flight, once
+       with the RAM part otherwise empty and once behind other RAM entries (at least 10 of each are required).
    * - ``drops``
      - Zero-bitmap groups in mid-traffic, parity errors through ``INJECT`` on heads, next descriptors and RAM
-       entries, and through every entry of the notice buffer.
+       entries, and through every entry of the notice buffer. Four and then five corrupted RAM entries behind a
+       head that leaves. With five, the good entry is read in cycle 7 of the next slot and its queue is not
+       matched in the slot after, which a one-cycle refill would have matched.
    * - ``table``
      - Table writes during saturation, forced table cycles, group rewrites in mid-traffic.
    * - ``full``
@@ -43,24 +55,112 @@ Runs
 
 Sign-off runs every run on the RTL, on the synthesized and the final netlists from random and all-ones
 starts, and under mutation. The four-state check (``scripts/four_state_check.py``) runs ``reset_both`` and
-``drops`` in four states and fails on any unknown control output after reset.
+``drops`` in four states and fails on any unknown control output after reset. ``make bench-bad-pointer`` runs
+the same two on the RTL with the drop FIFO of ``tests/cases/drop_fifo_error_pointer/``, which gives a parity
+notice from the RAM the pointer of the last arrival, and passes only when ``drops`` fails on that pointer.
 
-Coverage and mutants
---------------------
+Results
+-------
 
-The runs cover 99.6% of the RTL's lines and 99.5% of its branches. The one line not reached,
-``if (landing_next[1])`` in ``mcs_queue_state``, cannot be reached: a refill read is issued only while the next
-register is empty, and nothing fills that register before the read lands.
+The figures below come from ``signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants`` at
+commit dc155f9, the RTL of commit c2eec9a with the bench and model above.
 
-The default mutant draw catches 26 of 30 over all modules and 16 of 20 in control logic. The survivors change
-no output that the specification defines:
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-- two mutants of ``mcs_queue_drop_fifo`` change only the pointer of a parity-error notice, which the
-  specification calls untrusted;
-- clock-gate enables stuck at 1 cost power and change no output;
-- a bypass at an advance edge of input 1, which enqueues in cycle 5 and so never meets an advance;
-- the unreachable ``landing_next[1]`` logic above;
-- the reset term of the age gate, which the slot counter held at 7 in reset already opens.
+   * - Item
+     - Result
+     - Bar
+   * - Bench runs
+     - 12 of 12 passed
+     - every run
+   * - Simulated cycles per run
+     - 3,726 to 12,136
+     -
+   * - Simulation time, all runs
+     - 6.8 s
+     - 40 s
+   * - Line coverage
+     - 99.6% (534 of 536)
+     - 90%
+   * - Branch coverage
+     - 99.5% (208 of 209)
+     - 90%
+   * - Mutants, all modules
+     - 28 of 30 caught, 2 more proved equivalent
+     - 85%
+   * - Mutants, control logic
+     - 17 of 20 caught, 1 more proved equivalent
+     - 70%
+
+The draw at the previous sign-off caught 26 of 30 and 16 of 20. Since then the two drop FIFO mutants that
+survived it (4 and 110 there, 4 and 108 now) are caught by ``drops`` on the pointer of a parity notice.
+
+The line and branch not reached are ``if (landing_next[1])`` in ``mcs_queue_state`` and its assignment,
+which cannot be reached (see below).
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 11
+     - Head register clock gate of input 15, queue 0, enable stuck at 1.
+     - Power only.
+   * - 22
+     - Next register clock gate of input 9, queue 0, enable stuck at 1.
+     - Power only.
+   * - 92
+     - ``~rst_n`` stuck at 1 in the next register gate enable of input 15, queue 1, which opens the gate in
+       every cycle.
+     - Power only.
+   * - 96
+     - ``landing_good`` inverted in ``landing_next[1]`` of input 4, queue 1.
+     - Unreachable, proved below.
+   * - 97
+     - Reset term of the age gate of input 2, head 1, removed.
+     - No output can change, proved below.
+
+A gate that is always open clocks registers whose new values are read only where the design does not use
+them (a head pointer or residue while the head is empty, a next descriptor while the next register is
+empty), so only power changes. The bypass at an advance edge of input 1, a survivor of the previous draw, is
+not drawn now and is proved below.
+
+Line numbers below are those of commit c2eec9a.
+
+Bypass at an advance edge of input 1. In ``mcs_queue_state`` every signal of the leaving case (index 1) is
+used only through a selection on ``advance`` (lines 88 to 90, 138, 164, 165, 170, 177, 181 and 210), and
+``advance`` needs ``last_cycle`` (lines 50 and 52). Every ``bypass[1]`` term is ANDed with ``arrival``
+(line 80). In ``mcs_queue_manager`` an arrival needs ``entry_valid`` (line 77), registered from ``bus_hit``
+(line 62), which needs ``bus_input`` equal to the local input (line 49). The classifier registers
+``bus_valid`` from ``send`` and ``bus_input`` from ``slot_cycle - 2`` at every edge (``mcs_classifier`` lines
+279, 293 to 304). For input 1 the bus is therefore valid only in cycle 4 and the arrival only in cycle 5,
+because every slot counter has the same clock and reset and counts in step. Whenever ``advance`` is high,
+``bypass[1]`` is low with or without the mutant.
+
+``landing_next[1]``. A read is issued only for a queue whose head or next register is empty (line 55), and
+the next register is never full while the head is empty, because a leaving head takes the next descriptor
+and landings and arrivals fill the head first (lines 78, 82, 113 and 135). Nothing fills the next register
+while the read is in flight. In the read cycle the entry is still in the RAM part, so an arrival is written
+to the RAM (line 80). In the cycle after it the read is pending (line 80, ``mcs_queue_manager`` line 145),
+and no other read is issued until the landing (``mcs_queue_manager`` line 207). ``next_valid``, which is
+``head_taken[1]`` (line 69), is low at every landing, and ``landing_next[1]`` is always 0.
+
+Age gate reset term. Without it the age and level registers of ``mcs_request`` are written only at the
+cycle-7 edges (line 71). The level reaches the match only in cycle 0, out of reset and masked with
+``request_valid`` (``mcs_match`` lines 168 to 173), which is ``head_valid`` and is cleared by the reset. A head
+becomes valid only at an edge at which ``head_load`` is high (``mcs_queue_state`` lines 138 and 164). A load at
+a cycle-7 edge writes age 0 and ``level_new`` (lines 81 to 83). A load in cycles 0 to 6 sets ``loaded``, whose
+own reset is kept (lines 60 to 67), and the next cycle-7 edge writes age 1 and ``level_young`` (lines 85 to
+87). Either way the level is written before the first cycle 0 in which the head is valid, and from then on it
+depends only on the age since that load. The values left in these registers by a reset are never sampled, so
+no output changes under any inputs, a reset of one cycle included.
 
 Not checked by the bench
 ------------------------
@@ -68,9 +168,12 @@ Not checked by the bench
 - ``scan_out`` and the scan path, which ``scripts/scan_shift_check.py`` shifts on the netlist.
 - ``deq_pointer``, ``deq_last`` and ``deq_error`` while ``deq_valid`` is low, and ``xbar_input`` of unmatched
   outputs in cycle 0 (only its holding in cycles 1 to 7).
+- The exact cycle of a drop notice, only its order and the 24-cycle bound.
 - The exact 8-cycle wait before a forced table cycle, which looks the same at the pins as a later pick-up of
   the request by the core side.
 - ``EMPTY`` while a cell is between two registers, and the exact timing of the drop counters.
 - The order of drops found within two cycles of each other, which the specification leaves free.
 - Age saturation at 255 and threshold or ``INJECT`` writes that affect heads already in traffic.
-- ``QUEUES`` other than 3 in sign-off; the bench passed at 4 and 5 in scratch copies.
+- Core resets shorter than the specification's minimum of 4 cycles.
+- ``QUEUES`` other than 3 in sign-off; the bench passed at 4 and 5 in scratch copies before the refill change,
+  and has not been run at them since.
