@@ -64,6 +64,7 @@ step model_compare_unparsed expect_failure 2 python3 scripts/model_compare.py --
 tech_lef=${FLOW_HOME:?}/platforms/asap7/lef/asap7_tech_1x_201209.lef
 step abstract_bad expect_failure 1 python3 scripts/abstract_check.py tests/cases/abstract_bad.lef --tech "$tech_lef"
 step abstract_pin_covered expect_failure 1 python3 scripts/abstract_check.py tests/cases/abstract_pin_covered.lef --tech "$tech_lef"
+step bench_bad_pointer make bench-bad-pointer
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
