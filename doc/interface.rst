@@ -226,8 +226,10 @@ that edge (an advance, a read landing):
 3. Otherwise it is written to the RAM behind the queue's other RAM entries.
 
 Refill. When a queue's next-descriptor register (or its head) is empty and its RAM part is not, the queue
-manager reads the oldest RAM entry in the first cycle that has no enqueue write and no other read in
-flight, lowest queue number first. The read data is registered at the end of the following cycle and
+manager reads the oldest RAM entry in the first cycle that has no enqueue write, no other read in flight
+and at most two of the input's drop notices found and not yet presented, lowest queue number first. The
+last condition keeps the input's notice buffer from overflowing, since a read can add one drop and an
+arrival another before the next read. The read data is registered at the end of the following cycle and
 lands, after its parity check, at the end of the cycle after that: a read in cycle ``r`` lands at the end
 of cycle ``r+2`` and fills the head if it is empty, else the next-descriptor register. A read is in flight,
 and pending for its queue, from cycle ``r`` until it lands, so the next read is issued in cycle ``r+3`` at
