@@ -162,7 +162,8 @@ Findings after sign-off
        the buffer manager's error log and never to be freed. The model and the bench's buffer manager fail a
        parity notice whose pointer is not that of a corrupted descriptor.
      - ``drops`` (parity notices of heads, next descriptors and RAM entries on every input),
-       ``make bench-bad-pointer``, which must fail on ``tests/cases/drop_fifo_error_pointer/``.
+       ``make bench-bad-pointer``, which must fail on the RTL patched by
+       ``tests/cases/drop_fifo_error_pointer.patch``.
    * - T2
      - Mutant survivors: drop FIFO error pointer, bypass at an advance edge, age gate reset term, clock-gate
        enables. The default draw at sign-off left 4 of 30 and 4 of 20 survivors, answered in Verification
@@ -173,6 +174,45 @@ Findings after sign-off
        enables stuck at 1 are recorded as power only.
      - Sign-off mutants at commit dc155f9, 28 of 30 and 17 of 20 caught. The proofs and the remaining
        survivors are in Verification, section Survivors.
+   * - T3
+     - The RAMs' typical-only timing was derated by 1.10 and 0.90 at SS and FF alike, and their setup and hold
+       checks not at all. With the kit's flip-flop ratios (1.48 at SS, 0.71 at FF) the signed-off layout
+       missed setup by 63 ps on 112 endpoints, all from a descriptor RAM's read data through the parity check,
+       and hold at the RAM pins by 11 ps.
+     - serious
+     - Derates of 1.55 late and 0.67 early on the RAMs' delays, 1.65 on their setup and 1.63 on their hold
+       checks, at every corner and in both modes (plan, Derates of the RAMs). The queue manager registers
+       the read data before its parity check, and a read lands two cycles after it is issued.
+     - Run 007 (setup, hold and the views at SS and FF), ``enqueue`` and ``drops`` for the new refill timing.
+   * - T4
+     - The floorplan stage sized the L from the netlist's cell area on every run, so any later RTL change
+       moved the outline that the RTL freeze had fixed.
+     - minor
+     - The die and core polygons of the freeze are settings, drawn whatever the netlist. The floorplan check
+       holds the die to them and the utilization to 46% within one point.
+     - ``scripts/floorplan_check.py`` (frozen outline, utilization), the sign-off goal on the die area.
+   * - T5
+     - ``scan_en`` was held by case analysis in both modes and false-pathed for the repairs, so its
+       transition to every scan flip-flop and clock gate's test enable was timed nowhere, and its
+       port had no buffer.
+     - serious
+     - ``scan_en`` is free in ``shift``, timed from ``core_clk`` within the 10 ns period, and seen by the
+       repairs with a zero input delay. It has a port buffer of its own.
+     - Run 007 (shift mode at SS and FF, the port-buffer check of sign-off).
+   * - T6
+     - The abstract LEF obstructed the whole bounding box on every layer, so the buffer manager could not be
+       placed in the notch or reach the ``deq_`` pins. Freed of the notch, it still covered the pins on their
+       own layer and left no M4 track at the notch's vertical edge.
+     - serious
+     - The abstract covers only the L, states it by an OVERLAP polygon, and cuts each pin out of its layer's
+       obstruction by the wide-metal spacing.
+     - ``make abstract``, ``make notch-route`` (run 006).
+   * - T7
+     - The timing models left the 5% on-chip variation out of their clock-to-output and clock tree arcs, so a
+       parent timed the outputs up to 29 ps optimistic.
+     - serious
+     - The views scale those arcs by the cells' derates after the model is written.
+     - ``make model-check`` (run 005, every port group within 2 ps of the flat block at SS and FF).
 
 Not reviewed
 ------------
