@@ -187,8 +187,9 @@ The register is empty after reset. A transfer at the end of cycle ``t`` fills it
 
 Input ``i`` looks up its group in cycle ``k`` of the slot. In cycle ``k`` the lookup issues when the input
 register is full, the input's classified register is empty, and the cycle is not taken by a table access
-(see the rule of group table against lookup under `Registers`_). The input register is then empty from cycle ``k+1``. In cycle ``k+1`` the
-table returns the bitmap, and the descriptor enters the classified register at the end of that cycle.
+(see the rule of group table against lookup under `Registers`_). The input register is then empty from
+cycle ``k+1``. In cycle ``k+1`` the table returns the bitmap, and the descriptor enters the classified
+register at the end of that cycle.
 
 In cycle ``k+2`` the classified descriptor is dispatched:
 
