@@ -74,8 +74,17 @@ page give the paths, causes and fixes.
      - 0
      - 0
      - 9,941 cells, 7,405 macros
+   * - 007
+     - 2ae3373, RAM derates
+     - GDS, ECO, sign-off pass
+     - +51.0
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 10,119 cells, 7,405 macros
 
-Rows 003 and 004 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
+Rows 003, 004 and 007 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
 markers of the kit's deck.
 
 Records
@@ -89,3 +98,4 @@ Records
    004_static_ir_and_signoff
    005_timing_models
    006_notch_routing
+   007_ram_derates_and_scan_enable
