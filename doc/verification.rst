@@ -16,6 +16,16 @@ run of the bench as it then stood on the current RTL, because a refill that land
 seen at the pins. The run of five corrupted RAM entries in ``drops`` is built so that it is, and that model
 now fails it.
 
+The refill rule also holds a read while more than two of the input's drop notices are waiting, that is found at
+an earlier edge and not yet presented at the pins. The model counts a zero-bitmap drop from the edge that ends its
+dispatch cycle ``k+2``, where section Descriptor arrival drops it. The specification does not name that edge, and
+the RTL's notice buffer takes the notice two edges later, at the end of cycle ``k+4``. The difference cannot be
+seen, because neither count exceeds two in a cycle in which a read could be issued. An input gains at most one
+notice a slot from the classifier and one every third edge from a landing, and its notice port takes one from the
+buffer at every edge except the one that ends cycle 7, so the hold never acts on this RTL. The model counts the
+refills that it holds for notices and those issued with exactly two notices waiting. ``drops`` requires the second
+and prints the first, which was 0 in the run below.
+
 Runs
 ----
 
@@ -38,7 +48,11 @@ Runs
      - Zero-bitmap groups in mid-traffic, parity errors through ``INJECT`` on heads, next descriptors and RAM
        entries, and through every entry of the notice buffer. Four and then five corrupted RAM entries behind a
        head that leaves. With five, the good entry is read in cycle 7 of the next slot and its queue is not
-       matched in the slot after, which a one-cycle refill would have matched.
+       matched in the slot after, which a one-cycle refill would have matched. On inputs 0, 8, 3 and 13, seven
+       corrupted RAM entries and a good one behind a leaving cell while the input drops a zero-bitmap cell in every
+       slot, so that refills are issued with two notices waiting (at least 8 are required). On inputs 0 and 8 the
+       good entry is read in cycle 5 at that limit and lands in time for the next match. With the limit lowered to
+       one notice, in the model or in a copy of the RTL, the run fails at the first of these refills.
    * - ``table``
      - Table writes during saturation, forced table cycles, group rewrites in mid-traffic.
    * - ``full``
@@ -63,7 +77,7 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants`` at
-commit dc155f9, the RTL of commit c2eec9a with the bench and model above.
+commit c35aea7, the RTL of commit c2eec9a with the bench and model above.
 
 .. list-table::
    :header-rows: 1
@@ -76,10 +90,10 @@ commit dc155f9, the RTL of commit c2eec9a with the bench and model above.
      - 12 of 12 passed
      - every run
    * - Simulated cycles per run
-     - 3,726 to 12,136
+     - 3,726 to 15,616
      -
    * - Simulation time, all runs
-     - 6.8 s
+     - 7.2 s
      - 40 s
    * - Line coverage
      - 99.6% (534 of 536)
@@ -94,8 +108,8 @@ commit dc155f9, the RTL of commit c2eec9a with the bench and model above.
      - 17 of 20 caught, 1 more proved equivalent
      - 70%
 
-The draw at the previous sign-off caught 26 of 30 and 16 of 20. Since then the two drop FIFO mutants that
-survived it (4 and 110 there, 4 and 108 now) are caught by ``drops`` on the pointer of a parity notice.
+The draw and its verdicts are the same as at commit dc155f9. No drawn mutant touches the notice term of the
+refill read.
 
 The line and branch not reached are ``if (landing_next[1])`` in ``mcs_queue_state`` and its assignment,
 which cannot be reached (see below).
@@ -169,6 +183,8 @@ Not checked by the bench
 - ``deq_pointer``, ``deq_last`` and ``deq_error`` while ``deq_valid`` is low, and ``xbar_input`` of unmatched
   outputs in cycle 0 (only its holding in cycles 1 to 7).
 - The exact cycle of a drop notice, only its order and the 24-cycle bound.
+- A refill held by waiting drop notices, which this RTL never reaches. Only the limit is checked, a refill issued
+  with two notices waiting.
 - The exact 8-cycle wait before a forced table cycle, which looks the same at the pins as a later pick-up of
   the request by the core side.
 - ``EMPTY`` while a cell is between two registers, and the exact timing of the drop counters.
