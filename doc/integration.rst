@@ -103,7 +103,7 @@ figure assumes that the chip feeds them from a bump array over the block:
    * - Pad
      - 16 um, landing on the M9 straps of its rail below it
 
-Fed so, the drop on the workload is @IR_VDD@ on ``VDD`` and @IR_VSS@ on ``VSS``, against a limit of 3% of each
+Fed so, the drop on the workload is 2.11% on ``VDD`` and 1.81% on ``VSS``, against a limit of 3% of each
 supply. A sparser array raises the drop at the RAM rows along the north edge of the west arm and the south and
 east edges of the east arm, where most of the current is drawn.
 
@@ -123,7 +123,7 @@ The insertion delay from each pin to the register clock pins, with the block's o
      - FF min
      - FF max
    * - ``core_clk``
-     - 211 ps
+     - 212 ps
      - 301 ps
      - 123 ps
      - 178 ps
@@ -133,8 +133,8 @@ The insertion delay from each pin to the register clock pins, with the block's o
      - 60 ps
      - 75 ps
 
-The port budgets count from the clock arrival at one register near the mean arrival, 240 to 280 ps at SS and
-140 to 161 ps at FF for ``core_clk``, and 110 to 127 ps at SS and 61 to 71 ps at FF for ``cfg_clk`` (early to
+The port budgets count from the clock arrival at one register near the mean arrival, 238 to 283 ps at SS and
+139 to 163 ps at FF for ``core_clk``, and 110 to 127 ps at SS and 61 to 71 ps at FF for ``cfg_clk`` (early to
 late, from ``make model-check``). The chip's clock tree balances the neighbouring blocks' registers against
 these arrivals. ``cfg_clk`` and ``core_clk`` need no phase relation.
 
