@@ -83,8 +83,17 @@ page give the paths, causes and fixes.
      - 0
      - 0
      - 10,119 cells, 7,405 macros
+   * - 008
+     - a2ffc22, release 1.0, clean build
+     - GDS, ECO, views, sign-off and release pass
+     - +51.0
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 10,119 cells, 7,405 macros
 
-Rows 003, 004 and 007 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
+Rows 003, 004, 007 and 008 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
 markers of the kit's deck.
 
 Records
@@ -99,3 +108,4 @@ Records
    005_timing_models
    006_notch_routing
    007_ram_derates_and_scan_enable
+   008_release_1_0

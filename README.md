@@ -8,45 +8,80 @@ whose notch holds the shared-buffer manager.
 
 ![Routed layout](doc/images/mcs_routed.png)
 
-The picture is the routed layout after the ECO stage of run 004 (commit b513ddf), drawn by
-`flow/picture.tcl` and reduced to 640 pixels by ImageMagick. The 16 descriptor RAMs sit at the north edge of
-the west arm and the south and east edges of the east arm, and the four group-table macros at the west side
-of the elbow.
+The picture is the routed layout after the ECO stage of release 1.0, drawn by `flow/picture.tcl` and reduced
+to 640 pixels by ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and
+east edges of the east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: signed off.** `signoff run signoff/mcs.toml` on the layout built from commit b513ddf ended in
-`SIGNOFF PASS` with every check passed or not applicable, and the project's own checks passed on the same
-layout (run 004 in `runs/`). `make signoff` from a clean copy of commit a8ac7fa gave `SIGNOFF PASS` again, 29 checks passed with the record check. The RTL is frozen as of commit dbd0c66 with the outline given in the plan
-(bounding-box die area 53,617.5 um2). Power and IR drop are estimates, because the RAMs have typical-only
-Liberty and no layout in the kit.
+**Status: release 1.0, signed off.** `make signoff` on a clean checkout of commit a2ffc22 rebuilt every stage
+from synthesis to the views, ran the project's own checks and ended in `SIGNOFF PASS`, and `signoff run
+signoff/mcs.toml --release` on the same build ended in `SIGNOFF PASS` with nothing pending (run 008 in
+`runs/`). Since the first sign-off the RAMs carry derates taken from the kit's flip-flop ratios, which led
+to registering the refill read data in the RTL, `scan_en` is timed in the shift mode, and the outline frozen
+at the RTL freeze (bounding box 53,617.5 um2) is drawn from the settings (run 007). Figures that rest on the
+RAMs' typical-only models are estimates.
 
 ## Targets
 
-Figures come from run 004 (commit b513ddf), sign-off's own figures unless the row names a project script.
+Figures come from the sign-off run of release 1.0 (run 008), sign-off's own figures unless the row names a
+project script.
 
 | Target (specification) | Measured | State |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 800 MHz | +42.1 ps WNS (func), +1,023 ps (shift) | met |
-| Hold at SS and FF | +37.5 ps at SS, +14.1 ps at FF, both modes | met |
-| No SLVT instance, clock tree, tie and filler cells included | 0 SLVT (`scripts/vt_mix.py` on the ECO layout) | met |
-| At least 30% RVT standard cells | 97.7% of 67,504 cells, taps and fill apart (`scripts/vt_mix.py`) | met |
-| Static IR drop at most 3% on VDD and VSS | 1.61% VDD, 1.81% VSS, bumps every 43.2 um per rail | met (estimate) |
-| One match per 8 cycles under the workload | `match_interval_cycles` 8 | met |
-| Match latency within 9 cycles | `match_latency_cycles` 8 | met |
-| About 50,000 placed instances, 20 macros | 67,504 cells, 6,110 taps, 20 macros at `QUEUES` = 3, the nearest allowed value | as near as the range allows |
-| 46% utilization of the L at the floorplan | 45.96% (`scripts/floorplan_check.py`) | met |
-| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 11,505 flops, shifted on the netlist (`scripts/scan_shift_check.py`) | met |
-| Clock tree | core_clk skew 23 ps, insertion 258 ps at SS, clock-pin slew 34 ps | met |
-| DRC, LVS, routing | 0 violations beyond the kit's stock markers, LVS clean, 0 router violations | met |
-| Coverage and mutants | 99.6% lines, 99.5% branches; 26 of 30 and 16 of 20 mutants caught | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 800 MHz, RAM derates of the plan | +51.0 ps WNS (func), +1,037 ps (shift) | met (RAM paths estimates) |
+| Hold at SS and FF, both modes | +40.7 ps at SS, +13.9 ps at FF | met |
+| Port budgets, drivers and loads of the specification | timed in both modes, `sdc` and `constrained` passed | met |
+| `scan_en` timed to every scan flip-flop and clock gate | shift mode at SS and FF, port buffered | met |
+| No SLVT instance, clock tree, tie and filler cells included | 0 SLVT (`scripts/vt_mix.py`, `mcs_top_vt_mix.txt`) | met |
+| At least 30% RVT standard cells | 97.4% of 67,419 cells, taps and fill apart (`scripts/vt_mix.py`) | met |
+| Static IR drop at most 3% on VDD and VSS | 2.11% VDD, 1.81% VSS, bumps every 43.2 um per rail | met (estimate) |
+| Power on the workload, typical corner | 119.5 mW, 109.7 mW of it in the 20 RAMs | estimate |
+| One match per 8 cycles under the workload | `bench_match_interval_cycles` 8 | met |
+| Match latency within 9 cycles | `bench_match_latency_cycles` 8 | met |
+| Outline of the RTL freeze | die area 53,617.5 um2 (goal 53,617 to 53,618); floorplan check on the frozen polygons | met |
+| 46% utilization of the L at the floorplan | 45.91% (`scripts/floorplan_check.py`) | met |
+| About 50,000 placed instances, 20 macros | 67,419 cells, 6,110 taps, 20 macros at `QUEUES` = 3, the nearest allowed value | as near as the range allows |
+| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,113 flops, shifted on the netlist (`scripts/scan_shift_check.py`) | met |
+| Clock tree | core_clk skew 26 ps, mean insertion 261 ps at SS, clock-pin slew 26 ps at TT | met |
+| DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean, 0 router violations | met |
+| Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 mutants caught | met |
+| Hand-off views | GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF, SDC of each mode, Vt-mix report; abstract and models checked (`make abstract`, `make model-check`, `make notch-route`) | met |
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
-Open items, none of which the sign-off command judges:
+## Open items
 
+None of these is judged by the sign-off command.
+
+- Estimates. The kit has the RAMs as typical Liberty and LEF only. Their timing at SS and FF rests on derates
+  taken from the kit's flip-flops (plan, Derates of the RAMs), and power and static IR drop rest on their
+  typical power and the specification's 3 and 4 mW per macro. The GDS holds the RAMs as empty cells, which
+  DRC and LVS see as black boxes at their pins.
+- The placed instance count, 67,419 standard cells and 6,110 taps, is above the planned 50,000 at the
+  smallest allowed `QUEUES` (3).
+- Mutant survivors: 2 of 30 in the all-modules draw and 3 of 20 in control logic. Two are proved to change no
+  output (the unreachable `landing_next[1]` case and the age gate's reset term), and three change only power
+  (clock-gate enables held open). `doc/verification.rst` gives the proofs.
+- The refill's hold while more than two drop notices wait never acts on this RTL (proved by induction on the
+  queue manager, a proof not kept in the repository), so the bench checks only the limit.
+- The bench has not been run at `QUEUES` of 4 or 5 since the refill change.
+- The timing views match the flat block within 2 ps at every port group, but are pessimistic by up to 16 ps at
+  the outputs, where the block takes a reconvergence credit that a model cannot.
+- Pin access through the abstract was routed from a parent only at the 320 notch pins, without DRC or LVS of
+  the parent and block together.
 - The router's own check marks the 640 pins on the notch edges (DRT-9950); sign-off's routing check finds no
   violation there.
-- Four mutant survivors of the default draw change no output that the specification defines (see
-  `doc/verification.rst`).
+
+## Release 1.0
+
+Release 1.0 is the block as handed to chip integration:
+
+- the RTL with the registered refill read data, its reference model and testbench (12 runs);
+- constraints for the `func` and `shift` modes, with the RAM derates and `scan_en` timed in shift;
+- the flow from synthesis to the ECO stage on the frozen L, and the views of `make views`: GDS, the abstract
+  LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the SDC of each mode and the Vt-mix
+  report;
+- the project's own checks of the layout and the views (`make own-checks`);
+- the plan, the interface specification, the integration notes, the design review and the run records.
 
 ## Building
 
@@ -57,17 +92,18 @@ before it.
 |---|---|
 | `make ci` | the test command: RTL checks, bench and mutants, the flow through placement, equivalence, early sign-off and the project's own checks |
 | `make synth` | synthesized netlist |
-| `make floorplan` | L outline, macros, taps and scan swap, power grid, pins |
+| `make floorplan` | the frozen L, macros, taps and scan swap, power grid, pins |
 | `make place` | global placement with scan stitching, detailed placement, placed timing and picture |
 | `make eco views` | clock tree, routing, fill, final database and GDS, ECO stage, then the hand-off views: GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the SDC of each mode and the Vt-mix report in `build/mcs/views/` |
+| `make own-checks` | Vt mix, floorplan and outline, abstract, timing views against the block, parent routing to the notch pins, scan shift, four-state reset, clock reports |
 | `make signoff` | everything above from a clean checkout, the project's own checks and the sign-off command |
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
 | `make model-check` | times a parent of one Liberty view at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
 | `make notch-route` | routes a parent of one block with a flop on each of the 320 `deq_` pins through the abstract LEF, in `build/notch_route/`, and fails on a pin without access, global overflow, a router marker or an open |
 
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
-KLayout's Python module for the GDS merge, and the sign-off command `signoff`, which reads `signoff/mcs.toml` and the locked limits `signoff/mcs.limits.toml`.
-Only its `SIGNOFF PASS` verdict counts as signed off.
+KLayout's Python module for the GDS merge, and the sign-off command `signoff`, which reads `signoff/mcs.toml`
+and the locked limits `signoff/mcs.limits.toml`. Only its `SIGNOFF PASS` verdict counts as signed off.
 
 ## Contents
 
@@ -75,10 +111,12 @@ Only its `SIGNOFF PASS` verdict counts as signed off.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `models/` holds the macros' simulation models |
 | `tb/`, `model/` | self-checking testbench and its reference model |
-| `constraints/` | constraints by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, pins, placement, scan and later stages |
+| `constraints/` | constraints by mode (`func`, `shift`), for the flow's repairs and for the views |
+| `flow/` | floorplan, power grid, pins, placement, scan and later stages, the views |
 | `parent/` | parent netlists of one block: one with constraints for checking the timing views, one routed to the notch pins through the abstract |
-| `scripts/` | the project's own checks (Vt mix, floorplan targets, scan shift, four-state reset, clock report) |
-| `signoff/` | sign-off configuration and pending list |
-| `doc/` | plan, interface specification, integration notes, design review |
+| `scripts/` | the project's own checks (Vt mix, floorplan targets, abstract, timing views, scan shift, four-state reset, clock report) |
+| `tests/cases/` | bad inputs on which each own check must fail |
+| `signoff/` | sign-off configuration and limits |
+| `doc/` | plan, interface specification, integration notes, design review, verification notes |
 | `runs/` | table and records of the runs |
+| `tools/` | the tools' make include and scripts, their versions and which tool runs each step |
