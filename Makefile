@@ -214,6 +214,20 @@ versions:
 
 include tools/equiv.mk
 
+# ECO 1: the change's RTL, model and bench are patches applied to a copy of the 1.0 sources, which is then
+# synthesized as the reference netlist of the change
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+eco1-src: $(ECO_SRC)/applied
+.PHONY: eco1-src
+
 # the project's own checks of the final layout, beside the sign-off command
 FINAL_STAGE := 7_eco
 OWN_DIR := $(BUILD_DIR)/own
