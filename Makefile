@@ -16,6 +16,8 @@ TIMING_CORNERS ?= slow
 FLOW_SDC_FILE ?= constraints/mcs_flow.sdc
 VIEWS_SDC_FILE ?= constraints/mcs_views.sdc
 REPAIR_CORNERS ?= slow fast
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
 SCAN_SWAP_TCL ?= $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH_TCL ?= $(wildcard flow/scan_stitch.tcl)
 
@@ -28,7 +30,7 @@ export SYNTH_NETLIST SCAN_SWAP_TCL SCAN_STITCH_TCL
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/util.tcl
 
-.PHONY: synth floorplan place cts route final gds eco eco-reports views reports ci-flow clean versions
+.PHONY: synth floorplan place cts route final gds eco eco-reports eco1 eco1-reports views reports ci-flow clean versions
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -40,6 +42,7 @@ route: $(BUILD_DIR)/5_2_drt.odb $(BUILD_DIR)/5_2_drt.png
 final: $(BUILD_DIR)/6_final.odb reports gds
 gds: $(BUILD_DIR)/6_final.gds
 eco: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds eco-reports
+eco1: $(BUILD_DIR)/8_eco1.odb $(BUILD_DIR)/8_eco1.gds eco1-reports $(ECO_DIR)/synth.v
 
 $(BUILD_DIR) $(REPORTS_DIR) $(LOGS_DIR):
 	mkdir -p $@
@@ -74,6 +77,10 @@ $(eval $(call stage,6_final,final,$(BUILD_DIR)/6_1_fill.odb,$(CONSTRAINTS),$(BUI
 $(eval $(call stage,7_eco,eco,$(BUILD_DIR)/6_final.odb,$(CONSTRAINTS) $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef),\
     $(BUILT) OUTPUT_NETLIST=$(BUILD_DIR)/7_eco.v))
 
+# ECO 1 on the routed 1.0 database: new gates in the changed registers' next-state cones only
+$(eval $(call stage,8_eco1,eco1,$(BUILD_DIR)/7_eco.odb,$(CONSTRAINTS) eco/rtl.patch \
+    $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/7_eco_$(corner).spef),$(BUILT) OUTPUT_NETLIST=$(BUILD_DIR)/8_eco1.v))
+
 # parasitics and timing of a routed database, one session for each corner and mode, as sign-off times it
 MODES := func shift
 MODE_SDC_func := $(SDC_FILE)
@@ -92,9 +99,10 @@ $(REPORTS_DIR)/$(1)_$(2)_$(3).txt: $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1)_$(3).
 	INPUT_DB=$(BUILD_DIR)/$(1).odb SPEF_FILE=$(BUILD_DIR)/$(1)_$(3).spef SDC_FILE=$(MODE_SDC_$(2)) TIMING_CORNERS=$(3) \
 	    MODE=$(2) OUTPUT_REPORT=$$@ $(RUN_LAYOUT) -log $(LOGS_DIR)/$(1)_$(2)_$(3).report.log flow/report.tcl > /dev/null
 endef
-$(foreach stage,6_final 7_eco,$(foreach corner,$(REPAIR_CORNERS),$(eval $(call corner_spef,$(stage),$(corner)))\
+$(foreach stage,6_final 7_eco 8_eco1,$(foreach corner,$(REPAIR_CORNERS),$(eval $(call corner_spef,$(stage),$(corner)))\
     $(foreach mode,$(MODES),$(eval $(call corner_report,$(stage),$(mode),$(corner))))))
 eco-reports: $(foreach corner,$(REPAIR_CORNERS),$(foreach mode,$(MODES),$(REPORTS_DIR)/7_eco_$(mode)_$(corner).txt))
+eco1-reports: $(foreach corner,$(REPAIR_CORNERS),$(foreach mode,$(MODES),$(REPORTS_DIR)/8_eco1_$(mode)_$(corner).txt))
 
 # the layout's DEF merged with the cells' GDS by the platform's layer map; the kit has no layout of the RAMs,
 # which stay empty cells
@@ -216,8 +224,6 @@ include tools/equiv.mk
 
 # ECO 1: the change's RTL, model and bench are patches applied to a copy of the 1.0 sources, which is then
 # synthesized as the reference netlist of the change
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 	rm -rf $(ECO_SRC)
@@ -226,7 +232,14 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 eco1-src: $(ECO_SRC)/applied
-.PHONY: eco1-src
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+$(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(CONSTRAINTS) flow/settings.tcl $(SYNTHESIS_SCRIPT)
+	mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	RTL_FILES='$(ECO_RTL_FILES)' SYNTH_NETLIST=$@ REPORTS_DIR=$(ECO_DIR)/reports \
+	/usr/bin/time -f "%e s, %M kB" -o $(ECO_DIR)/logs/1_synth.time \
+	    $(RUN_SYNTHESIS) > $(ECO_DIR)/logs/1_synth.log 2>&1
+eco1-synth: $(ECO_DIR)/synth.v
+.PHONY: eco1-src eco1-synth
 
 # the project's own checks of the final layout, beside the sign-off command
 FINAL_STAGE := 7_eco

@@ -5,3 +5,28 @@ design = "eco/design.json"
 synth = "build/eco1/synth.v"
 def = "build/mcs/8_eco1.def"
 gds = "build/mcs/8_eco1.gds"
+
+# the routed 1.0 database is the start: ports, pins, outline, clock tree, placement and the M8/M9 supply mesh
+# stay as they are
+[frozen]
+start = "build/mcs/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+
+# bounds from the patch's gate list before the run: 88 gates in the changed cones, up to 12 repair buffers,
+# nothing of 1.0 removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
