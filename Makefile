@@ -17,6 +17,8 @@ FLOW_SDC_FILE ?= constraints/mcs_flow.sdc
 VIEWS_SDC_FILE ?= constraints/mcs_views.sdc
 REPAIR_CORNERS ?= slow fast
 ECO_DIR := build/eco1
+# the released layout, which the views and the own checks are made from
+RELEASE_STAGE ?= 8_eco1
 ECO_SRC := $(ECO_DIR)/src
 SCAN_SWAP_TCL ?= $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH_TCL ?= $(wildcard flow/scan_stitch.tcl)
@@ -126,34 +128,34 @@ views: $(VIEW_TARGETS)
 	    if [ -s $$file ]; then ls -l $$file; else echo "views: $$file is missing"; exit 1; fi; \
 	done
 
-$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BUILD_DIR)/7_eco.gds
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BUILD_DIR)/$(RELEASE_STAGE).gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # the abstract of the L, the netlist and the parasitics of each corner; the pins are cut out of the obstruction
 # by their layers' spacings from the technology LEF
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl flow/abstract_lef.py $(TECH_LEF) $(FLOW_COMMON) \
-        $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/7_eco_$(corner).spef)
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/$(RELEASE_STAGE).odb flow/views.tcl flow/abstract_lef.py $(TECH_LEF) $(FLOW_COMMON) \
+        $(foreach corner,$(REPAIR_CORNERS),$(BUILD_DIR)/$(RELEASE_STAGE)_$(corner).spef)
 	mkdir -p $(VIEWS_DIR)
-	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=slow VIEW=abstract ABSTRACT_LEF=$(BUILD_DIR)/7_eco_abstract.lef \
+	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=slow VIEW=abstract ABSTRACT_LEF=$(BUILD_DIR)/$(RELEASE_STAGE)_abstract.lef \
 	    SPEF_CORNERS='$(REPAIR_CORNERS)' $(RUN_LAYOUT) -log $(LOGS_DIR)/views_abstract.log flow/views.tcl > /dev/null
-	python3 flow/abstract_lef.py $(BUILD_DIR)/7_eco_abstract.lef --def $(BUILD_DIR)/7_eco.def --tech $(TECH_LEF) --output $@
+	python3 flow/abstract_lef.py $(BUILD_DIR)/$(RELEASE_STAGE)_abstract.lef --def $(BUILD_DIR)/$(RELEASE_STAGE).def --tech $(TECH_LEF) --output $@
 
 # timing models one corner a session, without the input drivers
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/$(RELEASE_STAGE).odb $(BUILD_DIR)/$(RELEASE_STAGE)_%.spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC_FILE) TIMING_CORNERS=$* VIEW=timing \
-	    SPEF_FILE=$(BUILD_DIR)/7_eco_$*.spef $(RUN_LAYOUT) -log $(LOGS_DIR)/views_$*.log flow/views.tcl > /dev/null
+	    SPEF_FILE=$(BUILD_DIR)/$(RELEASE_STAGE)_$*.spef $(RUN_LAYOUT) -log $(LOGS_DIR)/views_$*.log flow/views.tcl > /dev/null
 
 # the SDC of each mode, written at the slow corner and read back alone on the views' netlist and parasitics
 # (written with the abstract) at each corner: every name must match, nothing may be sourced, and the slow
 # corner must give the writer's slacks
 VIEW_SDC_CORNER := slow
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/7_eco.odb $(VIEWS_DIR)/$(DESIGN_TOP).lef flow/views.tcl flow/sdc_readback.tcl \
-        $(SDC_READBACK_SCRIPT) $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/7_eco_$(VIEW_SDC_CORNER).spef
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/$(RELEASE_STAGE).odb $(VIEWS_DIR)/$(DESIGN_TOP).lef flow/views.tcl flow/sdc_readback.tcl \
+        $(SDC_READBACK_SCRIPT) $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/$(RELEASE_STAGE)_$(VIEW_SDC_CORNER).spef
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(MODE_SDC_$*) TIMING_CORNERS=$(VIEW_SDC_CORNER) VIEW=sdc MODE=$* \
-	    SPEF_FILE=$(BUILD_DIR)/7_eco_$(VIEW_SDC_CORNER).spef SLACK_FILE=$(LOGS_DIR)/views_$*.slack \
+	    SPEF_FILE=$(BUILD_DIR)/$(RELEASE_STAGE)_$(VIEW_SDC_CORNER).spef SLACK_FILE=$(LOGS_DIR)/views_$*.slack \
 	    $(RUN_LAYOUT) -log $(LOGS_DIR)/views_$*.log flow/views.tcl > /dev/null
 	for corner in $(REPAIR_CORNERS); do \
 	    SYNTH_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v SPEF_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef SDC_FILE=$@ \
@@ -162,19 +164,19 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/7_eco.odb $(VIEWS_DIR)/$(DESIGN_T
 	done
 	if grep -nE '^[[:space:]]*source([[:space:]]|$$)' $@; then echo "$@ sources another file"; exit 1; fi
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_vt_mix.txt: $(BUILD_DIR)/7_eco.odb scripts/vt_mix.py
+$(VIEWS_DIR)/$(DESIGN_TOP)_vt_mix.txt: $(BUILD_DIR)/$(RELEASE_STAGE).odb scripts/vt_mix.py
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/vt_mix.py $(BUILD_DIR)/7_eco.def --report $@
+	python3 scripts/vt_mix.py $(BUILD_DIR)/$(RELEASE_STAGE).def --report $@
 
 # timing models against the block: worst slack of each port group through a parent of one model and
 # through the flat layout, each corner and side in a session of its own
 MODEL_CHECK_DIR := $(BUILD_DIR)/model_check
 MODEL_TOLERANCE := 2
 PARENT_FILES := parent/mcs_parent.v parent/mcs_parent.sdc
-$(MODEL_CHECK_DIR)/block_%.txt: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_%.spef flow/model_check.tcl $(FLOW_COMMON) \
+$(MODEL_CHECK_DIR)/block_%.txt: $(BUILD_DIR)/$(RELEASE_STAGE).odb $(BUILD_DIR)/$(RELEASE_STAGE)_%.spef flow/model_check.tcl $(FLOW_COMMON) \
         $(CONSTRAINTS)
 	mkdir -p $(MODEL_CHECK_DIR)
-	SIDE=block INPUT_DB=$< SPEF_FILE=$(BUILD_DIR)/7_eco_$*.spef TIMING_CORNERS=$* OUTPUT_TABLE=$@ \
+	SIDE=block INPUT_DB=$< SPEF_FILE=$(BUILD_DIR)/$(RELEASE_STAGE)_$*.spef TIMING_CORNERS=$* OUTPUT_TABLE=$@ \
 	    $(RUN_LAYOUT) -log $(LOGS_DIR)/model_check_block_$*.log flow/model_check.tcl > /dev/null
 $(MODEL_CHECK_DIR)/model_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(MODEL_CHECK_DIR)/block_%.txt $(PARENT_FILES) \
         flow/model_check.tcl flow/settings.tcl
@@ -242,12 +244,14 @@ eco1-synth: $(ECO_DIR)/synth.v
 .PHONY: eco1-src eco1-synth
 
 # the project's own checks of the final layout, beside the sign-off command
-FINAL_STAGE := 7_eco
+FINAL_STAGE := $(RELEASE_STAGE)
 OWN_DIR := $(BUILD_DIR)/own
 
-four-state:
+# the release's RTL, model and bench: the ECO copy
+RELEASE_DESIGN := $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco/design.json,design.json)
+four-state: $(if $(filter 8_eco1,$(RELEASE_STAGE)),$(ECO_SRC)/applied)
 	mkdir -p $(OWN_DIR)
-	python3 scripts/four_state_check.py --work $(OWN_DIR)/four_state
+	python3 scripts/four_state_check.py --design $(RELEASE_DESIGN) --work $(OWN_DIR)/four_state
 
 # the same runs against a drop FIFO that gives a parity notice from the RAM the arrival's pointer; the bench
 # must fail them on that pointer
@@ -283,12 +287,13 @@ bumps: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/bump_sources.py
 	    > signoff/mcs.bumps.toml
 
 # clock skew, insertion and clock-pin slew at each corner come with the final timing reports
-clock-reports: eco-reports
+clock-reports: $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco1-reports,eco-reports)
 
 own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state clock-reports
 
-signoff: eco views own-checks
+signoff: eco eco1 views own-checks
 	signoff run signoff/mcs.toml
+	signoff run signoff/mcs_eco1.toml
 
 ci:
 	bash scripts/ci.sh

@@ -131,7 +131,7 @@ proc add_gate {name master inputs anchor} {
     foreach {pin net} $inputs {
         [$inst findITerm $pin] connect $net
     }
-    set output [odb::dbNet_create $::block eco1_$name]
+    set output [odb::dbNet_create $::block eco1_${name}_out]
     [$inst findITerm Y] connect $output
     $inst setLocation {*}[$anchor getLocation]
     $inst setPlacementStatus PLACED

@@ -47,6 +47,7 @@ def cell_libraries():
 
 def main():
     parser = argparse.ArgumentParser(description="bench runs of the RTL in four states; no control output may be unknown after reset")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json", help="design description")
     parser.add_argument("--rtl", type=Path, help="folder that replaces rtl/ for every design file")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "tb" / "four_state")
     parser.add_argument("--timeout", type=int, default=600)
@@ -56,7 +57,7 @@ def main():
     if not template:
         fail("FOUR_STATE_SIMULATE is not set; tools/tools.mk gives the simulator command")
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(options.design.read_text())
     bench = design["bench"]
     sources = design_files(design, options.rtl) + macro_models() + [ROOT / name for name in bench["files"]]
     for path in sources:
