@@ -209,6 +209,14 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	DEF_FILE=$(BUILD_DIR)/$*.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/$*.picture.log 2>&1
 
+# the new cells of ECO 1 highlighted beside the counters; selection needs the viewer, drawn off screen
+$(BUILD_DIR)/8_eco1_cells.png: $(BUILD_DIR)/8_eco1.odb flow/picture_eco1.tcl
+	echo 'source flow/picture_eco1.tcl; exit' > $(BUILD_DIR)/picture_eco1_run.tcl
+	DEF_FILE=$(BUILD_DIR)/8_eco1.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash $(BUILD_DIR)/picture_eco1_run.tcl > $(LOGS_DIR)/8_eco1_cells.picture.log 2>&1
+pictures: $(BUILD_DIR)/$(RELEASE_STAGE).png $(BUILD_DIR)/8_eco1_cells.png
+.PHONY: pictures
+
 # constraints in both modes, endpoints, macros and supplies on the placed database
 ci-flow: $(BUILD_DIR)/3_1_global.odb flow/check.tcl $(CHECK_SCRIPT) $(CONSTRAINTS)
 	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
@@ -289,7 +297,11 @@ bumps: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/bump_sources.py
 # clock skew, insertion and clock-pin slew at each corner come with the final timing reports
 clock-reports: $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco1-reports,eco-reports)
 
-own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state clock-reports
+# the routed 1.0 database, which ECO 1 starts from, rebuilds bit for bit; the checksum is that of release 1.0
+release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb
+	sha256sum -c runs/release_1_0.sha256
+
+own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state clock-reports release-1.0-rebuilt
 
 signoff: eco eco1 views own-checks
 	signoff run signoff/mcs.toml
@@ -298,4 +310,4 @@ signoff: eco eco1 views own-checks
 ci:
 	bash scripts/ci.sh
 
-.PHONY: four-state bench-bad-pointer scan-shift vt-mix outline abstract bumps clock-reports own-checks signoff ci
+.PHONY: four-state bench-bad-pointer scan-shift vt-mix outline abstract bumps clock-reports release-1.0-rebuilt own-checks signoff ci

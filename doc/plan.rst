@@ -370,3 +370,88 @@ the outline is then to be derived again rather than kept.
      - 53,617.5 um2
    * - Core area of the L
      - 36,175.5 um2
+
+Release 1.1: ECO 1
+------------------
+
+Release 1.0 stays frozen, and ``make`` rebuilds its routed database bit for bit. ECO 1 is the first change
+after it, made on that routed database and released as 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - ``ZERO_DROPS`` (0x404), ``PARITY_DROPS`` (0x405)
+     - read only, free-running
+     - cleared by a read, at the edge that captures the read data
+   * - ``THRESHOLDS`` (0x401) reset value
+     - 0x00401004 (T1 4, T2 16, T3 64 slots)
+     - 0x00200802 (T1 2, T2 8, T3 32 slots)
+
+The RTL, model and testbench changes are patches in ``eco/``. ``make eco1-src`` applies them to a copy of the
+1.0 sources in ``build/eco1/src``, which ``eco/design.json`` describes, and the copy is synthesized as the
+reference netlist of the change (``build/eco1/synth.v``). Sign-off of 1.1 reads ``signoff/mcs_eco1.toml``,
+which shares the locked limits, the bump file and ``signoff/mcs.common.toml`` with the 1.0 configuration.
+
+Patch
+~~~~~
+
+No flip-flop is added, so the scan chains and the clock tree stay as built. The clear is the executing cycle of
+a register read of 0x404 or 0x405, the cycle whose edge loads ``core_rdata``. At that edge a counter loads the
+increment of the same edge alone, so a drop is never lost between the value read and the new count. The
+patch is placed between each changed register's old next state and its D pin, because the old next state
+already holds the count plus the increment and the reset. Every flop of the layout has only an inverted
+output, so the gates take the inverted outputs of ``executing``, ``access_write`` and ``access_addr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Gates
+     - Count
+     - Function
+   * - Counter read decode
+     - 6
+     - ``counter_read`` = read of 0x404 or 0x405 in its executing cycle, and ``address[0]``
+   * - Keep and load of each counter
+     - 4
+     - keep = not cleared, load = cleared and ``core_rst_n`` high
+   * - ``ZERO_DROPS`` increment
+     - 3
+     - the two classifiers' ``zero_drop`` summed (bit 0 without a XOR cell, whose fast-corner view lacks an arc)
+   * - ``parity_count`` polarity
+     - 5
+     - inverters on the pipeline's last stage
+   * - Counter bits 0 and 1 of ``ZERO_DROPS``, 0 to 4 of ``PARITY_DROPS``
+     - 7
+     - AO22: keep and old next state, or load and increment
+   * - Upper counter bits
+     - 57
+     - AND2 of keep and old next state
+   * - ``THRESHOLDS`` bits 1, 11, 21 and 2, 12, 22
+     - 6
+     - OR2 with the active-high reset, AND2 with ``core_rst_n``
+   * - Total
+     - 88
+     -
+
+The reset terms reuse nets of the 1.0 reset tree, of the polarity needed, with a load nearest the register. The
+sign-off goals allow 100 cells added, the 88 gates and up to 12 repair buffers, and no 1.0 cell removed,
+resized or moved.
+
+Stage
+~~~~~
+
+``flow/eco1.tcl`` reads the 1.0 routed database with its parasitics at both corners and edits only those next
+state cones. New cells start at their register's place and are legalized into free sites with every 1.0 cell
+locked. Repairs then see every 1.0 cell as don't-touch, so they can only buffer and size new cells. Nets whose
+pins changed lose their wires and are routed again incrementally, and fill is redone around the new cells.
+The stage fails on a 1.0 cell moved, resized or removed, on a router marker away from the notch pins, on an
+open or an antenna violation, and it writes the list of cells added and nets rerouted to
+``eco1_changes.txt``. The ``[frozen]`` table of the 1.1 configuration holds ports, pins, pin order, outline,
+clock tree, placement and the M8 and M9 supply wiring to the 1.0 routed database. The views and the own checks
+are made from the ECO layout (``RELEASE_STAGE`` in the Makefile), and ``RELEASE_STAGE=7_eco`` makes them from
+1.0 again.

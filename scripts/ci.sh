@@ -44,7 +44,9 @@ expect_failure() {
     [ $status -eq "$expected" ]
 }
 
+step eco1_sources make eco1-src
 step function signoff_partial "$out/function.txt" signoff/mcs.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
+step eco1_function signoff_partial "$out/eco1_function.txt" signoff/mcs_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_eco1_function"
 step flow make ci-flow
 step place make place
 step equivalence make equiv
@@ -65,6 +67,7 @@ tech_lef=${FLOW_HOME:?}/platforms/asap7/lef/asap7_tech_1x_201209.lef
 step abstract_bad expect_failure 1 python3 scripts/abstract_check.py tests/cases/abstract_bad.lef --tech "$tech_lef"
 step abstract_pin_covered expect_failure 1 python3 scripts/abstract_check.py tests/cases/abstract_pin_covered.lef --tech "$tech_lef"
 step bench_bad_pointer make bench-bad-pointer
+step eco1_bad_clear make eco1-bad-clear
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
