@@ -24,13 +24,15 @@ def design_files(design, rtl_folder):
     return files
 
 
-def macro_models():
-    config = tomllib.loads((ROOT / "signoff" / "mcs.toml").read_text())
+# the macros may stand in a file that the configuration includes
+def macro_models(config_path):
+    config = tomllib.loads(config_path.read_text())
     models = []
     for macro in config.get("macro", []):
         models += [ROOT / name for name in macro["model"]]
-    if not models:
-        fail("signoff/mcs.toml names no macro models")
+    includes = config.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        models += macro_models(ROOT / name)
     return models
 
 
@@ -50,15 +52,27 @@ def main():
     parser.add_argument("--rtl", type=Path, help="folder that replaces rtl/ for every design file")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "tb" / "four_state")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--design", default="design.json", help="design description, from the project's root")
+    parser.add_argument("--config", default="signoff/mcs.toml", help="sign-off configuration that names the macro models")
+    parser.add_argument("--tests", nargs="+", default=TESTS)
+    parser.add_argument("--extra-bench", action="store_true", help="the files of the configuration's first extra bench")
     options = parser.parse_args()
 
     template = os.environ.get("FOUR_STATE_SIMULATE")
     if not template:
         fail("FOUR_STATE_SIMULATE is not set; tools/tools.mk gives the simulator command")
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / options.design).read_text())
     bench = design["bench"]
-    sources = design_files(design, options.rtl) + macro_models() + [ROOT / name for name in bench["files"]]
+    models = macro_models(ROOT / options.config)
+    if not models:
+        fail(f"{options.config} names no macro models")
+    if options.extra_bench:
+        extra = tomllib.loads((ROOT / options.config).read_text()).get("extra_bench", [])
+        if not extra:
+            fail(f"{options.config} has no extra bench")
+        bench = extra[0]
+    sources = design_files(design, options.rtl) + models + [ROOT / name for name in bench["files"]]
     for path in sources:
         if not path.is_file():
             fail(f"missing source {path}")
@@ -69,7 +83,7 @@ def main():
     listing.write_text("\n".join(lines) + "\n")
     period = design["clocks"][0]["period_ns"]
 
-    for test in TESTS:
+    for test in options.tests:
         command = template.replace("{top}", bench["top"]).replace("{files}", str(listing))
         command += f" +test={test} +period_ns={period}"
         log = options.work / f"{test}.log"
