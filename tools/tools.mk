@@ -27,5 +27,5 @@ SCAN_SHIFT_SIMULATE = $(SIMULATOR) sim -nospecify --top {top} -f {files}
 export SCAN_SHIFT_SIMULATE
 
 # four-state check: the same simulator in its four-state mode
-FOUR_STATE_SIMULATE = $(SIMULATOR) sim -nospecify --top {top} -f {files}
+FOUR_STATE_SIMULATE = $(SIMULATOR) sim -nospecify --threads 4 --top {top} -f {files}
 export FOUR_STATE_SIMULATE
