@@ -281,3 +281,19 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: four-state bench-bad-pointer scan-shift vt-mix outline abstract bumps clock-reports own-checks signoff ci
+
+# the ECO copy with a counter read that clears to 0 and so loses the drops counted at its edge; the drops run of
+# the bench with the bound counter check must fail on it, at the assertion and at the pins
+ECO_BAD_CLEAR_DIR := $(ECO_DIR)/bad_clear
+eco1-bad-clear: $(ECO_SRC)/applied
+	rm -rf $(ECO_BAD_CLEAR_DIR)
+	mkdir -p $(ECO_BAD_CLEAR_DIR)
+	cp -r $(ECO_SRC)/rtl $(ECO_BAD_CLEAR_DIR)/
+	patch -s -p1 -d $(ECO_BAD_CLEAR_DIR) < tests/cases/eco1_clear_ignores_increment.patch
+	python3 scripts/four_state_check.py --design eco/design.json --config signoff/mcs_eco1.toml --extra-bench \
+	    --rtl $(ECO_BAD_CLEAR_DIR)/rtl --tests drops --work $(ECO_BAD_CLEAR_DIR)/run > $(ECO_BAD_CLEAR_DIR).txt; \
+	    status=$$?; cat $(ECO_BAD_CLEAR_DIR).txt; \
+	    [ $$status -eq 1 ] && grep -q '^four-state check FAILED: drops: .*counter check: ZERO_DROPS 0 after [0-9]* with increment [12]' \
+	        $(ECO_BAD_CLEAR_DIR).txt && grep -q '^ERROR drops: .*read of 40[45] returned' $(ECO_BAD_CLEAR_DIR)/run/drops.log
+.PHONY: eco1-bad-clear
+
