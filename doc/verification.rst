@@ -193,3 +193,114 @@ Not checked by the bench
 - Core resets shorter than the specification's minimum of 4 cycles.
 - ``QUEUES`` other than 3 in sign-off; the bench passed at 4 and 5 in scratch copies before the refill change,
   and has not been run at them since.
+
+Release 1.1
+-----------
+
+Release 1.1 clears ``ZERO_DROPS`` and ``PARITY_DROPS`` with a register read, at the ``core_clk`` edge that
+captures the read data, where the counter loads that edge's increment alone. Writes to them are still ignored.
+``THRESHOLDS`` resets to 0x00200802 (``T1`` 2, ``T2`` 8 and ``T3`` 32 slots). The RTL, model and bench of the
+release are patches to those of release 1.0 in ``eco/``, which ``make eco1-src`` applies to a copy in
+``build/eco1/src/``.
+
+The model counts the drops that it finds from reset as before, and keeps the drops found up to the last clearing
+read as a low and a high bound. A counter read must return one of the counts found in the last 26 cycles, less
+those bounds. Once the value is seen, the bounds become the earlier ones plus that value, limited to the read's
+window. A read cut by ``cfg_rst_n`` that the core side still performs leaves the bounds at its window, so its
+lost count is accepted. A core reset clears the counts and the bounds. Every run that ends with a counter check compares the sum of all
+counter reads since the last core reset, plus the counts lost with cut reads, with the drop notices at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Added for release 1.1
+   * - ``drops``
+     - First, zero-bitmap cells on all 16 inputs, so that both classifier copies drop a descriptor in every
+       cycle. Each of 32 rounds corrupts one cell through ``INJECT``, reads ``PARITY_DROPS`` 13 to 18 cycles
+       later, then ``ZERO_DROPS``, and in 8 of the rounds writes one of the counters. The counter check
+       follows the drain.
+   * - ``reset_cfg``
+     - Last, 12 ``ZERO_DROPS`` reads cut by ``cfg_rst_n`` 1 to 6 ``cfg_clk`` edges after the request, every
+       other one while zero-bitmap cells are dropped. After a read cut in a quiet round the next read must return
+       the whole count (the read was forgotten) or 0 (it was performed and its count lost), and both must occur.
+   * - ``levels``
+     - First, ``THRESHOLDS`` is read back as 0x00200802. Then 48 cells that all need output 0 take every head
+       and leave one a slot. At least 5 matches at each of levels 1, 2 and 3, and 5 grants decided by level,
+       are required with the reset thresholds.
+   * - ``control``
+     - The ``THRESHOLDS`` reset value is compared with 0x00200802 itself rather than with the model's.
+   * - ``iterations``
+     - Writes the thresholds of release 1.0 first, since with the reset thresholds of 1.1 the run made two of
+       the three matches first made in iteration 3 that it needs.
+
+Bound counter check. ``tb/mcs_counter_check.sv`` is bound into ``mcs_control_core`` and connected to its ports
+and registers only (``executing``, ``access_write``, ``access_addr``, ``zero_drop``, ``parity_count`` and the
+two counters). At every edge out of reset it asserts that a counter takes that edge's increment alone when a read
+of it executes, and its count plus the increment otherwise. The check decodes the read itself. It also counts the
+clearing edges that carry an increment, and ``drops`` requires 32 of them for ``ZERO_DROPS`` and 3 for
+``PARITY_DROPS`` where the check is bound. Sign-off's design check does not allow a bind in the design's bench,
+so the bound check runs in an extra bench of ``signoff/mcs_eco1.toml`` (runs ``bound_drops`` and
+``bound_reset_cfg``). Coverage runs it on the RTL and fails when an assertion fails. Mutants runs it on a flat
+netlist, where the check is not bound, and a release counts neither. The design's own bench, which gate-level
+simulation runs, goes without the check and prints that the clearing edges were not counted.
+
+Bad case. ``make eco1-bad-clear`` applies ``tests/cases/eco1_clear_ignores_increment.patch`` to the ECO copy,
+where a clearing read loads 0 and loses the drops of its edge, and runs ``drops`` with the bound check through
+``scripts/four_state_check.py``. It passes only when the run fails, its first error is the bound check's on
+``ZERO_DROPS``, and the bench also fails at the pins on a counter read outside the model's window.
+
+The figures below come from ``signoff run signoff/mcs_eco1.toml --only design,bench,coverage,mutants`` and
+``--only gatesim`` at commit 9575a83, after ``make eco1-src``, and from ``make eco1-bad-clear``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Result
+     - Bar
+   * - Bench runs
+     - 12 of 12 passed
+     - every run
+   * - Simulated cycles per run
+     - 4,142 to 19,224
+     -
+   * - Simulation time, all runs
+     - 7.4 s
+     - 40 s
+   * - Extra bench runs with the bound check
+     - 2 of 2 passed; 32 and 6 clearing edges with an increment in ``drops``
+     - every run
+   * - Line coverage
+     - 99.6% (534 of 536)
+     - 90%
+   * - Branch coverage
+     - 99.5% (208 of 209)
+     - 90%
+   * - Mutants, all modules
+     - 28 of 30 caught, 2 more proved equivalent
+     - 85%
+   * - Mutants, control logic
+     - 17 of 20 caught, 1 more proved equivalent
+     - 70%
+   * - Synthesized netlist
+     - 12 of 12 runs from three random starts and all ones
+     - every run
+   * - Final netlist
+     - not run, the layout of release 1.1 is not built, so ``gatesim`` ends in an error
+     - every run
+   * - ``make eco1-bad-clear``
+     - ``drops`` fails at the first clearing edge in the bound check, and on a counter read at the pins
+     - fails
+
+The lines not reached and the survivors are those of release 1.0. No drawn mutant touches the counters, so their
+clearing edge is tested by the bound check and the bad case alone.
+
+Not checked for release 1.1:
+
+- ``PARITY_DROPS`` reads cut by ``cfg_rst_n``, and counter reads across a core reset.
+- The clearing edges that carry a parity drop, which the 32 rounds of ``drops`` reach by their timing (6 in
+  the run above) rather than by construction.
+- The bound check on a netlist, where the control core is flattened.
