@@ -257,9 +257,10 @@ OWN_DIR := $(BUILD_DIR)/own
 
 # the release's RTL, model and bench: the ECO copy
 RELEASE_DESIGN := $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco/design.json,design.json)
+RELEASE_CONFIG := $(if $(filter 8_eco1,$(RELEASE_STAGE)),signoff/mcs_eco1.toml,signoff/mcs.toml)
 four-state: $(if $(filter 8_eco1,$(RELEASE_STAGE)),$(ECO_SRC)/applied)
 	mkdir -p $(OWN_DIR)
-	python3 scripts/four_state_check.py --design $(RELEASE_DESIGN) --work $(OWN_DIR)/four_state
+	python3 scripts/four_state_check.py --design $(RELEASE_DESIGN) --config $(RELEASE_CONFIG) --work $(OWN_DIR)/four_state
 
 # the same runs against a drop FIFO that gives a parity notice from the RAM the arrival's pointer; the bench
 # must fail them on that pointer
@@ -301,7 +302,7 @@ clock-reports: $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco1-reports,eco-reports)
 release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb
 	sha256sum -c runs/release_1_0.sha256
 
-own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state clock-reports release-1.0-rebuilt
+own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound clock-reports release-1.0-rebuilt
 
 signoff: eco eco1 views own-checks
 	signoff run signoff/mcs.toml
@@ -311,3 +312,26 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: four-state bench-bad-pointer scan-shift vt-mix outline abstract bumps clock-reports release-1.0-rebuilt own-checks signoff ci
+
+# the ECO copy with a counter read that clears to 0 and so loses the drops counted at its edge; the drops run of
+# the bench with the bound counter check must fail on it, at the assertion and at the pins
+ECO_BAD_CLEAR_DIR := $(ECO_DIR)/bad_clear
+eco1-bad-clear: $(ECO_SRC)/applied
+	rm -rf $(ECO_BAD_CLEAR_DIR)
+	mkdir -p $(ECO_BAD_CLEAR_DIR)
+	cp -r $(ECO_SRC)/rtl $(ECO_BAD_CLEAR_DIR)/
+	patch -s -p1 -d $(ECO_BAD_CLEAR_DIR) < tests/cases/eco1_clear_ignores_increment.patch
+	python3 scripts/four_state_check.py --design eco/design.json --config signoff/mcs_eco1.toml --extra-bench \
+	    --rtl $(ECO_BAD_CLEAR_DIR)/rtl --tests drops --work $(ECO_BAD_CLEAR_DIR)/run > $(ECO_BAD_CLEAR_DIR).txt; \
+	    status=$$?; cat $(ECO_BAD_CLEAR_DIR).txt; \
+	    [ $$status -eq 1 ] && grep -q '^four-state check FAILED: drops: .*counter check: ZERO_DROPS 0 after [0-9]* with increment [12]' \
+	        $(ECO_BAD_CLEAR_DIR).txt && grep -q '^ERROR drops: .*read of 40[45] returned' $(ECO_BAD_CLEAR_DIR)/run/drops.log
+.PHONY: eco1-bad-clear
+
+# the same bench on the ECO copy as released, which sign-off runs as an extra bench only below a release
+eco1-bound: $(ECO_SRC)/applied
+	mkdir -p $(OWN_DIR)
+	python3 scripts/four_state_check.py --design eco/design.json --config signoff/mcs_eco1.toml --extra-bench \
+	    --tests drops reset_cfg --work $(OWN_DIR)/eco1_bound
+.PHONY: eco1-bound
+
