@@ -8,7 +8,7 @@ page give the paths, causes and fixes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 14 9 9 9 9 9 17
+   :widths: 7 16 13 8 7 9 8 7 11 14
 
    * - Run
      - Source
@@ -18,6 +18,7 @@ page give the paths, causes and fixes.
      - Hold (ps)
      - Overflow
      - DRC
+     - Placed standard cells
      - Cell area (um2)
    * - 001
      - RTL of b73391d, ``QUEUES`` = 3
@@ -27,6 +28,7 @@ page give the paths, causes and fixes.
      - not run
      - 0
      - not run
+     - not recorded
      - 15,430 (synthesis)
    * - 001
      - RTL of b73391d, ``QUEUES`` = 4
@@ -36,6 +38,7 @@ page give the paths, causes and fixes.
      - not run
      - 0
      - not run
+     - not recorded
      - 17,298 (synthesis)
    * - 001
      - RTL of b73391d, ``QUEUES`` = 5
@@ -45,6 +48,7 @@ page give the paths, causes and fixes.
      - not run
      - 0
      - not run
+     - not recorded
      - 19,484 (synthesis)
    * - 002
      - 0b84717, ``QUEUES`` = 3
@@ -54,8 +58,8 @@ page give the paths, causes and fixes.
      - not run
      - 0
      - not run
-     - 9,381 placed cells, 178 taps
-
+     - 62,485
+     - not recorded
    * - 003
      - 407c041
      - GDS, ECO
@@ -64,7 +68,8 @@ page give the paths, causes and fixes.
      - +14.4 (FF)
      - 0
      - 0
-     - 9,946 cells, 7,405 macros
+     - not recorded
+     - not recorded
    * - 004
      - b513ddf
      - GDS, ECO, sign-off pass
@@ -73,7 +78,8 @@ page give the paths, causes and fixes.
      - +14.1 (FF)
      - 0
      - 0
-     - 9,941 cells, 7,405 macros
+     - 67,504
+     - not recorded
    * - 007
      - 2ae3373, RAM derates
      - GDS, ECO, sign-off pass
@@ -82,7 +88,8 @@ page give the paths, causes and fixes.
      - +13.9 (FF)
      - 0
      - 0
-     - 10,119 cells, 7,405 macros
+     - 67,419
+     - 10,119
    * - 008
      - a2ffc22, release 1.0, clean build
      - GDS, ECO, views, sign-off and release pass
@@ -91,10 +98,16 @@ page give the paths, causes and fixes.
      - +13.9 (FF)
      - 0
      - 0
-     - 10,119 cells, 7,405 macros
+     - 67,419
+     - 10,119
 
 Rows 003, 004, 007 and 008 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
 markers of the kit's deck.
+
+Placed standard cells leave out taps, fill and macros, and the cell area is theirs. Run 001 counted placed instances
+with taps and macros together (68,474, 82,954 and 101,676) and gives the area of the synthesized netlist. The cell area
+of run 007 is the one that ``signoff run signoff/mcs.toml --record`` wrote into ``runs/signoff.csv`` for its layout
+(10,119.4 um2), and run 008 rebuilt that layout byte for byte. The other records give no area.
 
 Records
 -------
