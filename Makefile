@@ -281,3 +281,35 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: four-state bench-bad-pointer scan-shift vt-mix outline abstract bumps clock-reports own-checks signoff ci
+
+# proofs and benches outside CI
+PROOF_DIR := build/proofs
+
+# k-induction on the queue manager: the notice term of the refill read never holds a read
+proof-refill-hold:
+	python3 scripts/refill_hold_proof.py --work $(PROOF_DIR)/refill_hold
+
+# the same proof on a manager whose reads stop above one waiting notice, which the bench shows is reached;
+# it must fail with a counterexample
+proof-refill-hold-bad:
+	rm -rf $(PROOF_DIR)/refill_hold_bad_rtl
+	mkdir -p $(PROOF_DIR)/refill_hold_bad_rtl
+	cp -r rtl $(PROOF_DIR)/refill_hold_bad_rtl/
+	patch -s -p1 -d $(PROOF_DIR)/refill_hold_bad_rtl < tests/cases/refill_hold_limit_one.patch
+	python3 scripts/refill_hold_proof.py --rtl $(PROOF_DIR)/refill_hold_bad_rtl/rtl --work $(PROOF_DIR)/refill_hold_bad \
+	    > $(PROOF_DIR)/refill_hold_bad.txt; status=$$?; cat $(PROOF_DIR)/refill_hold_bad.txt; \
+	    [ $$status -eq 1 ] && grep -q '^hold_[0-7] *FAIL .*failed assertion' $(PROOF_DIR)/refill_hold_bad.txt
+
+# the bench on copies of the RTL and bench at the other allowed values of QUEUES, judged by sign-off's design
+# and bench checks
+BENCH_QUEUES := 4 5
+bench-queues:
+	python3 scripts/bench_queues.py $(BENCH_QUEUES) --work build/bench_queues -j 4
+
+# the same on copies whose refill reads stop above one waiting notice; the drops run must fail
+bench-queues-bad:
+	python3 scripts/bench_queues.py 4 --work build/bench_queues_bad -j 4 --patch tests/cases/refill_hold_limit_one.patch \
+	    > build/bench_queues_bad.txt; status=$$?; cat build/bench_queues_bad.txt; \
+	    [ $$status -eq 1 ] && grep -q 'fail .*test=drops' build/bench_queues_bad.txt
+
+.PHONY: proof-refill-hold proof-refill-hold-bad bench-queues bench-queues-bad
