@@ -179,6 +179,24 @@ order or together.
 To rewrite a group whose cells must stay in order, clear ``ARRIVAL_ENABLE`` for the inputs' sources (or stop
 them), wait until ``EMPTY`` shows the inputs drained, write the group, and enable arrivals again.
 
+Drop counters
+-------------
+
+In release 1.1 ``ZERO_DROPS`` and ``PARITY_DROPS`` are cleared by a read. Each read returns the drops counted
+since the previous read of that counter (or since the core reset), and software adds it to a total of its own.
+No drop is missed or counted twice between two reads, parity drops still on their way to the counter included.
+Writes to the counters are ignored, so a counter cannot be cleared other than by reading it. Every input
+dispatches at most one descriptor a slot, so ``ZERO_DROPS`` grows by at most 16 every 10 ns and cannot wrap
+when it is read at least once every 2.6 s.
+
+A ``cfg_rst_n`` that discards the acknowledge of a counter read loses that read's count, since the counter
+was cleared when the core side performed the read. Software that resets the control port in the middle of an
+access must accept that one count may be lost. A ``core_rst_n`` clears both counters, and a counter read
+in progress at that reset returns either the count before it or 0.
+
+Notices
+-------
+
 The buffer manager frees a buffer on a notice with ``deq_last`` set and ``deq_error`` clear. A notice with
 ``deq_error`` set carries the pointer field of the corrupt descriptor for the error log, and that buffer must
 not be freed.
@@ -201,3 +219,42 @@ rests on the RAMs' models is an estimate: the RAMs' timing at SS and FF, which t
 kit's flip-flops (see the plan, Derates of the RAMs), the power, in which the RAMs' typical figure and the
 specification's allowance of 3 mW and 4 mW per macro make up nine tenths, and the static IR drop that
 follows from it.
+
+Analyses left to the chip
+-------------------------
+
+The block's sign-off (``signoff run signoff/mcs.toml`` in run 008) judged the block alone. The analyses below
+were not part of it, and the chip must run them with the block in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Analysis
+     - State in the block's sign-off
+     - To be done by the chip
+   * - Crosstalk and noise
+     - Setup and hold were timed at SS and FF on the extracted parasitics by a timer without signal
+       integrity analysis, so no delta delay from switching neighbours and no glitch was computed.
+     - Timing with signal integrity over the block's nets and the chip's nets beside its pins, the ``arr_*``
+       wires along the west edge and the ``deq_*`` wires in the notch channel in particular, and noise
+       analysis of the block's inputs.
+   * - Dynamic IR drop
+     - Only the static drop on the workload's average power, 2.11% on ``VDD`` and 1.81% on ``VSS`` (see
+       Supplies). Nine tenths of that power is the RAMs' estimate.
+     - Dynamic drop with the chip's bumps, package and switching activity, with the RAMs' own current
+       profiles.
+   * - Electromigration
+     - Not checked, on signals or supplies. The kit's technology LEF states no current density limits, and
+       the sign-off's IR check does not judge current density.
+     - Current density of the M8 and M9 mesh, the straps and vias that feed the RAM rows, and the clock and
+       high-fanout nets, against the foundry's limits.
+   * - Antenna
+     - Not applicable, since the kit has no antenna rules (run 008).
+     - Antenna check of the chip's nets into the block's pins under the chip's rules.
+   * - DRC and LVS of a parent
+     - Only the router's own check of a parent routed to the 320 notch pins through the abstract (``make
+       notch-route``, run 006). The pins on the west and south edges were not routed from a parent, and no
+       DRC or LVS ran on a parent with the block's GDS merged.
+     - DRC and LVS of the chip with the block's GDS and the RAMs' layout merged, at every edge of the L and in
+       the notch.

@@ -5,8 +5,9 @@ Antigorite-MCS schedules the crossbar of one switching pipe. Sixteen inputs deli
 a buffer pointer and a multicast group ID. The block looks up the group's 16-bit fanout bitmap, queues the
 descriptor in one of ``QUEUES`` fanout-class queues of its input, and makes one crossbar match every
 8-cycle slot. Each match configures the crossbar for one slot and returns a dequeue notice for every input
-that sends a cell. This page defines everything that can be seen at the ports and registers. The
-implementation plan is in the plan document.
+that sends a cell. This page defines everything that can be seen at the ports and registers of release 1.1,
+the current interface. Its changes from release 1.0 are listed at the end. The implementation plan is in the
+plan document.
 
 Conventions
 -----------
@@ -291,6 +292,28 @@ thresholds ``T1``, ``T2`` and ``T3`` of ``THRESHOLDS``: 3 when age is at least `
 ``T2``, else 1 at least ``T1``, else 0. A head is sampled at cycle 0, so it always presents the level of its
 own age.
 
+With the reset values of ``THRESHOLDS`` the levels are reached at these ages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Age (slots)
+     - Time as head at 800 MHz
+   * - 0
+     - 0 and 1
+     - under 20 ns
+   * - 1
+     - 2 to 7
+     - 20 to 80 ns
+   * - 2
+     - 8 to 31
+     - 80 to 320 ns
+   * - 3
+     - 32 and above
+     - 320 ns and more
+
 Notices
 -------
 
@@ -368,8 +391,8 @@ ignored. Bits not listed read 0.
    * - 0x401
      - ``THRESHOLDS``
      - RW
-     - 0x00401004
-     - Bits 7:0 ``T1``, 15:8 ``T2``, 23:16 ``T3``, ages in slots.
+     - 0x00200802
+     - Bits 7:0 ``T1``, 15:8 ``T2``, 23:16 ``T3``, ages in slots (2, 8 and 32 at reset).
    * - 0x402
      - ``INJECT``
      - RW
@@ -383,19 +406,25 @@ ignored. Bits not listed read 0.
      - Bit ``i``: input ``i`` holds no cell in its input register, its classified register or its queues.
    * - 0x404
      - ``ZERO_DROPS``
-     - RO
+     - RC
      - 0
-     - Descriptors dropped for a zero bitmap, wrapping at 2^32.
+     - Descriptors dropped for a zero bitmap since the last read, wrapping at 2^32.
    * - 0x405
      - ``PARITY_DROPS``
-     - RO
+     - RC
      - 0
-     - Descriptors dropped for a parity error, wrapping at 2^32.
+     - Descriptors dropped for a parity error since the last read, wrapping at 2^32.
    * - 0x406
      - ``CONFIG``
      - RO
      - ``QUEUES``
      - Bits 2:0 are the queues per input.
+
+RC registers are cleared by a read. A read of ``ZERO_DROPS`` or ``PARITY_DROPS`` returns the count and clears
+it at the same ``core_clk`` edge, the edge at which the core side captures the read data. A drop that the
+counter takes at that edge starts the new count, so every drop is counted exactly once, either in the value
+read or in the new count. That holds for a parity drop that has been found but is still on its way to the
+counter, which it reaches a few cycles after the drop. Writes to either counter are ignored.
 
 Where a control access and the scheduler meet on one resource the outcome is as follows.
 
@@ -407,7 +436,8 @@ Where a control access and the scheduler meet on one resource the outcome is as 
 - Register write against the scheduler. ``ARRIVAL_ENABLE`` and ``INJECT`` take effect within two
   ``core_clk`` edges of the register write, before ``ctl_ack`` rises. A threshold write takes effect at the
   next cycle-7 edge after it.
-- Reads of ``EMPTY`` and the counters return their value at one edge of the access.
+- A read of ``EMPTY`` returns its value at one edge of the access, and a read of a drop counter returns and
+  clears it at one edge, as given above.
 
 Reset
 -----
@@ -421,15 +451,19 @@ While it is low, ``arr_ready``, ``deq_valid``, ``xbar_valid`` are low, no contro
 ``ctl_ack`` does not rise for a new request. A control request that is pending when ``core_rst_n`` rises
 again is then performed. An access that was in progress when the core reset came may be performed a
 second time with the same address and data, which leaves the same result, because no write has a side
-effect beyond its register. After the reset ends, ``arr_ready`` stays low until software sets
-``ARRIVAL_ENABLE``, so no lookup reads a table that was never written.
+effect beyond its register and the reset has already cleared both drop counters. After the reset ends,
+``arr_ready`` stays low until software sets ``ARRIVAL_ENABLE``, so no lookup reads a table that was never
+written. A counter read in progress at the core reset therefore returns either the count that the access
+captured before the reset or, when it is performed again, 0. The counts held at the reset are lost with it.
 
 ``cfg_rst_n`` clears the control port's handshake on ``cfg_clk``: ``ctl_ack`` goes low and any request is
 forgotten on that side. The scheduler is not affected. An access that the core side has already taken is
 completed on the core side, and its acknowledge is discarded. The address and data that the port holds for
 the core side are not reset, and the port takes no new request until the core side's acknowledge of the
 old one has fallen, so a cfg reset can neither change an access in progress nor repeat it. A request that
-the host holds when ``cfg_rst_n`` rises is then taken as a new request.
+the host holds when ``cfg_rst_n`` rises is then taken as a new request. When the discarded acknowledge
+belongs to a read of ``ZERO_DROPS`` or ``PARITY_DROPS``, the read has still cleared the counter, and the
+count that it returned is lost.
 
 Minimum lengths. ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles and ``cfg_rst_n`` for at least
 4 ``cfg_clk`` cycles, with their clocks running. Both reach every register, gated ones included, at the
@@ -442,3 +476,25 @@ Scan
 ``scan_en`` selects the scan path of every flip-flop and opens every clock gate. The 16 ``core_clk`` chains
 and the ``cfg_clk`` chain start at ``scan_in`` and end at ``scan_out``. The scan flip-flops have inverted
 outputs, so a chain inverts its data once per stage. The integration notes list each chain's length.
+
+Changes from release 1.0
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ZERO_DROPS``, ``PARITY_DROPS``
+     - RO, count since the core reset
+     - RC, count since the last read, cleared at the edge that captures the read data
+   * - ``THRESHOLDS`` reset value
+     - 0x00401004 (``T1`` 4, ``T2`` 16, ``T3`` 64 slots)
+     - 0x00200802 (``T1`` 2, ``T2`` 8, ``T3`` 32 slots)
+   * - Counter read whose acknowledge ``cfg_rst_n`` discards
+     - The count stays in the counter for the next read.
+     - The count is lost.
+
+The ports, the slot timing, matching, the notices and every other register are unchanged.
