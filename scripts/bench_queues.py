@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -22,8 +23,9 @@ def fail(message):
     sys.exit(2)
 
 
+# lexical, since build/ may be a link out of the checkout
 def relative(path):
-    return str(path.resolve().relative_to(ROOT))
+    return os.path.relpath(ROOT / path, ROOT)
 
 
 def copy_sources(folder, queues, patch):

@@ -77,6 +77,8 @@ def run_job(work, name, text, timeout):
     elif status == "PASS":
         reached = re.search(r"reached cover statement .* step (\d+)", run.stdout)
         detail = f"reached in step {reached.group(1)}" if reached else ""
+    elif status == "UNKNOWN":
+        detail = "no counterexample in the base case, induction failed"
     else:
         failed = re.search(r"failed assertion .*", run.stdout)
         unreached = re.search(r"unreached cover statement .*", run.stdout)
