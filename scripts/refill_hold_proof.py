@@ -81,7 +81,7 @@ def run_job(work, name, text, timeout):
         detail = "no counterexample in the base case, induction failed"
     else:
         failed = re.search(r"failed assertion .*", run.stdout)
-        unreached = re.search(r"unreached cover statement .*", run.stdout)
+        unreached = re.search(r"Unreached cover statement at .*", run.stdout)
         detail = (failed or unreached).group(0) if (failed or unreached) else status
     return name, status, detail, seconds
 
