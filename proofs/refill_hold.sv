@@ -77,11 +77,11 @@ module refill_hold #(
   logic              read_issue;
   logic [2:0]        notice_count;
 
-  // the classifier sends input k's descriptor in cycle k+2 and registers it onto the bus, and its slot
-  // counter runs in step with the manager's (proved by the bus task)
+  // the classifier puts local input k on the bus in cycle k+3 of its slot counter, as the bus task proves,
+  // and its counter has the manager's clock and reset
   always @* begin
     assume (!bus_valid || bus_input == slot_cycle - 3'd3);
-    assume (bus_queue < 3'(QUEUES));
+    assume (!bus_valid || bus_queue < 3'(QUEUES));
   end
 
   // every other term of the read allows it, so the notice term alone would hold it
