@@ -22,7 +22,8 @@ dispatch cycle ``k+2``, where section Descriptor arrival drops it. The specifica
 the RTL's notice buffer takes the notice two edges later, at the end of cycle ``k+4``. The difference cannot be
 seen, because neither count exceeds two in a cycle in which a read could be issued. An input gains at most one
 notice a slot from the classifier and one every third edge from a landing, and its notice port takes one from the
-buffer at every edge except the one that ends cycle 7, so the hold never acts on this RTL. The model counts the
+buffer at every edge except the one that ends cycle 7, so the hold never acts on this RTL (proved under Refill
+hold proof). The model counts the
 refills that it holds for notices and those issued with exactly two notices waiting. ``drops`` requires the second
 and prints the first, which was 0 in the run below.
 
@@ -176,6 +177,92 @@ own reset is kept (lines 60 to 67), and the next cycle-7 edge writes age 1 and `
 depends only on the age since that load. The values left in these registers by a reset are never sampled, so
 no output changes under any inputs, a reset of one cycle included.
 
+Refill hold proof
+-----------------
+
+``make proof-refill-hold`` (at commit 2684744) proves by k-induction that the notice term of the refill read never holds a read in
+the RTL of release 1.0, which ECO 1 leaves unchanged there. It runs ``scripts/refill_hold_proof.py``, which gives
+the properties of ``proofs/refill_hold.sv`` to SymbiYosys 0.68 with Yosys 0.69 and the Yices 2.7.0 solver. The
+proof reads ``mcs_queue_manager`` and every module that it instantiates from ``rtl/``, with ``QUEUES`` = 3 and
+``scan_en`` held low. The kit's clock gate and the descriptor RAM have stand-ins in ``proofs/kit_models.sv``.
+The clock gate is modelled by its function, a latch that is open while the clock is low followed by an AND
+gate, so each ``core_clk`` cycle is two steps of the proof. The RAM returns any value at every step, and the
+proof holds whatever the RAM holds.
+
+The assertion is checked at every step after the first reset. Whenever the other terms of the read allow one
+(no read in flight or landing, no early enqueue write, a queue to refill), the read is issued. The match inputs
+are free, and so is the classifier's bus, with two assumptions: local input ``k`` is on the bus only in cycle
+``k+3`` of the manager's slot counter, and the bus names a queue below ``QUEUES``. The ``bus`` task proves both
+on ``mcs_classifier`` against its own slot counter, and in ``mcs_top`` every slot counter has the same clock
+and reset. Inputs ``k`` and ``k+8`` are the same module with the same local input, so the eight local inputs
+cover all 16. A cover on local input 1 shows that the assumptions still let a read issue with two notices
+waiting, the limit that ``drops`` requires. The proof runs outside CI, two tasks at a time with two solver
+processes each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Task
+     - Result
+     - Time
+   * - ``bus``
+     - Proved, base case 100 steps, induction over 17 steps
+     - 5 s
+   * - ``hold_0`` to ``hold_7``
+     - Proved, base case 100 steps (50 cycles), induction over 15 steps (inputs 4 and 5) or 17 (the rest)
+     - 20 to 35 s each
+   * - ``limit_1``
+     - Cover reached at step 95
+     - 131 s
+   * - Whole target
+     - ``refill hold proof: PROVED``, 10 of 10 tasks
+     - 233 s
+
+An earlier version of the script covered every local input at a depth of 140 steps. It did not reach the
+cover on input 0 within those steps, after 6.5 minutes, so the target covers input 1 alone.
+
+``make proof-refill-hold-bad`` applies ``tests/cases/refill_hold_limit_one.patch`` to a copy of the RTL, which
+stops refill reads above one waiting notice instead of two, and passes only when the proof fails with a
+counterexample. The bench reaches two waiting notices at a read, so this proof must fail there. It did, at
+commit 2684744 in 311 s::
+
+    hold_1     FAIL         62 s  failed assertion ... at refill_hold.sv:93.5-93.56 step 95
+    hold_6     FAIL         33 s  failed assertion ... at refill_hold.sv:93.5-93.56 step 73
+    limit_1    FAIL          8 s  Unreached cover statement at refill_hold: refill_hold.sv:97.5-97.61
+    refill hold proof FAILED: hold_0, hold_1, hold_2, hold_3, hold_4, hold_5, hold_6, hold_7, limit_1
+
+For local inputs 1 and 6 the base case found a read held at the limit of one notice, 47 and 36 cycles after
+the first reset. For the other six the base case of 50 cycles found none and the induction failed, which the
+script counts as a failure too. The ``bus`` task, which the patch does not touch, passed.
+
+Other values of ``QUEUES``
+--------------------------
+
+``make bench-queues`` runs the bench at ``QUEUES`` of 4 and 5 through ``signoff run --only design,bench`` on
+copies of the RTL, model and bench with the value set in ``mcs_top`` and in the bench, each with a design
+description of its own (run 009). Every run passed at both values, and ``drops`` issued 10 refills with two
+notices waiting and held none at each. ``make bench-queues-bad`` runs the same at 4 with the refill limit
+lowered to one notice, and ``drops`` failed as it must. Coverage, mutants and gate simulation were not run at
+these values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``QUEUES`` = 4
+     - ``QUEUES`` = 5
+   * - Bench runs
+     - 12 of 12 passed
+     - 12 of 12 passed
+   * - Simulated cycles per run
+     - 3,726 to 15,704
+     - 3,189 to 15,736
+   * - Simulation time, all runs
+     - 7.9 s
+     - 9.3 s
+
 Not checked by the bench
 ------------------------
 
@@ -183,13 +270,13 @@ Not checked by the bench
 - ``deq_pointer``, ``deq_last`` and ``deq_error`` while ``deq_valid`` is low, and ``xbar_input`` of unmatched
   outputs in cycle 0 (only its holding in cycles 1 to 7).
 - The exact cycle of a drop notice, only its order and the 24-cycle bound.
-- A refill held by waiting drop notices, which this RTL never reaches. Only the limit is checked, a refill issued
-  with two notices waiting.
+- A refill held by waiting drop notices, which this RTL never reaches (see Refill hold proof). Only the limit is
+  checked, a refill issued with two notices waiting.
 - The exact 8-cycle wait before a forced table cycle, which looks the same at the pins as a later pick-up of
   the request by the core side.
 - ``EMPTY`` while a cell is between two registers, and the exact timing of the drop counters.
 - The order of drops found within two cycles of each other, which the specification leaves free.
 - Age saturation at 255 and threshold or ``INJECT`` writes that affect heads already in traffic.
 - Core resets shorter than the specification's minimum of 4 cycles.
-- ``QUEUES`` other than 3 in sign-off; the bench passed at 4 and 5 in scratch copies before the refill change,
-  and has not been run at them since.
+- ``QUEUES`` of 4 and 5 in sign-off. Only the bench has run at them, outside sign-off (see Other values of
+  ``QUEUES``), without coverage, mutants or gate simulation.

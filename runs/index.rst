@@ -122,3 +122,4 @@ Records
    006_notch_routing
    007_ram_derates_and_scan_enable
    008_release_1_0
+   009_queues_bench

@@ -61,13 +61,17 @@ None of these is judged by the sign-off command.
 - Mutant survivors: 2 of 30 in the all-modules draw and 3 of 20 in control logic. Two are proved to change no
   output (the unreachable `landing_next[1]` case and the age gate's reset term), and three change only power
   (clock-gate enables held open). `doc/verification.rst` gives the proofs.
-- The refill's hold while more than two drop notices wait never acts on this RTL (proved by induction on the
-  queue manager, a proof not kept in the repository), so the bench checks only the limit.
-- The bench has not been run at `QUEUES` of 4 or 5 since the refill change.
+- The refill's hold while more than two drop notices wait never acts on this RTL, proved by k-induction on the
+  queue manager and the classifier's bus timing (`make proof-refill-hold`, outside CI), so the bench checks
+  only the limit. The verification notes give the proof under Refill hold proof.
+- At `QUEUES` of 4 and 5 only the bench has run since the refill change, and it passed (`make bench-queues`,
+  run 009). Coverage, mutants, gate simulation and the flow have not run at those values.
 - The timing views match the flat block within 2 ps at every port group, but are pessimistic by up to 16 ps at
   the outputs, where the block takes a reconvergence credit that a model cannot.
-- Pin access through the abstract was routed from a parent only at the 320 notch pins, without DRC or LVS of
-  the parent and block together.
+- Sign-off ran no timing with crosstalk or noise, no dynamic IR drop and no electromigration check. The kit's
+  technology LEF carries no current limits, so no current density was checked at all. A parent built with the
+  abstract has had no DRC or LVS, and only its routing to the 320 notch pins was tried (`make notch-route`,
+  run 006). The chip must run these analyses, as the integration notes list under Analyses left to the chip.
 - The router's own check marks the 640 pins on the notch edges (DRT-9950); sign-off's routing check finds no
   violation there.
 
@@ -100,10 +104,13 @@ before it.
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
 | `make model-check` | times a parent of one Liberty view at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
 | `make notch-route` | routes a parent of one block with a flop on each of the 320 `deq_` pins through the abstract LEF, in `build/notch_route/`, and fails on a pin without access, global overflow, a router marker or an open |
+| `make proof-refill-hold` | the k-induction proof that waiting drop notices never hold a refill read, in `build/proofs/refill_hold/`; `make proof-refill-hold-bad` must fail it on a copy with the limit lowered |
+| `make bench-queues` | the bench at `QUEUES` of 4 and 5 on patched copies, judged by sign-off's design and bench checks, in `build/bench_queues/`; `make bench-queues-bad` must fail it |
 
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
-KLayout's Python module for the GDS merge, and the sign-off command `signoff`, which reads `signoff/mcs.toml`
-and the locked limits `signoff/mcs.limits.toml`. Only its `SIGNOFF PASS` verdict counts as signed off.
+KLayout's Python module for the GDS merge, SymbiYosys with Yosys and Yices for the refill hold proof, and the
+sign-off command `signoff`, which reads `signoff/mcs.toml` and the locked limits `signoff/mcs.limits.toml`.
+Only its `SIGNOFF PASS` verdict counts as signed off.
 
 ## Contents
 
@@ -115,6 +122,7 @@ and the locked limits `signoff/mcs.limits.toml`. Only its `SIGNOFF PASS` verdict
 | `flow/` | floorplan, power grid, pins, placement, scan and later stages, the views |
 | `parent/` | parent netlists of one block: one with constraints for checking the timing views, one routed to the notch pins through the abstract |
 | `scripts/` | the project's own checks (Vt mix, floorplan targets, abstract, timing views, scan shift, four-state reset, clock report) |
+| `proofs/` | properties and cell stand-ins of the refill hold proof |
 | `tests/cases/` | bad inputs on which each own check must fail |
 | `signoff/` | sign-off configuration and limits |
 | `doc/` | plan, interface specification, integration notes, design review, verification notes |
