@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--config", default="signoff/mcs.toml", help="sign-off configuration that names the macro models")
     parser.add_argument("--tests", nargs="+", default=TESTS)
     parser.add_argument("--extra-bench", action="store_true", help="the files of the configuration's first extra bench")
+    parser.add_argument("--bench-file", type=Path, action="append", default=[],
+                        help="a file that replaces the bench's file of the same name")
     options = parser.parse_args()
 
     template = os.environ.get("FOUR_STATE_SIMULATE")
@@ -72,7 +74,14 @@ def main():
         if not extra:
             fail(f"{options.config} has no extra bench")
         bench = extra[0]
-    sources = design_files(design, options.rtl) + models + [ROOT / name for name in bench["files"]]
+    bench_files = [ROOT / name for name in bench["files"]]
+    for replacement in options.bench_file:
+        matches = [n for n, path in enumerate(bench_files) if path.name == replacement.name]
+        if not matches:
+            fail(f"the bench has no file named {replacement.name}")
+        for n in matches:
+            bench_files[n] = ROOT / replacement
+    sources = design_files(design, options.rtl) + models + bench_files
     for path in sources:
         if not path.is_file():
             fail(f"missing source {path}")
