@@ -335,3 +335,21 @@ eco1-bound: $(ECO_SRC)/applied
 	    --tests drops reset_cfg --work $(OWN_DIR)/eco1_bound
 .PHONY: eco1-bound
 
+
+# the ECO bench against two wrong models of the counters: one in which a PARITY_DROPS read cut by a cfg reset keeps
+# the count, and one in which a core reset keeps the counts; reset_cfg and reset_core must fail on them at a read
+ECO_BAD_MODEL_DIR := $(ECO_DIR)/bad_model
+define eco1_bad_model
+	rm -rf $(ECO_BAD_MODEL_DIR)/$(1)
+	mkdir -p $(ECO_BAD_MODEL_DIR)/$(1)
+	cp -r $(ECO_SRC)/model $(ECO_BAD_MODEL_DIR)/$(1)/
+	patch -s -p1 -d $(ECO_BAD_MODEL_DIR)/$(1) < tests/cases/$(1).patch
+	python3 scripts/four_state_check.py --design eco/design.json --config signoff/mcs_eco1.toml --tests $(2) \
+	    --bench-file $(ECO_BAD_MODEL_DIR)/$(1)/model/mcs_model.sv --work $(ECO_BAD_MODEL_DIR)/$(1)/run \
+	    > $(ECO_BAD_MODEL_DIR)/$(1).txt; status=$$?; cat $(ECO_BAD_MODEL_DIR)/$(1).txt; \
+	    [ $$status -eq 1 ] && grep -q '$(3)' $(ECO_BAD_MODEL_DIR)/$(1).txt
+endef
+eco1-bad-models: $(ECO_SRC)/applied
+	$(call eco1_bad_model,eco1_model_cut_parity_read_kept,reset_cfg,^four-state check FAILED: reset_cfg: ERROR .*read of 405 returned)
+	$(call eco1_bad_model,eco1_model_counts_kept_in_reset,reset_core,^four-state check FAILED: reset_core: ERROR .*read of 40[45] returned)
+.PHONY: eco1-bad-models

@@ -68,6 +68,7 @@ step abstract_bad expect_failure 1 python3 scripts/abstract_check.py tests/cases
 step abstract_pin_covered expect_failure 1 python3 scripts/abstract_check.py tests/cases/abstract_pin_covered.lef --tech "$tech_lef"
 step bench_bad_pointer make bench-bad-pointer
 step eco1_bad_clear make eco1-bad-clear
+step eco1_bad_models make eco1-bad-models
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
