@@ -207,8 +207,17 @@ The model counts the drops that it finds from reset as before, and keeps the dro
 read as a low and a high bound. A counter read must return one of the counts found in the last 26 cycles, less
 those bounds. Once the value is seen, the bounds become the earlier ones plus that value, limited to the read's
 window. A read cut by ``cfg_rst_n`` that the core side still performs leaves the bounds at its window, so its
-lost count is accepted. A core reset clears the counts and the bounds. Every run that ends with a counter check compares the sum of all
-counter reads since the last core reset, plus the counts lost with cut reads, with the drop notices at the pins.
+lost count is accepted. A core reset clears the counts and the bounds. Every run that ends with a counter check
+compares the sum of all counter reads since the last core reset, plus the counts lost with cut reads, with the
+drop notices at the pins.
+
+Under the rules of the interface specification, section Reset, a counter read in progress at a core reset is
+performed again after it, and the reset clears both counters and stops arrivals until ``CONTROL`` is written.
+Accesses are performed in order, so no drop is counted before the read is performed again, and the read returns
+either the count that it captured before the reset or 0. The model records for each performance of a read the
+core resets before it, and accepts both values. A value that only a performance before the last core reset can
+have given stays out of the sums, and the bench fails a value above 0 that the candidates cannot place on one
+side of the reset.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +231,20 @@ counter reads since the last core reset, plus the counts lost with cut reads, wi
        later, then ``ZERO_DROPS``, and in 8 of the rounds writes one of the counters. The counter check
        follows the drain.
    * - ``reset_cfg``
-     - Last, 12 ``ZERO_DROPS`` reads cut by ``cfg_rst_n`` 1 to 6 ``cfg_clk`` edges after the request, every
-       other one while zero-bitmap cells are dropped. After a read cut in a quiet round the next read must return
-       the whole count (the read was forgotten) or 0 (it was performed and its count lost), and both must occur.
+     - Last, 12 ``ZERO_DROPS`` reads and then 12 ``PARITY_DROPS`` reads cut by ``cfg_rst_n`` 1 to 6 ``cfg_clk``
+       edges after the request. Every other ``ZERO_DROPS`` read is made while zero-bitmap cells are dropped.
+       Before a quiet ``PARITY_DROPS`` read two corrupted cells are dropped, and before any other one a corrupted
+       cell is sent that is dropped around the read. After a read cut in a quiet round the next read must return
+       the whole count (the read was forgotten) or 0 (it was performed and its count lost), and for each counter
+       both must occur.
+   * - ``reset_core``
+     - First, 16 counter reads, ``ZERO_DROPS`` and ``PARITY_DROPS`` in turn, each after zero-bitmap and parity
+       drops and with a ``core_rst_n`` of 4 cycles that starts 0 to 30 cycles (in steps of 2) after ``ctl_req``
+       rises. The first rounds reset before the request can reach the core side, the last after ``ctl_ack``. A
+       read must return its count before the reset, or 0 when ``ctl_ack`` came after the reset. For each counter
+       a read acknowledged before the reset, a read acknowledged after it with the count captured before it, and
+       a read performed again must occur. After every reset both counters must read 0 and the sums must be back
+       at 0. Zero-bitmap and parity drops follow the last reset, and the counter check closes the phase.
    * - ``levels``
      - First, ``THRESHOLDS`` is read back as 0x00200802. Then 48 cells that all need output 0 take every head
        and leave one a slot. At least 5 matches at each of levels 1, 2 and 3, and 5 grants decided by level,
@@ -246,13 +266,21 @@ so the bound check runs in an extra bench of ``signoff/mcs_eco1.toml`` (runs ``b
 netlist, where the check is not bound, and a release counts neither. The design's own bench, which gate-level
 simulation runs, goes without the check and prints that the clearing edges were not counted.
 
-Bad case. ``make eco1-bad-clear`` applies ``tests/cases/eco1_clear_ignores_increment.patch`` to the ECO copy,
+Bad cases. ``make eco1-bad-clear`` applies ``tests/cases/eco1_clear_ignores_increment.patch`` to the ECO copy,
 where a clearing read loads 0 and loses the drops of its edge, and runs ``drops`` with the bound check through
 ``scripts/four_state_check.py``. It passes only when the run fails, its first error is the bound check's on
 ``ZERO_DROPS``, and the bench also fails at the pins on a counter read outside the model's window.
+``make eco1-bad-models`` runs the bench against two wrong models, each a patch in ``tests/cases/`` applied to a
+copy of the ECO model and given to ``scripts/four_state_check.py`` with ``--bench-file``. In
+``eco1_model_cut_parity_read_kept.patch`` a ``PARITY_DROPS`` read clears the count only once its value is seen,
+so a read cut by ``cfg_rst_n`` keeps its count. In ``eco1_model_counts_kept_in_reset.patch`` a core reset
+leaves the counts. The target passes only when ``reset_cfg`` fails on the first and ``reset_core`` on the second,
+each at a counter read.
 
-The figures below come from ``signoff run signoff/mcs_eco1.toml --only design,bench,coverage,mutants`` and
-``--only gatesim`` at commit 9575a83, after ``make eco1-src``, and from ``make eco1-bad-clear``.
+The figures below come from ``signoff run signoff/mcs_eco1.toml -j 4 --only design,bench,coverage,mutants``
+(``--out build/so_eco1_func2``, ``SIGNOFF PARTIAL``) and ``--only gatesim`` (``--out build/so_eco1_gatesim2``)
+at commit 45e795c, after ``make eco1-src``, with the reference netlist of the release as synthesized in the main
+build. The make targets below ran at the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -265,14 +293,21 @@ The figures below come from ``signoff run signoff/mcs_eco1.toml --only design,be
      - 12 of 12 passed
      - every run
    * - Simulated cycles per run
-     - 4,142 to 19,224
+     - 4,142 to 19,224 (``reset_core`` 10,638, ``reset_cfg`` 12,368)
      -
    * - Simulation time, all runs
-     - 7.4 s
+     - 7.7 s
      - 40 s
    * - Extra bench runs with the bound check
      - 2 of 2 passed; 32 and 6 clearing edges with an increment in ``drops``
      - every run
+   * - Counter reads cut by ``cfg_rst_n`` in quiet rounds
+     - ``ZERO_DROPS`` and ``PARITY_DROPS`` each 3 performed, 1 forgotten
+     - 1 of each
+   * - Counter reads across a core reset
+     - ``ZERO_DROPS`` and ``PARITY_DROPS`` each 3 acknowledged before, 3 captured before and acknowledged after,
+       2 performed again
+     - 1 of each
    * - Line coverage
      - 99.6% (534 of 536)
      - 90%
@@ -289,18 +324,41 @@ The figures below come from ``signoff run signoff/mcs_eco1.toml --only design,be
      - 12 of 12 runs from three random starts and all ones
      - every run
    * - Final netlist
-     - not run, the layout of release 1.1 is not built, so ``gatesim`` ends in an error
+     - not run, the layout of release 1.1 is not in this build, so ``gatesim`` ends in an error
      - every run
+   * - ``make eco1-bound``, ``make four-state RELEASE_STAGE=8_eco1``
+     - passed
+     - pass
    * - ``make eco1-bad-clear``
      - ``drops`` fails at the first clearing edge in the bound check, and on a counter read at the pins
+     - fails
+   * - ``make eco1-bad-models``
+     - ``reset_cfg`` fails at cycle 11,066 (``read of 405 returned 00000000, expected 00000002``), ``reset_core``
+       at cycle 257 (``read of 404 returned 00000000, expected 00000008``)
      - fails
 
 The lines not reached and the survivors are those of release 1.0. No drawn mutant touches the counters, so their
 clearing edge is tested by the bound check and the bad case alone.
 
+The bench's checks of the sums across a core reset were seen to fail on scratch copies of the bench that added
+every acknowledged count to the sums, run through ``scripts/four_state_check.py --tests reset_core``. At commit
+754ab73 the cross-check of the reads left out of the sums failed at cycle 3,874 (``0 counter reads were left out
+of the sums as captured before a core reset, expected 6``). With that cross-check removed as well, the run
+passed, because the core reset of the next round cleared the sums before any check read them. The check that the
+sums are back at 0 after every reset was added for that reason, and at commit 45e795c the copy without the
+cross-check fails at cycle 1,291 (``counter reads since the core reset return 8 ZERO_DROPS and 0 PARITY_DROPS
+more than were dropped``).
+
 Not checked for release 1.1:
 
-- ``PARITY_DROPS`` reads cut by ``cfg_rst_n``, and counter reads across a core reset.
+- Where the core side took a read cut by a core reset. Only in the first round of ``reset_core``, whose reset
+  starts at the first ``core_clk`` edge after ``ctl_req`` rises, does the model require 0. In the other rounds a
+  candidate may take the access in any cycle after the request, so the model accepts the count from before the
+  reset even where the RTL cannot yet have taken the request.
+- The bench's own checks of the value of a read across a core reset, which the model's check reaches first on
+  every bad input tried, so they have not been seen to fail.
+- A counter read performed again after a core reset with a count above 0, which needs a drop between the reset and
+  the read and cannot occur.
 - The clearing edges that carry a parity drop, which the 32 rounds of ``drops`` reach by their timing (6 in
   the run above) rather than by construction.
 - The bound check on a netlist, where the control core is flattened.
