@@ -214,6 +214,55 @@ Findings after sign-off
      - The views scale those arcs by the cells' derates after the model is written.
      - ``make model-check`` (run 005, every port group within 2 ps of the flat block at SS and FF).
 
+Findings on ECO 1
+-----------------
+
+These findings concern the plan of release 1.1 (plan, Release 1.1: ECO 1), before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change patched only RTL and bench, while the locked model still reset ``THRESHOLDS`` to
+       0x00401004 and kept the counters free-running, so the first register check and every age-level
+       comparison would fail. With the model patched, the bench knows a counter access's core edge only
+       within a window, so a clear that loads 0 instead of that edge's increment would pass.
+     - serious
+     - The model is patched with the RTL and the bench. The counting rule is checked inside the block by an
+       assertion bound to the control core's counters, active in a run that drops descriptors in every cycle
+       around counter reads.
+     - ``eco/model.patch`` with the RTL and bench patches. The counter check bound into ``mcs_control_core``
+       (``tb/mcs_counter_check.sv`` of the ECO bench) in ``drops``, run by sign-off's extra bench
+       (``bound_drops``) and by ``make eco1-bound``. ``make eco1-bad-clear`` must fail ``drops`` on
+       ``tests/cases/eco1_clear_ignores_increment.patch``, at the bound check and at the pins.
+   * - E2
+     - A clear by a separate write loses the drops between the read and the write (up to 64 in the 4 slots
+       that the write takes to reach the core), and a ``cfg_rst_n`` that discards the write's acknowledge
+       makes the host clear again later, losing more.
+     - serious
+     - Clear on read, at the edge at which the core side captures the read data, so every drop is counted
+       once. A ``cfg_rst_n`` that discards a counter read's acknowledge loses that read's count, as the
+       interface specification and the integration notes state.
+     - ``drops`` (a drop in every cycle around 32 reads of each counter, reads plus final count equal to the
+       drops), ``reset_cfg`` (reads of either counter cut by ``cfg_rst_n``), ``reset_core`` (counter reads
+       across a core reset), and ``make eco1-bad-models``, which must fail on models that keep a cut read's
+       count or keep the counts over a core reset.
+   * - E3
+     - Repairs at zero setup margin, as in the 1.0 ECO stage, would upsize a 1.0 gate or flip-flop on a
+       counter path, and legalization would move it between locked neighbours, failing the frozen placement
+       and, for a flip-flop, the frozen clock tree.
+     - serious
+     - Repairs see every 1.0 cell as don't-touch and can only buffer and size new cells. A 1.0 cell that
+       timing needs resized would be excepted by name with its path as the reason, and none was needed.
+     - ``signoff run signoff/mcs_eco1.toml`` frozen check (10 of 10) and goals on cells added, removed,
+       resized and moved; the list of added cells and rerouted nets in the ECO run record.
+
 Not reviewed
 ------------
 

@@ -4,13 +4,19 @@ Integration notes
 Antigorite-MCS is delivered as one hard block, four copies on the chip, one per switching pipe. This page
 says what chip integration has to provide and what it gets. Port behaviour is in the interface specification,
 and the outline and budgets are derived in the plan. Figures without a run named come from the layout of
-release 1.0 and its sign-off run, recorded in the runs.
+release 1.0 and its sign-off run, recorded in the runs. Release 1.1 changes only the next-state logic of the
+drop counters and of six ``THRESHOLDS`` bits inside the block (runs 010 and 011), so its ports, pins, outline,
+clock tree and supply mesh are those of 1.0, and so are the figures below.
 
 Views
 -----
 
-``make eco views`` builds the final layout and writes every view into ``build/mcs/views/``. The target fails
-when one of them is missing.
+``make eco1 views`` builds the 1.0 layout, applies ECO 1 to it and writes every view of release 1.1 into
+``build/mcs/views/``. The target fails when one of them is missing. ``make views RELEASE_STAGE=7_eco
+VIEWS_DIR=build/mcs/views_1.0`` writes those of 1.0. The abstract LEF of 1.1 is identical to that of 1.0, and
+the timing models of the two differ by at most 0.12 ps in any table entry of a functional port, and by 1.5 ps
+at SS on the scan ports, whose chains pass through registers whose outputs gained new loads. The cell area is
+8 um2 larger.
 
 .. list-table::
    :header-rows: 1

@@ -100,8 +100,18 @@ page give the paths, causes and fixes.
      - 0
      - 67,419
      - 10,119
+   * - 010
+     - 08d8278, ECO 1 on the 1.0 layout
+     - ECO, views, sign-off pass
+     - +51.0
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 67,508
+     - 10,127
 
-Rows 003, 004, 007 and 008 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
+Rows 003, 004, 007, 008 and 010 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
 markers of the kit's deck.
 
 Placed standard cells leave out taps, fill and macros, and the cell area is theirs. Run 001 counted placed instances
@@ -123,3 +133,4 @@ Records
    007_ram_derates_and_scan_enable
    008_release_1_0
    009_queues_bench
+   010_eco1

@@ -15,3 +15,19 @@ mcs,setup_slack_ns,0.050959
 mcs,synth_cells,57130
 mcs,timed_endpoints,63891
 mcs,wire_length_um,518730
+mcs_eco1,bench_cycles,5392
+mcs_eco1,bench_match_interval_cycles,8
+mcs_eco1,bench_match_latency_cycles,8
+mcs_eco1,cell_area_um2,10127.4
+mcs_eco1,core_area_um2,49579.9
+mcs_eco1,die_area_um2,53617.5
+mcs_eco1,excepted_endpoints,316
+mcs_eco1,exceptions,5
+mcs_eco1,hold_slack_ns,0.013851
+mcs_eco1,max_delays_ns,1.25
+mcs_eco1,period_ns,1.25
+mcs_eco1,power_mw,119.543
+mcs_eco1,setup_slack_ns,0.050959
+mcs_eco1,synth_cells,58284
+mcs_eco1,timed_endpoints,63891
+mcs_eco1,wire_length_um,519167
