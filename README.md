@@ -8,43 +8,66 @@ whose notch holds the shared-buffer manager.
 
 ![Routed layout](doc/images/mcs_routed.png)
 
-The picture is the routed layout after the ECO stage of release 1.0, drawn by `flow/picture.tcl` and reduced
-to 640 pixels by ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and
-east edges of the east arm, and the four group-table macros at the west side of the elbow.
+The picture is the routed layout of release 1.1, drawn by `flow/picture.tcl` and reduced to 640 pixels by
+ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and east edges of the
+east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: release 1.0, signed off.** `make signoff` on a clean checkout of commit a2ffc22 rebuilt every stage
-from synthesis to the views, ran the project's own checks and ended in `SIGNOFF PASS`, and `signoff run
-signoff/mcs.toml --release` on the same build ended in `SIGNOFF PASS` with nothing pending (run 008 in
-`runs/`). Since the first sign-off the RAMs carry derates taken from the kit's flip-flop ratios, which led
-to registering the refill read data in the RTL, `scan_en` is timed in the shift mode, and the outline frozen
-at the RTL freeze (bounding box 53,617.5 um2) is drawn from the settings (run 007). Figures that rest on the
-RAMs' typical-only models are estimates.
+**Status: release 1.1 candidate.** ECO 1 on the rebuilt 1.0 database ended in `SIGNOFF PASS` on
+`signoff/mcs_eco1.toml` with every own check passing (run 010, at commit 08d8278), and `signoff/mcs.toml` still
+signs off the 1.0 layout. The release run from a clean checkout is recorded in run 011.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1, made on the routed 1.0 database (plan, Release 1.1: ECO 1):
+
+| Register | 1.0 | 1.1 |
+|---|---|---|
+| `ZERO_DROPS` (0x404), `PARITY_DROPS` (0x405) | read only, free-running | a read returns the count and clears it at the same `core_clk` edge; writes stay ignored |
+| `THRESHOLDS` (0x401) reset value | 0x00401004 (T1 4, T2 16, T3 64 slots) | 0x00200802 (T1 2, T2 8, T3 32 slots) |
+
+The RTL, model and testbench changes are patches in `eco/`, applied by `make eco1-src` to a copy in
+`build/eco1/src/`, which `eco/design.json` describes and which is synthesized as the reference netlist of the
+change. `flow/eco1.tcl` patches 88 gates into the next-state cones of the 64 counter registers and six
+`THRESHOLDS` registers of the routed 1.0 database, beside their registers, with every 1.0 cell locked and
+don't-touch. No flip-flop is added, so scan chains and the clock tree are those of 1.0. `signoff/mcs_eco1.toml`
+signs the result off against the same locked limits, with a frozen table that holds ports, pins, pin order,
+outline, clock tree, placement and the M8 and M9 supply mesh to the 1.0 database.
+
+![New cells of ECO 1](doc/images/mcs_eco1_cells.png)
+
+The new cells (highlighted) beside the counter registers, drawn by `flow/picture_eco1.tcl`.
+
+Release 1.0 still rebuilds: `make` rebuilds its routed database bit for bit (`make release-1.0-rebuilt` checks
+the DEF against the checksum of release 1.0 in `runs/release_1_0.sha256`), and `signoff run
+signoff/mcs.toml` still signs it off. The interface specification lists the changes from 1.0 under Changes
+from release 1.0, and the integration notes tell software how to read the counters.
 
 ## Targets
 
-Figures come from the sign-off run of release 1.0 (run 008), sign-off's own figures unless the row names a
+Figures come from the sign-off run of ECO 1 (run 010), sign-off's own figures unless the row names a
 project script.
 
 | Target (specification) | Measured | State |
 |---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 800 MHz, RAM derates of the plan | +51.0 ps WNS (func), +1,037 ps (shift) | met (RAM paths estimates) |
-| Hold at SS and FF, both modes | +40.7 ps at SS, +13.9 ps at FF | met |
+| Hold at SS and FF, both modes | +40.6 ps at SS, +13.9 ps at FF | met |
 | Port budgets, drivers and loads of the specification | timed in both modes, `sdc` and `constrained` passed | met |
 | `scan_en` timed to every scan flip-flop and clock gate | shift mode at SS and FF, port buffered | met |
 | No SLVT instance, clock tree, tie and filler cells included | 0 SLVT (`scripts/vt_mix.py`, `mcs_top_vt_mix.txt`) | met |
-| At least 30% RVT standard cells | 97.4% of 67,419 cells, taps and fill apart (`scripts/vt_mix.py`) | met |
+| At least 30% RVT standard cells | 97.4% of 67,508 cells, taps and fill apart (`scripts/vt_mix.py`) | met |
 | Static IR drop at most 3% on VDD and VSS | 2.11% VDD, 1.81% VSS, bumps every 43.2 um per rail | met (estimate) |
 | Power on the workload, typical corner | 119.5 mW, 109.7 mW of it in the 20 RAMs | estimate |
 | One match per 8 cycles under the workload | `bench_match_interval_cycles` 8 | met |
 | Match latency within 9 cycles | `bench_match_latency_cycles` 8 | met |
 | Outline of the RTL freeze | die area 53,617.5 um2 (goal 53,617 to 53,618); floorplan check on the frozen polygons | met |
 | 46% utilization of the L at the floorplan | 45.91% (`scripts/floorplan_check.py`) | met |
-| About 50,000 placed instances, 20 macros | 67,419 cells, 6,110 taps, 20 macros at `QUEUES` = 3, the nearest allowed value | as near as the range allows |
+| About 50,000 placed instances, 20 macros | 67,508 cells, 6,110 taps, 20 macros at `QUEUES` = 3, the nearest allowed value | as near as the range allows |
 | Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,113 flops, shifted on the netlist (`scripts/scan_shift_check.py`) | met |
 | Clock tree | core_clk skew 26 ps, mean insertion 261 ps at SS, clock-pin slew 26 ps at TT | met |
 | DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean, 0 router violations | met |
 | Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 mutants caught | met |
-| Hand-off views | GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF, SDC of each mode, Vt-mix report; abstract and models checked (`make abstract`, `make model-check`, `make notch-route`) | met |
+| ECO 1 on the 1.0 database | 89 cells added, 0 removed, resized or moved; frozen ports, pins, outline, clock tree, placement, M8 and M9 unchanged | met |
+| Hand-off views | GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF, SDC of each mode, Vt-mix report, all from the ECO layout; abstract and models checked (`make abstract`, `make model-check`, `make notch-route`) | met |
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
@@ -56,11 +79,20 @@ None of these is judged by the sign-off command.
   taken from the kit's flip-flops (plan, Derates of the RAMs), and power and static IR drop rest on their
   typical power and the specification's 3 and 4 mW per macro. The GDS holds the RAMs as empty cells, which
   DRC and LVS see as black boxes at their pins.
-- The placed instance count, 67,419 standard cells and 6,110 taps, is above the planned 50,000 at the
+- The placed instance count, 67,508 standard cells and 6,110 taps, is above the planned 50,000 at the
   smallest allowed `QUEUES` (3).
 - Mutant survivors: 2 of 30 in the all-modules draw and 3 of 20 in control logic. Two are proved to change no
   output (the unreachable `landing_next[1]` case and the age gate's reset term), and three change only power
-  (clock-gate enables held open). `doc/verification.rst` gives the proofs.
+  (clock-gate enables held open). `doc/verification.rst` gives the proofs. No drawn mutant touches the
+  counters' clear, which the bound counter check and `make eco1-bad-clear` test instead.
+- The bound counter check of release 1.1 runs in an extra bench, since sign-off allows no bind in the design's
+  bench. Sign-off counts an extra bench below a release only, so the release run does not judge it; the own
+  check `make eco1-bound` runs it in `make signoff`. It is not bound on a netlist, where the control core is
+  flattened, and it runs in `drops` and `reset_cfg` only.
+- The `iterations` run writes the 1.0 thresholds first: with the 1.1 reset thresholds its traffic made two of
+  the three matches first made in iteration 3 that it requires. In `reset_core` the model pins a read cut by a
+  core reset before the core takes it down only in the first round. Further weaknesses of the 1.1 bench are
+  listed in the verification notes.
 - The refill's hold while more than two drop notices wait never acts on this RTL, proved by k-induction on the
   queue manager and the classifier's bus timing (`make proof-refill-hold`, outside CI), so the bench checks
   only the limit. The verification notes give the proof under Refill hold proof.
@@ -75,15 +107,13 @@ None of these is judged by the sign-off command.
 - The router's own check marks the 640 pins on the notch edges (DRT-9950); sign-off's routing check finds no
   violation there.
 
-## Release 1.0
+## Contents of the release
 
-Release 1.0 is the block as handed to chip integration:
-
-- the RTL with the registered refill read data, its reference model and testbench (12 runs);
+- the 1.0 RTL, model and testbench, and the ECO 1 patches to them in `eco/`;
 - constraints for the `func` and `shift` modes, with the RAM derates and `scan_en` timed in shift;
-- the flow from synthesis to the ECO stage on the frozen L, and the views of `make views`: GDS, the abstract
-  LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the SDC of each mode and the Vt-mix
-  report;
+- the flow from synthesis to the 1.0 ECO stage on the frozen L, the ECO 1 stage, and the views of `make views`
+  from the ECO layout: GDS, the abstract LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the
+  SDC of each mode and the Vt-mix report;
 - the project's own checks of the layout and the views (`make own-checks`);
 - the plan, the interface specification, the integration notes, the design review and the run records.
 
@@ -98,9 +128,12 @@ before it.
 | `make synth` | synthesized netlist |
 | `make floorplan` | the frozen L, macros, taps and scan swap, power grid, pins |
 | `make place` | global placement with scan stitching, detailed placement, placed timing and picture |
-| `make eco views` | clock tree, routing, fill, final database and GDS, ECO stage, then the hand-off views: GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the SDC of each mode and the Vt-mix report in `build/mcs/views/` |
-| `make own-checks` | Vt mix, floorplan and outline, abstract, timing views against the block, parent routing to the notch pins, scan shift, four-state reset, clock reports |
-| `make signoff` | everything above from a clean checkout, the project's own checks and the sign-off command |
+| `make eco` | clock tree, routing, fill, final database and GDS, and the last repairs: the routed 1.0 database `build/mcs/7_eco.odb` |
+| `make eco1` | the ECO 1 copy and its reference netlist in `build/eco1/`, the ECO stage on the 1.0 database (`build/mcs/8_eco1.odb`), its GDS and timing reports |
+| `make views` | the hand-off views of the ECO layout: GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the SDC of each mode and the Vt-mix report in `build/mcs/views/`; `RELEASE_STAGE=7_eco` makes those of 1.0 |
+| `make own-checks` | Vt mix, floorplan and outline, abstract, timing views against the block, parent routing to the notch pins, scan shift, four-state reset, the bound counter check, clock reports, and the 1.0 checksum |
+| `make signoff` | everything above from a clean checkout, the project's own checks, and the sign-off command on `signoff/mcs.toml` (1.0) and `signoff/mcs_eco1.toml` (1.1) |
+| `make pictures` | the routed picture of the release and the new cells of ECO 1 |
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
 | `make model-check` | times a parent of one Liberty view at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
 | `make notch-route` | routes a parent of one block with a flop on each of the 320 `deq_` pins through the abstract LEF, in `build/notch_route/`, and fails on a pin without access, global overflow, a router marker or an open |
@@ -109,7 +142,8 @@ before it.
 
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
 KLayout's Python module for the GDS merge, SymbiYosys with Yosys and Yices for the refill hold proof, and the
-sign-off command `signoff`, which reads `signoff/mcs.toml` and the locked limits `signoff/mcs.limits.toml`.
+sign-off command `signoff`, which reads `signoff/mcs.toml` (1.0) or `signoff/mcs_eco1.toml` (1.1) and the
+locked limits `signoff/mcs.limits.toml`.
 Only its `SIGNOFF PASS` verdict counts as signed off.
 
 ## Contents
