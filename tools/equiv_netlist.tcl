@@ -1,8 +1,18 @@
 source flow/settings.tcl
-read_db $::env(INPUT_DB)
+if {[info exists ::env(NETLIST_VERILOG)] && $::env(NETLIST_VERILOG) ne ""} {
+    # a synthesized netlist in place of a database
+    foreach lef $lef_files {
+        read_lef $lef
+    }
+    read_verilog $::env(NETLIST_VERILOG)
+    link_design $::env(DESIGN_TOP)
+} else {
+    read_db $::env(INPUT_DB)
+}
 
 # tap cells have no logic pins and no library function
-write_verilog -remove_cells $tap_master $::env(NETLIST_FILE)
+set removed $tap_master
+write_verilog -remove_cells $removed $::env(NETLIST_FILE)
 
 # scan outputs off the copy that is checked
 set block [ord::get_db_block]
@@ -16,4 +26,4 @@ foreach bterm [$block getBTerms] {
 if {$scan_outputs == 0} {
     error "the design has no scan_out port"
 }
-write_verilog -remove_cells $tap_master $::env(CHECK_NETLIST_FILE)
+write_verilog -remove_cells $removed $::env(CHECK_NETLIST_FILE)
