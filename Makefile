@@ -302,7 +302,8 @@ clock-reports: $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco1-reports,eco-reports)
 release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb
 	sha256sum -c runs/release_1_0.sha256
 
-own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound clock-reports release-1.0-rebuilt
+own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound eco1-equiv clock-reports \
+    release-1.0-rebuilt
 
 signoff: eco eco1 views own-checks
 	signoff run signoff/mcs.toml

@@ -50,6 +50,7 @@ step eco1_function signoff_partial "$out/eco1_function.txt" signoff/mcs_eco1.tom
 step flow make ci-flow
 step place make place
 step equivalence make equiv
+step eco1_equivalence make eco1-equiv
 step early signoff_partial "$out/early.txt" signoff/mcs.toml --early build/mcs/3_2_detail.def --out "$out/signoff_early"
 step floorplan python3 scripts/floorplan_check.py build/mcs/2_5_pins.def --settings flow/settings.tcl --stage floorplan
 step placed python3 scripts/floorplan_check.py build/mcs/3_2_detail.def --settings flow/settings.tcl --stage placed --chains build/mcs/reports/scan_chains.txt
@@ -68,6 +69,7 @@ step abstract_bad expect_failure 1 python3 scripts/abstract_check.py tests/cases
 step abstract_pin_covered expect_failure 1 python3 scripts/abstract_check.py tests/cases/abstract_pin_covered.lef --tech "$tech_lef"
 step bench_bad_pointer make bench-bad-pointer
 step eco1_bad_clear make eco1-bad-clear
+step eco1_equivalence_bad make eco1-equiv-bad
 step eco1_bad_models make eco1-bad-models
 
 if [ $failed -gt 0 ]; then
