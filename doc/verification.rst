@@ -436,6 +436,16 @@ sums are back at 0 after every reset was added for that reason, and at commit 45
 cross-check fails at cycle 1,291 (``counter reads since the core reset return 8 ZERO_DROPS and 0 PARITY_DROPS
 more than were dropped``).
 
+Equivalence of release 1.1. Sign-off's RTL check passed on both layouts with 3 of its 37,680 compare points
+(``u_control.u_core.parity_count[1]`` to ``[3]``) resting on 20,000 random cycles rather than on a proof. The
+project's own equivalence proofs stand in for those points. ``make equiv`` proves the placed 1.0 netlist equal
+to the 1.0 RTL, in CI. ``make eco1-equiv`` proves the reference netlist of ECO 1 equal to the patched RTL (about
+15 s), in CI and in the own checks, and sign-off's equivalence check compares the routed ECO with that netlist.
+``make eco1-equiv-bad`` gives the same proof the RTL with the clear that ignores the increment and passes only
+when it ends ``NOT-EQUIVALENT``; at commit 4c7a578 it did, on 7 compare points, in about 2 minutes. The routed ECO
+netlist against the patched RTL, without the reference netlist between them, ended with no answer in the
+equivalence tool (Tools, section Notes), so that direct comparison is not made.
+
 Not checked for release 1.1:
 
 - Where the core side took a read cut by a core reset. Only in the first round of ``reset_core``, whose reset

@@ -98,6 +98,11 @@ None of these is judged by the sign-off command.
   only the limit. The verification notes give the proof under Refill hold proof.
 - At `QUEUES` of 4 and 5 only the bench has run since the refill change, and it passed (`make bench-queues`,
   run 009). Coverage, mutants, gate simulation and the flow have not run at those values.
+- Sign-off's RTL check passes both layouts with 3 of 37,680 compare points (`u_control.u_core.parity_count[1]`
+  to `[3]`) resting on 20,000 random cycles. The project's own proofs stand in: `make equiv` proves the placed
+  1.0 netlist equal to the 1.0 RTL, and `make eco1-equiv` the ECO's reference netlist equal to the patched RTL,
+  which sign-off's equivalence check compares with the routed ECO. A direct proof of the routed ECO against the
+  patched RTL ended with no answer (Tools, Notes).
 - The timing views match the flat block within 2 ps at every port group, but are pessimistic by up to 16 ps at
   the outputs, where the block takes a reconvergence credit that a model cannot.
 - Sign-off ran no timing with crosstalk or noise, no dynamic IR drop and no electromigration check. The kit's
@@ -131,7 +136,7 @@ before it.
 | `make eco` | clock tree, routing, fill, final database and GDS, and the last repairs: the routed 1.0 database `build/mcs/7_eco.odb` |
 | `make eco1` | the ECO 1 copy and its reference netlist in `build/eco1/`, the ECO stage on the 1.0 database (`build/mcs/8_eco1.odb`), its GDS and timing reports |
 | `make views` | the hand-off views of the ECO layout: GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the SDC of each mode and the Vt-mix report in `build/mcs/views/`; `RELEASE_STAGE=7_eco` makes those of 1.0 |
-| `make own-checks` | Vt mix, floorplan and outline, abstract, timing views against the block, parent routing to the notch pins, scan shift, four-state reset, the bound counter check, clock reports, and the 1.0 checksum |
+| `make own-checks` | Vt mix, floorplan and outline, abstract, timing views against the block, parent routing to the notch pins, scan shift, four-state reset, the bound counter check, the ECO's equivalence proof, clock reports, and the 1.0 checksum |
 | `make signoff` | everything above from a clean checkout, the project's own checks, and the sign-off command on `signoff/mcs.toml` (1.0) and `signoff/mcs_eco1.toml` (1.1) |
 | `make pictures` | the routed picture of the release and the new cells of ECO 1 |
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
