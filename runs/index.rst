@@ -110,14 +110,25 @@ page give the paths, causes and fixes.
      - 0
      - 67,508
      - 10,127
+   * - 011
+     - 31cfa74, release 1.1, clean build
+     - ECO, views, sign-off and release pass
+     - +51.0
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 67,508
+     - 10,127
 
-Rows 003, 004, 007, 008 and 010 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
+Rows 003, 004, 007, 008, 010 and 011 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
 markers of the kit's deck.
 
 Placed standard cells leave out taps, fill and macros, and the cell area is theirs. Run 001 counted placed instances
 with taps and macros together (68,474, 82,954 and 101,676) and gives the area of the synthesized netlist. The cell area
 of run 007 is the one that ``signoff run signoff/mcs.toml --record`` wrote into ``runs/signoff.csv`` for its layout
-(10,119.4 um2), and run 008 rebuilt that layout byte for byte. The other records give no area.
+(10,119.4 um2), and run 008 rebuilt that layout byte for byte. Runs 010 and 011 give the area that sign-off
+reported for the ECO layout (10,127.4 um2 recorded in run 010). The other records give no area.
 
 Records
 -------
@@ -134,3 +145,4 @@ Records
    008_release_1_0
    009_queues_bench
    010_eco1
+   011_release_1_1

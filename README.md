@@ -12,9 +12,11 @@ The picture is the routed layout of release 1.1, drawn by `flow/picture.tcl` and
 ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and east edges of the
 east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: release 1.1 candidate.** ECO 1 on the rebuilt 1.0 database ended in `SIGNOFF PASS` on
-`signoff/mcs_eco1.toml` with every own check passing (run 010, at commit 08d8278), and `signoff/mcs.toml` still
-signs off the 1.0 layout. The release run from a clean checkout is recorded in run 011.
+**Status: release 1.1, signed off.** `make signoff` on a clean checkout of commit 31cfa74 rebuilt release 1.0
+(its routed DEF matches the 1.0 checksum), made ECO 1 on it and the views of the ECO layout, passed every own
+check, and ended in `SIGNOFF PASS` on `signoff/mcs.toml` (29 passed) and on `signoff/mcs_eco1.toml` (30 passed);
+`signoff run signoff/mcs_eco1.toml --release` on the same build ended in `SIGNOFF PASS`, lock included (run 011
+in `runs/`). Figures that rest on the RAMs' typical-only models are estimates.
 
 ## Release 1.1
 
@@ -44,8 +46,9 @@ from release 1.0, and the integration notes tell software how to read the counte
 
 ## Targets
 
-Figures come from the sign-off run of ECO 1 (run 010), sign-off's own figures unless the row names a
-project script.
+Figures come from the release run of 1.1 (run 011) where its summary gives them (setup, hold at FF, power,
+area, bench), and otherwise from the sign-off run of ECO 1 in run 010, whose layout inputs are unchanged; they
+are sign-off's own figures unless the row names a project script.
 
 | Target (specification) | Measured | State |
 |---|---|---|
