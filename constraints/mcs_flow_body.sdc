@@ -1,0 +1,18 @@
+# the layout's constraints of both grades; the top file sets the periods, the budget periods of mcs_ports.sdc and
+# the crossing bound
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir mcs_clocks.sdc]
+
+# the layout's repairs run with scan_en free, at the functional periods, so that one set of constraints
+# times the functional paths and the shift paths along the chains, each clock gate open in both states
+
+source [file join $constraints_dir mcs_ports.sdc]
+
+# scan enable
+# scan_en switches only in shift, where its tree has 6 ns. A zero input delay at the functional period
+# leaves it the functional period, several times what the tree takes, with the shift mode's hold bound, so the repairs
+# see its paths without an exception
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+source [file join $constraints_dir mcs_crossing.sdc]
