@@ -22,15 +22,17 @@ RELEASE_STAGE ?= 8_eco1
 ECO_SRC := $(ECO_DIR)/src
 SCAN_SWAP_TCL ?= $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH_TCL ?= $(wildcard flow/scan_stitch.tcl)
+# a grade's own layout settings, read after flow/settings.tcl; none for the base grade
+GRADE_SETTINGS ?=
 
 include tools/tools.mk
 
 SYNTH_NETLIST = $(BUILD_DIR)/synth.v
 export DESIGN_TOP THREADS QUEUES RTL_FILES PLATFORM_DIR SDC_FILE TIMING_CORNERS REPORTS_DIR
-export SYNTH_NETLIST SCAN_SWAP_TCL SCAN_STITCH_TCL
+export SYNTH_NETLIST SCAN_SWAP_TCL SCAN_STITCH_TCL GRADE_SETTINGS
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/util.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/util.tcl $(GRADE_SETTINGS)
 
 .PHONY: synth floorplan place cts route final gds eco eco-reports eco1 eco1-reports views reports ci-flow clean versions
 .DELETE_ON_ERROR:
@@ -49,7 +51,7 @@ eco1: $(BUILD_DIR)/8_eco1.odb $(BUILD_DIR)/8_eco1.gds eco1-reports $(ECO_DIR)/sy
 $(BUILD_DIR) $(REPORTS_DIR) $(LOGS_DIR):
 	mkdir -p $@
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl $(SYNTHESIS_SCRIPT) | $(REPORTS_DIR) $(LOGS_DIR)
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl $(GRADE_SETTINGS) $(SYNTHESIS_SCRIPT) | $(REPORTS_DIR) $(LOGS_DIR)
 	/usr/bin/time -f "%e s, %M kB" -o $(LOGS_DIR)/1_synth.time \
 	    $(RUN_SYNTHESIS) > $(LOGS_DIR)/1_synth.log 2>&1
 
@@ -385,3 +387,32 @@ eco1-bad-models: $(ECO_SRC)/applied
 	$(call eco1_bad_model,eco1_model_cut_parity_read_kept,reset_cfg,^four-state check FAILED: reset_cfg: ERROR .*read of 405 returned)
 	$(call eco1_bad_model,eco1_model_counts_kept_in_reset,reset_core,^four-state check FAILED: reset_core: ERROR .*read of 40[45] returned)
 .PHONY: eco1-bad-models
+
+# the 900 MHz grade: release 1.1's function (the ECO copy's RTL) laid out anew under the grade's constraints and
+# settings, in a build folder of its own, on the same floorplan scripts as the base grade; its last stage is the
+# repair on the routed database
+GRADE_DIR := build/mcs_900
+GRADE_STAGE := 7_eco
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES='$(ECO_RTL_FILES)' \
+    SDC_FILE=constraints/mcs_900_func.sdc FLOW_SDC_FILE=constraints/mcs_900_flow.sdc \
+    VIEWS_SDC_FILE=constraints/mcs_900_views.sdc GRADE_SETTINGS=flow/settings_900.tcl RELEASE_STAGE=$(GRADE_STAGE) \
+    RELEASE_DESIGN=grade900/design.json RELEASE_CONFIG=signoff/mcs_900.toml
+grade900-synth: $(ECO_SRC)/applied
+	$(GRADE_MAKE) synth
+grade900-place: $(ECO_SRC)/applied
+	$(GRADE_MAKE) place
+grade900-route: $(ECO_SRC)/applied
+	$(GRADE_MAKE) route
+grade900: $(ECO_SRC)/applied
+	$(GRADE_MAKE) $(GRADE_DIR)/$(GRADE_STAGE).odb $(GRADE_DIR)/$(GRADE_STAGE).gds eco-reports
+
+# the routed 1.1 database timed at the grade's clock and constraints, before any layout work: setup endpoints
+# below zero by path class
+GRADE_WORKLIST := $(GRADE_DIR)/worklist
+grade900-worklist: $(BUILD_DIR)/8_eco1.odb $(BUILD_DIR)/8_eco1_slow.spef flow/worklist.tcl scripts/worklist.py
+	mkdir -p $(GRADE_WORKLIST)
+	INPUT_DB=$(BUILD_DIR)/8_eco1.odb SPEF_FILE=$(BUILD_DIR)/8_eco1_slow.spef SDC_FILE=constraints/mcs_900_func.sdc \
+	    TIMING_CORNERS=slow OUTPUT_JSON=$(GRADE_WORKLIST)/8_eco1_setup.json OUTPUT_REPORT=$(GRADE_WORKLIST)/8_eco1_summary.txt \
+	    $(RUN_LAYOUT) -log $(GRADE_WORKLIST)/worklist.log flow/worklist.tcl > /dev/null
+	python3 scripts/worklist.py $(GRADE_WORKLIST)/8_eco1_setup.json --output $(GRADE_WORKLIST)/8_eco1_worklist.txt
+.PHONY: grade900-synth grade900-place grade900-route grade900 grade900-worklist

@@ -101,3 +101,8 @@ set filler_cells {}
 foreach flavor $vt_flavors {
     lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+
+# a grade's own settings, read last, where it differs from the base grade
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
