@@ -393,7 +393,8 @@ eco1-bad-models: $(ECO_SRC)/applied
 # repair on the routed database
 GRADE_DIR := build/mcs_900
 GRADE_STAGE := 7_eco
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES='$(ECO_RTL_FILES)' \
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) REPORTS_DIR=$(GRADE_DIR)/reports LOGS_DIR=$(GRADE_DIR)/logs \
+    VIEWS_DIR=$(GRADE_DIR)/views OWN_DIR=$(GRADE_DIR)/own RTL_FILES='$(ECO_RTL_FILES)' \
     SDC_FILE=constraints/mcs_900_func.sdc FLOW_SDC_FILE=constraints/mcs_900_flow.sdc \
     VIEWS_SDC_FILE=constraints/mcs_900_views.sdc GRADE_SETTINGS=flow/settings_900.tcl RELEASE_STAGE=$(GRADE_STAGE) \
     RELEASE_DESIGN=grade900/design.json RELEASE_CONFIG=signoff/mcs_900.toml

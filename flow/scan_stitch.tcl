@@ -20,17 +20,24 @@ if {$scan_enable_port == "NULL" || [$scan_enable_port getNet] == "NULL"} {
 }
 set scan_enable_net [$scan_enable_port getNet]
 
-# scan_en through buffers
+# scan_en through buffers, and through inverters in pairs, which the placer's timing repair may put on it
 proc scan_on_enable {net} {
+  set inverted 0
   for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
-    if {[info exists ::scan_enable_nets([$net getName])]} {
+    if {!$inverted && [info exists ::scan_enable_nets([$net getName])]} {
       return 1
     }
     if {[$net getBTermCount] > 0} {
-      return [expr {[[$net get1stBTerm] getName] == "scan_en"}]
+      return [expr {!$inverted && [[$net get1stBTerm] getName] == "scan_en"}]
     }
     set driver [$net getFirstOutput]
-    if {$driver == "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver == "NULL"} {
+      return 0
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[regexp {^INV} $master_name]} {
+      set inverted [expr {1 - $inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master_name]} {
       return 0
     }
     set net [[[$driver getInst] getFirstInput] getNet]

@@ -1,4 +1,4 @@
-# what the 1.0 layout and the ECO 1 layout share: macros, modes, scan, port budgets and crossings
+# what every layout of the block shares: macros, scan, port budgets beside the specification's and crossings
 
 [[macro]]
 name = "fakeram7_256x34"
@@ -8,31 +8,13 @@ model = ["models/fakeram7_256x34.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/mcs_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mcs_shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# ports that the specification leaves to the plan: resets and scan in func
-[[timing.port]]
-name = "core_rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "cfg_rst_n"
-modes = ["func"]
-input_ns = [0.0, 1.0]
-
+# scan ports in func, which the specification leaves to the plan
 [[timing.port]]
 name = "scan_in[16]"
 modes = ["func"]
