@@ -12,6 +12,11 @@ write_timing_summary $reports/groute_before_repair.txt groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
+
+# spare setup slack goes back to RVT and smaller cells, down to the routed margin, ahead of the hold repair
+if {$recover_power_percent > 0} {
+    repair_timing -recover_power $recover_power_percent -setup_margin $routed_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -88,6 +88,9 @@ set hold_margin 15
 # repair on global routes; detailed routes and extraction have come out faster than global routes
 set routed_setup_margin 10
 
+# no recovery of spare slack for power on the global routes
+set recover_power_percent 0
+
 # detailed routing: an hour at most
 set droute_time_limit 3600
 
