@@ -416,3 +416,5 @@ grade900-worklist: $(BUILD_DIR)/8_eco1.odb $(BUILD_DIR)/8_eco1_slow.spef flow/wo
 	    $(RUN_LAYOUT) -log $(GRADE_WORKLIST)/worklist.log flow/worklist.tcl > /dev/null
 	python3 scripts/worklist.py $(GRADE_WORKLIST)/8_eco1_setup.json --output $(GRADE_WORKLIST)/8_eco1_worklist.txt
 .PHONY: grade900-synth grade900-place grade900-route grade900 grade900-worklist
+
+include grade900/grade900.mk
