@@ -146,3 +146,4 @@ Records
    009_queues_bench
    010_eco1
    011_release_1_1
+   012_grade900_bench
