@@ -459,3 +459,56 @@ Not checked for release 1.1:
 - The clearing edges that carry a parity drop, which the 32 rounds of ``drops`` reach by their timing (6 in
   the run above) rather than by construction.
 - The bound check on a netlist, where the control core is flattened.
+
+Bench at the 900 MHz grade
+--------------------------
+
+The 900 MHz grade has the function of release 1.1 with ``core_clk`` at 1.111 ns and ``cfg_clk`` as in the base
+grade. Its design description, ``grade900/design.json``, names the ECO copy's RTL and a copy of the ECO model and
+bench with the grade's patch, which ``make grade900-src`` makes in ``build/mcs_900/src/``. The four-state check
+passes the description's core period to the bench, and the targets below run each of the 12 runs in a check of
+its own (run 012).
+
+The bench's watchdogs count ``core_clk`` cycles and were set at 1.25 ns. Every run waits on control accesses made
+on ``cfg_clk``, which take the same time at either grade, so at 1.111 ns a run takes more cycles and the locked
+bench stops ``drops`` at its watchdog of 20,000 cycles. ``grade900/tb.patch`` scales each limit to the same time
+at the run's core period, ``ceil(limit * 1.25 / period)``. At 1.111 ns that gives 22,503 cycles for 20,000, 13,502
+for the 12,000 of ``workload`` and 18,002 for the 16,000 of ``full``, and at 1.25 ns the locked values. Each run
+prints its limit. No check or stimulus is changed. The model's counter-read window of 26 cycles is left as it is,
+since no run failed on it at 1.111 ns, and copies of the model with a window of 0 to 20 cycles passed every run
+that reads a counter at both periods, so the runs do not show what the window's width rests on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Result
+     - Bar
+   * - Locked bench at 1.111 ns, ``make grade900-bench-locked``
+     - 11 of 12 passed, ``drops`` stopped by the watchdog at cycle 20,001
+     - ``drops`` fails
+   * - Grade bench at 1.111 ns, ``make grade900-bench``
+     - 12 of 12 passed, 4,435 to 20,520 cycles (``drops`` 20,520)
+     - every run
+   * - Grade bench at 1.25 ns, ``make grade900-bench-base``
+     - 12 of 12 passed, 4,262 to 19,224 cycles, each as with the locked bench
+     - every run
+   * - Bound check at 1.111 ns, ``make grade900-bound``
+     - 2 of 2 passed, 32 and 5 clearing edges with an increment in ``drops``
+     - every run
+   * - ``make grade900-bad-clear``
+     - ``drops`` fails in the bound check and at cycle 1,550 on a read of ``PARITY_DROPS``
+     - fails
+   * - ``make grade900-bad-models``
+     - ``reset_cfg`` fails at cycle 11,539 and ``reset_core`` at cycle 289, each at a counter read
+     - fails
+
+Not checked at the 900 MHz grade:
+
+- Sign-off's design, bench, coverage, mutant and gate-simulation checks, since the grade has no sign-off
+  configuration. The runs take the macro models and the bench with the bound check from the ECO's.
+- Seeds other than 1.
+- The basis of the bench's windows in core cycles after an abandoned access (14 cycles) and after a core reset
+  (40), which are unchanged and passed.
+- The grade's netlists.
