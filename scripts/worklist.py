@@ -24,7 +24,7 @@ CLASSES = [
      'port paths: LVT on the first and last stage, registers beside their pins, clock skew toward the port'),
     ('RAM address', lambda s, e: re.search(RAM + r'(addr_in|ce_in|we_in|wd_in|w_mask_in)', e) is not None,
      'registered refill data to the RAM address: LVT on the cone, the landing registers beside their RAM, '
-     'the RAM clock earlier only as far as its hold check at FF allows'),
+     'the RAM clock later only as far as its hold check at FF allows'),
     ('RAM read data', lambda s, e: re.search(RAM, s) is not None,
      'RAM read data: LVT on the cone, capturing registers beside the RAM, RAM clock earlier'),
     ('grant matrix', lambda s, e: s.startswith('u_match.') or e.startswith('u_match.'),
