@@ -5,9 +5,8 @@ GRADE_DESIGN := grade900/design.json
 GRADE_PATCHES := $(wildcard grade900/model.patch) grade900/tb.patch
 GRADE_BENCH_DIR := $(GRADE_DIR)/bench
 
-# The grade has no sign-off configuration yet. The runs take the macro models and the bench with the bound counter
-# check from the ECO's, and put the grade copy's files in place of that bench's.
-GRADE_CONFIG := signoff/mcs_eco1.toml
+# macro models and the bench with the bound counter check
+GRADE_CONFIG := signoff/mcs_900.toml
 
 GRADE_RUNS = $(patsubst +test=%,%,$(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DESIGN)"))["bench"]["plusargs"])'))
 BENCH_FILE_NAMES := model/mcs_model.sv tb/mcs_bench_pkg.sv tb/mcs_tb.sv

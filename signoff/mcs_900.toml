@@ -21,3 +21,10 @@ start = "build/mcs/8_eco1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the 900 MHz grade takes the 800 MHz grade's place in the pipe, with the same abstract and bumps"
+
+# the grade's bench with the counter check bound into the control core, as for release 1.1
+[[extra_bench]]
+top = "mcs_tb"
+files = ["build/mcs_900/src/model/mcs_model.sv", "build/mcs_900/src/tb/mcs_bench_pkg.sv", "build/mcs_900/src/tb/mcs_tb.sv",
+         "build/mcs_900/src/tb/mcs_counter_check.sv"]
+plusargs = { bound_drops = "+test=drops", bound_reset_cfg = "+test=reset_cfg" }
