@@ -253,6 +253,14 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(CONSTRAINTS) flow/settings.tcl $(SYNTHE
 eco1-synth: $(ECO_DIR)/synth.v
 .PHONY: eco1-src eco1-synth
 
+# leakage of the released layout at the typical and the slow corner, a session each
+LEAKAGE_CORNERS := typical slow
+$(REPORTS_DIR)/leakage_%.txt: $(BUILD_DIR)/$(RELEASE_STAGE).odb flow/leakage.tcl $(FLOW_COMMON)
+	INPUT_DB=$< SDC_FILE=$(SDC_FILE) TIMING_CORNERS=$* OUTPUT_REPORT=$@ \
+	    $(RUN_LAYOUT) -log $(LOGS_DIR)/leakage_$*.log flow/leakage.tcl > /dev/null
+leakage: $(foreach corner,$(LEAKAGE_CORNERS),$(REPORTS_DIR)/leakage_$(corner).txt)
+.PHONY: leakage
+
 # the project's own checks of the final layout, beside the sign-off command
 FINAL_STAGE := $(RELEASE_STAGE)
 OWN_DIR := $(BUILD_DIR)/own
