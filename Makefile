@@ -175,6 +175,8 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_vt_mix.txt: $(BUILD_DIR)/$(RELEASE_STAGE).odb scripts
 MODEL_CHECK_DIR := $(BUILD_DIR)/model_check
 MODEL_TOLERANCE := 2
 PARENT_FILES := parent/mcs_parent.v parent/mcs_parent.sdc
+# core_clk period of the parent, in ps: the grade's
+MODEL_CORE_PERIOD ?= 1250
 $(MODEL_CHECK_DIR)/block_%.txt: $(BUILD_DIR)/$(RELEASE_STAGE).odb $(BUILD_DIR)/$(RELEASE_STAGE)_%.spef flow/model_check.tcl $(FLOW_COMMON) \
         $(CONSTRAINTS)
 	mkdir -p $(MODEL_CHECK_DIR)
@@ -183,7 +185,7 @@ $(MODEL_CHECK_DIR)/block_%.txt: $(BUILD_DIR)/$(RELEASE_STAGE).odb $(BUILD_DIR)/$
 $(MODEL_CHECK_DIR)/model_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(MODEL_CHECK_DIR)/block_%.txt $(PARENT_FILES) \
         flow/model_check.tcl flow/settings.tcl
 	SIDE=model MODEL_LIB=$< BLOCK_TABLE=$(MODEL_CHECK_DIR)/block_$*.txt PARENT_NETLIST=parent/mcs_parent.v \
-	    PARENT_SDC=parent/mcs_parent.sdc TIMING_CORNERS=$* OUTPUT_TABLE=$@ \
+	    PARENT_SDC=parent/mcs_parent.sdc CORE_PERIOD=$(MODEL_CORE_PERIOD) TIMING_CORNERS=$* OUTPUT_TABLE=$@ \
 	    $(RUN_LAYOUT) -log $(LOGS_DIR)/model_check_model_$*.log flow/model_check.tcl > /dev/null
 model-check: $(foreach corner,$(REPAIR_CORNERS),$(MODEL_CHECK_DIR)/block_$(corner).txt $(MODEL_CHECK_DIR)/model_$(corner).txt)
 	python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE) $^ > $(MODEL_CHECK_DIR)/compare.txt; \
@@ -193,7 +195,7 @@ model-check: $(foreach corner,$(REPAIR_CORNERS),$(MODEL_CHECK_DIR)/block_$(corne
 # a parent routed to the block's notch pins through the abstract, with a stand-in for the buffer manager in the
 # notch; the kit's technology LEF leaves out the OVERLAP layer that the abstract states the L on, so the parent
 # reads a copy with it
-NOTCH_DIR := build/notch_route
+NOTCH_DIR ?= build/notch_route
 $(NOTCH_DIR)/asap7_tech_overlap.lef: $(TECH_LEF) parent/tech_lef.py
 	mkdir -p $(NOTCH_DIR)
 	python3 parent/tech_lef.py $< --output $@
@@ -315,9 +317,10 @@ release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb
 own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound eco1-equiv clock-reports \
     release-1.0-rebuilt
 
-signoff: eco eco1 views own-checks
+signoff: eco eco1 views own-checks grade900 grade900-views grade900-own-checks
 	signoff run signoff/mcs.toml
 	signoff run signoff/mcs_eco1.toml
+	signoff run signoff/mcs_900.toml
 
 ci:
 	bash scripts/ci.sh
@@ -395,35 +398,5 @@ eco1-bad-models: $(ECO_SRC)/applied
 	$(call eco1_bad_model,eco1_model_cut_parity_read_kept,reset_cfg,^four-state check FAILED: reset_cfg: ERROR .*read of 405 returned)
 	$(call eco1_bad_model,eco1_model_counts_kept_in_reset,reset_core,^four-state check FAILED: reset_core: ERROR .*read of 40[45] returned)
 .PHONY: eco1-bad-models
-
-# the 900 MHz grade: release 1.1's function (the ECO copy's RTL) laid out anew under the grade's constraints and
-# settings, in a build folder of its own, on the same floorplan scripts as the base grade; its last stage is the
-# repair on the routed database
-GRADE_DIR := build/mcs_900
-GRADE_STAGE := 7_eco
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) REPORTS_DIR=$(GRADE_DIR)/reports LOGS_DIR=$(GRADE_DIR)/logs \
-    VIEWS_DIR=$(GRADE_DIR)/views OWN_DIR=$(GRADE_DIR)/own RTL_FILES='$(ECO_RTL_FILES)' \
-    SDC_FILE=constraints/mcs_900_func.sdc FLOW_SDC_FILE=constraints/mcs_900_flow.sdc \
-    VIEWS_SDC_FILE=constraints/mcs_900_views.sdc GRADE_SETTINGS=flow/settings_900.tcl RELEASE_STAGE=$(GRADE_STAGE) \
-    RELEASE_DESIGN=grade900/design.json RELEASE_CONFIG=signoff/mcs_900.toml
-grade900-synth: $(ECO_SRC)/applied
-	$(GRADE_MAKE) synth
-grade900-place: $(ECO_SRC)/applied
-	$(GRADE_MAKE) place
-grade900-route: $(ECO_SRC)/applied
-	$(GRADE_MAKE) route
-grade900: $(ECO_SRC)/applied
-	$(GRADE_MAKE) $(GRADE_DIR)/$(GRADE_STAGE).odb $(GRADE_DIR)/$(GRADE_STAGE).gds eco-reports
-
-# the routed 1.1 database timed at the grade's clock and constraints, before any layout work: setup endpoints
-# below zero by path class
-GRADE_WORKLIST := $(GRADE_DIR)/worklist
-grade900-worklist: $(BUILD_DIR)/8_eco1.odb $(BUILD_DIR)/8_eco1_slow.spef flow/worklist.tcl scripts/worklist.py
-	mkdir -p $(GRADE_WORKLIST)
-	INPUT_DB=$(BUILD_DIR)/8_eco1.odb SPEF_FILE=$(BUILD_DIR)/8_eco1_slow.spef SDC_FILE=constraints/mcs_900_func.sdc \
-	    TIMING_CORNERS=slow OUTPUT_JSON=$(GRADE_WORKLIST)/8_eco1_setup.json OUTPUT_REPORT=$(GRADE_WORKLIST)/8_eco1_summary.txt \
-	    $(RUN_LAYOUT) -log $(GRADE_WORKLIST)/worklist.log flow/worklist.tcl > /dev/null
-	python3 scripts/worklist.py $(GRADE_WORKLIST)/8_eco1_setup.json --output $(GRADE_WORKLIST)/8_eco1_worklist.txt
-.PHONY: grade900-synth grade900-place grade900-route grade900 grade900-worklist
 
 include grade900/grade900.mk

@@ -60,6 +60,7 @@ if {$side eq "block"} {
     if {[llength $references] != 6} {
         error "$::env(BLOCK_TABLE) gives no reference arrival of both clocks"
     }
+    set core_period $::env(CORE_PERIOD)
     read_sdc $::env(PARENT_SDC)
 }
 

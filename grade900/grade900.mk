@@ -1,6 +1,50 @@
-# the 900 MHz grade's bench, on a copy of the ECO sources with the grade's patches
-GRADE_DIR ?= build/mcs_900
+# the 900 MHz grade: release 1.1's function (the ECO copy's RTL) laid out anew under the grade's constraints and
+# settings, in a build folder of its own, on the same floorplan scripts as the base grade; its last stage is the
+# repair on the routed database
+GRADE_DIR := build/mcs_900
+GRADE_STAGE := 7_eco
 GRADE_SRC := $(GRADE_DIR)/src
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) REPORTS_DIR=$(GRADE_DIR)/reports LOGS_DIR=$(GRADE_DIR)/logs \
+    VIEWS_DIR=$(GRADE_DIR)/views OWN_DIR=$(GRADE_DIR)/own RTL_FILES='$(ECO_RTL_FILES)' \
+    SDC_FILE=constraints/mcs_900_func.sdc FLOW_SDC_FILE=constraints/mcs_900_flow.sdc \
+    VIEWS_SDC_FILE=constraints/mcs_900_views.sdc GRADE_SETTINGS=flow/settings_900.tcl RELEASE_STAGE=$(GRADE_STAGE) \
+    RELEASE_DESIGN=grade900/design.json RELEASE_CONFIG=signoff/mcs_900.toml MODEL_CORE_PERIOD=1111 \
+    NOTCH_DIR=$(GRADE_DIR)/notch_route
+grade900-synth: $(ECO_SRC)/applied
+	$(GRADE_MAKE) synth
+grade900-place: $(ECO_SRC)/applied
+	$(GRADE_MAKE) place
+grade900-route: $(ECO_SRC)/applied
+	$(GRADE_MAKE) route
+grade900: $(ECO_SRC)/applied
+	$(GRADE_MAKE) $(GRADE_DIR)/$(GRADE_STAGE).odb $(GRADE_DIR)/$(GRADE_STAGE).gds eco-reports
+
+# the routed 1.1 database timed at the grade's clock and constraints, before any layout work: setup endpoints
+# below zero by path class
+GRADE_WORKLIST := $(GRADE_DIR)/worklist
+grade900-worklist: $(BUILD_DIR)/8_eco1.odb $(BUILD_DIR)/8_eco1_slow.spef flow/worklist.tcl scripts/worklist.py
+	mkdir -p $(GRADE_WORKLIST)
+	INPUT_DB=$(BUILD_DIR)/8_eco1.odb SPEF_FILE=$(BUILD_DIR)/8_eco1_slow.spef SDC_FILE=constraints/mcs_900_func.sdc \
+	    TIMING_CORNERS=slow OUTPUT_JSON=$(GRADE_WORKLIST)/8_eco1_setup.json OUTPUT_REPORT=$(GRADE_WORKLIST)/8_eco1_summary.txt \
+	    $(RUN_LAYOUT) -log $(GRADE_WORKLIST)/worklist.log flow/worklist.tcl > /dev/null
+	python3 scripts/worklist.py $(GRADE_WORKLIST)/8_eco1_setup.json --output $(GRADE_WORKLIST)/8_eco1_worklist.txt
+.PHONY: grade900-synth grade900-place grade900-route grade900 grade900-worklist
+
+# views and own checks of the grade's layout, as of the base grade's, and its abstract against the base grade's
+GRADE_OWN_CHECKS := vt-mix outline abstract model-check notch-route scan-shift four-state clock-reports leakage
+grade900-views: $(ECO_SRC)/applied
+	$(GRADE_MAKE) views $(GRADE_DIR)/$(GRADE_STAGE).png
+grade900-own-checks: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) $(GRADE_OWN_CHECKS)
+	$(MAKE) --no-print-directory abstract-compare grade900-bound
+abstract-compare: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	$(GRADE_MAKE) $(GRADE_DIR)/views/$(DESIGN_TOP).lef
+	python3 scripts/abstract_compare.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(GRADE_DIR)/views/$(DESIGN_TOP).lef
+abstract-compare-cases: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	python3 tests/abstract_compare_test.py $<
+.PHONY: grade900-views grade900-own-checks abstract-compare abstract-compare-cases
+
+# the 900 MHz grade's bench, on a copy of the ECO sources with the grade's patches
 GRADE_DESIGN := grade900/design.json
 GRADE_PATCHES := $(wildcard grade900/model.patch) grade900/tb.patch
 GRADE_BENCH_DIR := $(GRADE_DIR)/bench

@@ -1,5 +1,5 @@
-# core_clk
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+# core_clk at the period of the grade whose model is read
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -29,7 +29,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The block's budgets count from the clock at one of its registers near the mean arrival, which the model
 # cannot name. Each delay here adds that register's clock arrival as the block's own timing takes it, late
 # for a setup launch or a hold capture and early for the other two. core_early, core_late, cfg_early and
-# cfg_late are those arrivals in ps, and must be set before this file is read.
+# cfg_late are those arrivals in ps, and must be set before this file is read, as must core_period.
 
 # resets
 set_input_delay -clock core_clk -max [expr {400 + $core_late}] [get_ports core_rst_n]
