@@ -263,8 +263,71 @@ These findings concern the plan of release 1.1 (plan, Release 1.1: ECO 1), befor
      - ``signoff run signoff/mcs_eco1.toml`` frozen check (10 of 10) and goals on cells added, removed,
        resized and moved; the list of added cells and rerouted nets in the ECO run record.
 
+900 MHz grade
+-------------
+
+The third review worked the plan of the 900 MHz grade against its budgets and at its limits, with the
+requirements, both limits files and the records and constraints of the released design. A run of the locked 1.1
+bench at the grade's clock added G5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The setup work was scoped to paths within 88 ps of the base period, but the period falls by 139 ps, so
+       every endpoint with less base slack fails. ``core_rst_n`` had +115 ps in run 005 and is short at 1.111
+       ns, and no lever reached it.
+     - serious
+     - The worklist is the routed 1.1 database timed at 1.111 ns with the grade's constraints, port and reset
+       paths included, before any layout work.
+     - Run 013: 1,378 endpoints below zero by path class, resets included (29, worst -15.1 ps), with the lever
+       planned for each. Runs 014 and 015 close them.
+   * - G2
+     - The base grade's constraints scale every port budget with the period, and its reset budgets are in the
+       project's configuration, so the grade would time ``core_rst_n`` at 356 ps and take 44 ps from the chip's
+       reset controller.
+     - serious
+     - The grade's locked limits hold the six budgets, resets included, all absolute. The grade's constraints
+       read the port budgets at the base period, so they stay in picoseconds in the functional mode.
+     - Sign-off's ``sdc`` and ``slack`` checks of ``signoff/mcs_900.toml`` against the grade's limits. The
+       grade's functional SDC as written with the views and read back (``make grade900-views``) holds 400 ps on
+       ``core_rst_n`` and 625 ps on the arrival inputs.
+   * - G3
+     - The drop-in check froze ports, pins, pin order and outline only, so a grade that widened or moved the
+       M8 and M9 straps would pass and meet the chip's M9 and feed points differently from the bump file.
+     - serious
+     - ``[frozen]`` also keeps layers V7, M8, V8 and M9, the bump file is the base grade's, and the grade's
+       abstract has the base grade's pins and supply shapes exactly.
+     - Sign-off's ``frozen`` check of ``mcs_900`` against the routed 1.1 DEF, and ``make abstract-compare`` in
+       the own checks, which fails on any difference of pins or supply shapes and lists the rest.
+   * - G4
+     - The 1.1 design description sets ``core_clk`` to 1.25 ns, so sign-off would run the bench and the power
+       workload at that period, and power and IR would fail at the grade's SDC or read 11% low.
+     - serious
+     - The grade has its own design description, ``grade900/design.json``, with ``core_clk`` at 1.111 ns, and
+       the full bench runs at that clock before layout work.
+     - Sign-off's ``bench``, ``gatesim`` and ``power`` checks of ``mcs_900``, and ``make grade900-bench`` (run
+       012).
+   * - G5
+     - At 1.111 ns the locked bench passes 11 of 12 runs, and ``drops`` stops at its 20,000-cycle watchdog
+       after 19,224 cycles at 1.25 ns, because its counter reads are paced by ``cfg_clk``. The model's
+       counter-read window rests on the same clock ratio.
+     - serious
+     - The grade patches only limits that follow from the clock ratio, each derived from the two periods. The
+       watchdogs scale by 1.25 ns over the run's period. The counter-read window is kept, since no run failed
+       on it.
+     - ``make grade900-bench`` (``drops`` in 20,520 cycles of a 22,503 limit), ``make grade900-bench-locked``,
+       which must see the locked bench stop ``drops`` at 20,000 cycles, and the verification notes, Bench at
+       the 900 MHz grade.
+
 Not reviewed
 ------------
 
-Static IR drop was not reviewed in either round, because the bump pitch that feeds the grid is set in the
+Static IR drop was not reviewed in any round, because the bump pitch that feeds the grid is set in the
 plan document.

@@ -421,7 +421,7 @@ output, so the gates take the inverted outputs of ``executing``, ``access_write`
      - keep = not cleared, load = cleared and ``core_rst_n`` high
    * - ``ZERO_DROPS`` increment
      - 3
-     - the two classifiers' ``zero_drop`` summed (bit 0 without a XOR cell, whose fast-corner view lacks an arc)
+     - the two classifiers' ``zero_drop`` summed (bit 0 from NOR2 and AND2 cells)
    * - ``parity_count`` polarity
      - 5
      - inverters on the pipeline's last stage
@@ -442,6 +442,12 @@ The reset terms reuse nets of the 1.0 reset tree, of the polarity needed, with a
 sign-off goals allow 100 cells added, the 88 gates and up to 12 repair buffers, and no 1.0 cell removed,
 resized or moved.
 
+The fast-corner view of the RVT XOR and XNOR cells gives each input an unconditional timing arc beside the two
+conditional ones, which the slow-corner view lacks. When both corners are timed in one session the fast corner
+leaves that arc out and times the conditional ones, so these cells are timed at both corners in the repairs.
+Their hold slack there reads up to 7 ps high, and the least such slack on the routed 1.0 layout is 46 ps, so no
+repair decision changes.
+
 Stage
 ~~~~~
 
@@ -455,3 +461,98 @@ open or an antenna violation, and it writes the list of cells added and nets rer
 clock tree, placement and the M8 and M9 supply wiring to the 1.0 routed database. The views and the own checks
 are made from the ECO layout (``RELEASE_STAGE`` in the Makefile), and ``RELEASE_STAGE=7_eco`` makes them from
 1.0 again.
+
+Release 1.2: the 900 MHz grade
+------------------------------
+
+The 900 MHz grade ``mcs_900`` is a second layout of release 1.1's function, beside the 800 MHz grade, which
+keeps rebuilding and signing off as released. It is laid out anew from synthesis, on the same floorplan, pins
+and supply mesh, so the chip places either grade in the same slot with the same abstract and bump file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - 800 MHz grade (1.1)
+     - 900 MHz grade
+   * - ``core_clk`` period
+     - 1.25 ns
+     - 1.111 ns
+   * - Port and reset budgets in the functional mode
+     - shares of the period, 625, 440, 500 and 2,250 ps, resets 400 ps and 1.0 ns at 1.25 ns
+     - the same picoseconds, absolute
+   * - Crossing bound between the clocks
+     - 1,250 ps
+     - 1,111 ps
+   * - Macro power for static IR
+     - 3 and 4 mW
+     - 3.375 and 4.5 mW
+   * - Design description
+     - ``eco/design.json``
+     - ``grade900/design.json``
+   * - Sign-off configuration
+     - ``signoff/mcs_eco1.toml``
+     - ``signoff/mcs_900.toml``
+   * - Build folder
+     - ``build/mcs``
+     - ``build/mcs_900``
+
+Everything else is the base grade's: the RTL and the locked ECO 1 patches, the 17 scan chains, clock gating,
+``cfg_clk`` at 200 MHz, the shift mode at 10 ns, the RAM derates, 5% OCV and the uncertainties, no SLVT and at
+least 30% RVT standard cells.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/mcs_900_func.sdc`` creates the clocks at the grade's periods and reads ``mcs_ports.sdc`` with the
+base period, because that file scales every budget by the period over 1.25 ns. The crossings have their own file
+with the grade's period as the bound. The shift mode is the base grade's file. The layout's constraints
+``mcs_900_flow.sdc`` leave ``scan_en`` free as the base grade's do, and bound it into the ``cfg_clk`` registers to
+one ``core_clk`` period. At 1.111 and 5 ns the two clocks have no common edge for many periods, and without the
+bound the repairs chase 128 ``scan_en`` paths at about -900 ps (run 014). The shift mode times those paths at 10
+ns.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The grade takes 139 ps from every path. The base grade's worst setup path at SS, registered refill data to a
+descriptor RAM's address, takes 1,199 ps against a 1,250 ps period (+51 ps), so it must become 88 ps faster, 7%.
+Timed at 1.111 ns, the routed 1.1 layout has 1,378 setup endpoints below zero, down to -100.4 ps (run 013):
+RAM addresses, the grant matrix, the drop FIFO, queue and request state, the control core's counters and 29
+reset endpoints. Ports have at least 486 ps of the grade's period after their absolute budgets and do not fail.
+
+Every failing class fails on logic depth in RVT, and LVT shortens a stage by about a fifth. The levers are
+taken in the order of their cost:
+
+1. Threshold voltage. Synthesis and every repair map to RVT and LVT at 1.111 ns. On the global routes all setup
+   slack above the routed margin of 10 ps goes back to RVT and smaller cells (``recover_power_percent`` in
+   ``flow/settings_900.tcl``), ahead of the hold repair. The RVT share is measured by
+   ``scripts/vt_mix.py`` on the final DEF, against the floor of 30%.
+2. Clock. A later RAM clock helps the RAM address paths only as far as the RAMs' 82 ps hold check at FF
+   allows, and a non-default rule on the trunks cuts their delay and its OCV.
+3. Placement of the worst paths' registers beside their RAMs and pins.
+4. RTL, as a patch of its own on top of 1.1, only where a path report shows that the three above cannot close
+   a path.
+
+The first lever closed the grade. Runs 014 and 015 took setup at SS from -100.4 ps to +23.3 ps with 92.0% of
+the standard cells in RVT, and levers 2 to 4 were not needed (run 015).
+
+Bench
+~~~~~
+
+The bench runs at 1.111 ns with a patch of the grade's own, ``grade900/tb.patch``, which scales each watchdog
+from its count at 1.25 ns to the same time at the run's period (run 012, and the verification notes, Bench at
+the 900 MHz grade). ``make grade900-src`` applies it to a copy of the ECO sources in ``build/mcs_900/src``.
+
+Sign-off and views
+~~~~~~~~~~~~~~~~~~
+
+``signoff/mcs_900.toml`` includes the grade's locked limits, the base grade's bump file and the shared
+``signoff/mcs.common.toml``, with the grade's own modes. The base grade's modes and reset budgets are in
+``signoff/mcs.base.toml``, which only the base grade's configurations include. Its ``[frozen]`` table keeps
+ports, pins, pin order and outline of the routed 1.1 DEF, with layers V7, M8, V8 and M9. The grade's views and
+own checks are those of the base grade, made by ``make grade900-views grade900-own-checks`` from the grade's
+routed ECO stage (``build/mcs_900/7_eco``), and ``make abstract-compare`` compares its abstract with the base
+grade's. ``make signoff`` builds 1.0, 1.1 and the grade and runs sign-off on all three configurations.
+

@@ -52,7 +52,8 @@ inverted register outputs and reset-tree nets that gained a load. The whole stag
 
 The first try named each new net after its cell. The layout wrote that, but the netlist reader of sign-off's
 logic checks refuses a cell and a net of one name, and equivalence stopped on ``eco1_address_0``. Nets now end in
-``_out``. The patch also avoids the XOR cells, whose fast-corner Liberty lacks the A to Y arc.
+``_out``. The patch also avoids the XOR cells, whose fast-corner Liberty was taken to lack the A to Y arc. It has
+that arc, and the tools notes give the cause of the wrong reading.
 
 Timing of the changed registers
 -------------------------------

@@ -147,3 +147,5 @@ Records
    010_eco1
    011_release_1_1
    012_grade900_bench
+   013_grade900_worklist
+   014_grade900_first_pass
