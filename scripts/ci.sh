@@ -57,6 +57,15 @@ step placed python3 scripts/floorplan_check.py build/mcs/3_2_detail.def --settin
 step vt_mix python3 scripts/vt_mix.py build/mcs/3_2_detail.def
 step four_state make four-state
 
+# the 900 MHz grade: its function at 1.111 ns, the locked bench's watchdog stop there, and its placement
+step grade900_sources make grade900-src
+step grade900_function signoff_partial "$out/grade900_function.txt" signoff/mcs_900.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_grade900_function"
+step grade900_bench_locked make grade900-bench-locked
+step grade900_place make grade900-place
+step grade900_early signoff_partial "$out/grade900_early.txt" signoff/mcs_900.toml --early build/mcs_900/3_2_detail.def --out "$out/signoff_grade900_early"
+step grade900_placed python3 scripts/floorplan_check.py build/mcs_900/3_2_detail.def --settings flow/settings.tcl --stage placed --chains build/mcs_900/reports/scan_chains.txt
+step grade900_vt_mix python3 scripts/vt_mix.py build/mcs_900/3_2_detail.def
+
 # the project's own checks must fail on their bad inputs
 step floorplan_bad expect_failure 1 python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --settings flow/settings.tcl --chains tests/cases/scan_chains_bad.txt
 step floorplan_unparsed expect_failure 2 python3 scripts/floorplan_check.py tests/cases/floorplan_unparsed.def
@@ -71,6 +80,7 @@ step bench_bad_pointer make bench-bad-pointer
 step eco1_bad_clear make eco1-bad-clear
 step eco1_equivalence_bad make eco1-equiv-bad
 step eco1_bad_models make eco1-bad-models
+step grade900_bad_clear make grade900-bad-clear
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
