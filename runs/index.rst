@@ -149,3 +149,4 @@ Records
    012_grade900_bench
    013_grade900_worklist
    014_grade900_first_pass
+   015_grade900_recovery
