@@ -6,7 +6,8 @@ says what chip integration has to provide and what it gets. Port behaviour is in
 and the outline and budgets are derived in the plan. Figures without a run named come from the layout of
 release 1.0 and its sign-off run, recorded in the runs. Release 1.1 changes only the next-state logic of the
 drop counters and of six ``THRESHOLDS`` bits inside the block (runs 010 and 011), so its ports, pins, outline,
-clock tree and supply mesh are those of 1.0, and so are the figures below.
+clock tree and supply mesh are those of 1.0, and so are the figures below. Release 1.2 adds a second speed grade, described
+under Speed grades.
 
 Views
 -----
@@ -44,6 +45,72 @@ at SS on the scan ports, whose chains pass through registers whose outputs gaine
 
 ``make abstract`` checks the abstract against the final DEF and the plan's pin sides, and ``make
 model-check`` times a parent of one model against the flat block at each corner.
+
+Speed grades
+------------
+
+Release 1.2 delivers the block in two grades of one function, release 1.1's. The 800 MHz grade is the layout of
+release 1.1. The 900 MHz grade ``mcs_900`` is a layout of its own at ``core_clk`` 1.111 ns, on the same outline,
+pins and M8 and M9 supply mesh, so the chip places either grade in the same slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 800 MHz grade
+     - 900 MHz grade
+   * - Views
+     - ``build/mcs/views/`` (``make eco1 views``)
+     - ``build/mcs_900/views/`` (``make grade900 grade900-views``)
+   * - ``core_clk`` period, functional mode
+     - 1.25 ns
+     - 1.111 ns
+   * - Port and reset budgets
+     - the values below
+     - the same picoseconds
+   * - Workload power at TT (sign-off)
+     - 119.5 mW, 109.7 mW of it in the RAMs
+     - 133.7 mW, 123.0 mW of it in the RAMs
+   * - Standard-cell leakage at TT and SS
+     - 12.4 and 155.3 uW
+     - 15.6 and 184.6 uW
+   * - RVT share of the standard cells
+     - 97.4%
+     - 92.0%
+
+The two grades share the abstract LEF and the supply mesh. ``make abstract-compare`` finds the 982 signal pins
+and the 53 supply shapes of the 900 MHz abstract equal to the 800 MHz one and no other difference (run 016). The
+bump file and its feed points serve both. The GDS, netlist, Liberty, SPEF, SDC and Vt-mix report belong to their
+grade and are never mixed, since the netlists differ cell by cell. The file names are the same in both
+folders, so the chip's build must take all of them from one folder. The RAMs' leakage, 2.58 mW, is that of
+their typical view at every corner and is left out of the leakage figures above.
+
+At 900 MHz the static drop on the workload is 2.02%, with the RAMs at 3.375 and 4.5 mW. The clock enters at the
+same pin, and its insertion delay is close to the 800 MHz grade's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock, 900 MHz grade
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``core_clk``
+     - 208 ps
+     - 303 ps
+     - 129 ps
+     - 184 ps
+   * - ``cfg_clk``
+     - 109 ps
+     - 138 ps
+     - 60 ps
+     - 76 ps
+
+Its port budgets count from 239 to 280 ps at SS and 145 to 167 ps at FF for ``core_clk``, and 111 to 128 ps at
+SS and 62 to 72 ps at FF for ``cfg_clk``.
 
 Outline, notch and layers
 -------------------------

@@ -504,11 +504,13 @@ that reads a counter at both periods, so the runs do not show what the window's 
      - ``reset_cfg`` fails at cycle 11,539 and ``reset_core`` at cycle 289, each at a counter read
      - fails
 
+Sign-off's design, bench, coverage, mutant and gate-simulation checks of ``signoff/mcs_900.toml`` run the same
+bench at 1.111 ns (run 015). The configuration's extra bench holds the bound counter check on the grade copy,
+which sign-off judges in a release run, and ``make grade900-bound`` runs it in the own checks.
+
 Not checked at the 900 MHz grade:
 
-- Sign-off's design, bench, coverage, mutant and gate-simulation checks, since the grade has no sign-off
-  configuration. The runs take the macro models and the bench with the bound check from the ECO's.
-- Seeds other than 1.
-- The basis of the bench's windows in core cycles after an abandoned access (14 cycles) and after a core reset
-  (40), which are unchanged and passed.
-- The grade's netlists.
+- Seeds of the bench other than its default.
+- The basis of the model's counter-read window, which no run at either period depends on, as above.
+- The bench's windows in core cycles after an abandoned access (14 cycles) and after a core reset (40), which
+  are unchanged and passed at 1.111 ns, but whose dependence on the clock ratio was not worked out.
