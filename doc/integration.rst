@@ -86,7 +86,8 @@ grade and are never mixed, since the netlists differ cell by cell. The file name
 folders, so the chip's build must take all of them from one folder. The RAMs' leakage, 2.58 mW, is that of
 their typical view at every corner and is left out of the leakage figures above.
 
-At 900 MHz the static drop on the workload is 2.02%, with the RAMs at 3.375 and 4.5 mW. The clock enters at the
+At 900 MHz the static drop on the workload is 1.89% on ``VDD`` and 2.02% on ``VSS``, with the RAMs at 3.375 and
+4.5 mW, fed from the same bumps. The clock enters at the
 same pin, and its insertion delay is close to the 800 MHz grade's:
 
 .. list-table::

@@ -66,6 +66,14 @@ yet. Its figures::
     setup_slack_shift_SS_ns=1.013744 power_mw=133.71 ir_drop_pct=2.02 cell_area_um2=10394.8
     placed_cells=70963 clock_skew_ns=0.028746 clock_slew_ps=32.9 lines_percent=99.6 mutants_percent=93.3
 
+The layout was then signed off at commit 96ba113 with ``signoff run signoff/mcs_900.toml --record``, which
+wrote the 16 figures of ``mcs_900`` into ``runs/signoff.csv``::
+
+    SIGNOFF PASS mcs_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the same figures as above, the static drop at 1.89% on ``VDD`` and 2.02% on ``VSS``, and 28 of 30 and 17 of
+20 mutants caught.
+
 Sign-off's setup slack is 16 ps above the flow's own report, +39.2 against +23.3 ps. The flow's worst path,
 ``g_output[4]`` ``grant[25]`` to ``g_output[14]`` ``pointer[0]``, a grant across the L, reads +34.7 ps with
 sign-off's parasitics in the flow's timer, so most of the gap is extraction of the long matrix wires, and the

@@ -15,6 +15,22 @@ mcs,setup_slack_ns,0.050959
 mcs,synth_cells,57130
 mcs,timed_endpoints,63891
 mcs,wire_length_um,518730
+mcs_900,bench_cycles,5633
+mcs_900,bench_match_interval_cycles,8
+mcs_900,bench_match_latency_cycles,8
+mcs_900,cell_area_um2,10394.8
+mcs_900,core_area_um2,49579.9
+mcs_900,die_area_um2,53617.5
+mcs_900,excepted_endpoints,316
+mcs_900,exceptions,9
+mcs_900,hold_slack_ns,0.01422
+mcs_900,max_delays_ns,2.361
+mcs_900,period_ns,1.111
+mcs_900,power_mw,133.711
+mcs_900,setup_slack_ns,0.039193
+mcs_900,synth_cells,59537
+mcs_900,timed_endpoints,63891
+mcs_900,wire_length_um,540809
 mcs_eco1,bench_cycles,5392
 mcs_eco1,bench_match_interval_cycles,8
 mcs_eco1,bench_match_latency_cycles,8

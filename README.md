@@ -3,8 +3,8 @@
 Antigorite-MCS is the 16-port multicast crossbar scheduler of one switching pipe. It queues cell descriptors
 from 16 inputs in per-input fanout-class queues, looks up each cell's fanout bitmap in a 1,024-group table,
 and makes one crossbar match per 8-cycle slot with three grant-accept iterations and fanout splitting. It is
-one flat block on ASAP7, RVT and LVT cells only, at 800 MHz, with 20 SRAM macros, on an L-shaped outline
-whose notch holds the shared-buffer manager.
+one flat block on ASAP7, RVT and LVT cells only, with 20 SRAM macros, on an L-shaped outline whose notch holds
+the shared-buffer manager. It comes in two speed grades of one function and one footprint, 800 MHz and 900 MHz.
 
 ![Routed layout](doc/images/mcs_routed.png)
 
@@ -12,15 +12,31 @@ The picture is the routed layout of release 1.1, drawn by `flow/picture.tcl` and
 ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and east edges of the
 east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: release 1.1, signed off.** `make signoff` on a clean checkout of commit 31cfa74 rebuilt release 1.0
-(its routed DEF matches the 1.0 checksum), made ECO 1 on it and the views of the ECO layout, passed every own
-check, and ended in `SIGNOFF PASS` on `signoff/mcs.toml` (29 passed) and on `signoff/mcs_eco1.toml` (30 passed);
-`signoff run signoff/mcs_eco1.toml --release` on the same build ended in `SIGNOFF PASS`, lock included (run 011
-in `runs/`). Figures that rest on the RAMs' typical-only models are estimates.
+**Status: release 1.2 candidate.** Release 1.1 (commit 31cfa74) is signed off (run 011). This commit adds the
+900 MHz grade, whose layout ended in `SIGNOFF PASS` on `signoff/mcs_900.toml` in the run that recorded its
+figures (run 015); the release run of 1.2 from a clean checkout is still to come.
+
+## Release 1.2: the 900 MHz grade
+
+![Routed layout of the 900 MHz grade](doc/images/mcs_900_routed.png)
+
+The 900 MHz grade `mcs_900` is a second layout of release 1.1's function with `core_clk` at 1.111 ns, drawn above
+by `flow/picture.tcl` and reduced to 640 pixels by ImageMagick. It is laid out anew from synthesis on the base
+grade's floorplan, so its outline, pins and pin order, and the V7 to M9 supply mesh equal those of the routed 1.1
+layout (sign-off's frozen check), and its abstract LEF equals the 800 MHz one in every pin and supply shape
+(`make abstract-compare`). The chip places either grade in the same slot with the same abstract and bump file.
+
+- Constraints: `constraints/mcs_900_func.sdc` and `mcs_900_flow.sdc` keep every port and reset budget in
+  picoseconds and bound the crossings to 1.111 ns; the shift mode is the base grade's.
+- Bench: `grade900/design.json` runs the bench at 1.111 ns with `grade900/tb.patch`, which scales each watchdog
+  from its 1.25 ns count to the same time (run 012, verification notes).
+- Closure: the routed 1.1 layout timed at 1.111 ns had 1,378 failing endpoints down to -100.4 ps (run 013).
+  Mapping and repair with LVT open, and recovery of the spare slack to RVT on the global routes, closed it with
+  92.0% RVT (runs 014 and 015); the clock, placement and RTL levers were not needed.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with ECO 1, made on the routed 1.0 database (plan, Release 1.1: ECO 1):
+Release 1.1, the 800 MHz grade, is release 1.0 with ECO 1, made on the routed 1.0 database (plan, Release 1.1: ECO 1):
 
 | Register | 1.0 | 1.1 |
 |---|---|---|
@@ -46,31 +62,30 @@ from release 1.0, and the integration notes tell software how to read the counte
 
 ## Targets
 
-Figures come from the release run of 1.1 (run 011) where its summary gives them (setup, hold at FF, power,
-area, bench), and otherwise from the sign-off run of ECO 1 in run 010, whose layout inputs are unchanged; they
-are sign-off's own figures unless the row names a project script.
+Figures are sign-off's own unless the row names a project script. Those of the 800 MHz grade come from the
+release run of 1.1 (run 011) and the sign-off run of ECO 1 (run 010), those of the 900 MHz grade from the
+sign-off run that recorded its figures (run 015).
 
-| Target (specification) | Measured | State |
-|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 800 MHz, RAM derates of the plan | +51.0 ps WNS (func), +1,037 ps (shift) | met (RAM paths estimates) |
-| Hold at SS and FF, both modes | +40.6 ps at SS, +13.9 ps at FF | met |
-| Port budgets, drivers and loads of the specification | timed in both modes, `sdc` and `constrained` passed | met |
-| `scan_en` timed to every scan flip-flop and clock gate | shift mode at SS and FF, port buffered | met |
-| No SLVT instance, clock tree, tie and filler cells included | 0 SLVT (`scripts/vt_mix.py`, `mcs_top_vt_mix.txt`) | met |
-| At least 30% RVT standard cells | 97.4% of 67,508 cells, taps and fill apart (`scripts/vt_mix.py`) | met |
-| Static IR drop at most 3% on VDD and VSS | 2.11% VDD, 1.81% VSS, bumps every 43.2 um per rail | met (estimate) |
-| Power on the workload, typical corner | 119.5 mW, 109.7 mW of it in the 20 RAMs | estimate |
-| One match per 8 cycles under the workload | `bench_match_interval_cycles` 8 | met |
-| Match latency within 9 cycles | `bench_match_latency_cycles` 8 | met |
-| Outline of the RTL freeze | die area 53,617.5 um2 (goal 53,617 to 53,618); floorplan check on the frozen polygons | met |
-| 46% utilization of the L at the floorplan | 45.91% (`scripts/floorplan_check.py`) | met |
-| About 50,000 placed instances, 20 macros | 67,508 cells, 6,110 taps, 20 macros at `QUEUES` = 3, the nearest allowed value | as near as the range allows |
-| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,113 flops, shifted on the netlist (`scripts/scan_shift_check.py`) | met |
-| Clock tree | core_clk skew 26 ps, mean insertion 261 ps at SS, clock-pin slew 26 ps at TT | met |
-| DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean, 0 router violations | met |
-| Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 mutants caught | met |
-| ECO 1 on the 1.0 database | 89 cells added, 0 removed, resized or moved; frozen ports, pins, outline, clock tree, placement, M8 and M9 unchanged | met |
-| Hand-off views | GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF, SDC of each mode, Vt-mix report, all from the ECO layout; abstract and models checked (`make abstract`, `make model-check`, `make notch-route`) | met |
+| Target (specification) | 800 MHz grade (1.1) | 900 MHz grade | State |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, RAM derates of the plan | +51.0 ps at 1.25 ns (func), +1,037 ps (shift) | +39.2 ps at 1.111 ns (func), +1,014 ps (shift) | met (RAM paths estimates) |
+| Hold at SS and FF, both modes | +40.6 ps at SS, +13.9 ps at FF | +40.6 ps at SS, +14.2 ps at FF | met |
+| Port budgets, drivers and loads | shares of the period, `sdc` and `constrained` passed | absolute, resets 400 ps and 1.0 ns, `sdc` and `constrained` passed | met |
+| `scan_en` timed to every scan flip-flop and clock gate | shift mode at SS and FF, port buffered | the same | met |
+| No SLVT instance, clock tree, tie and filler cells included | 0 SLVT | 0 SLVT | met |
+| At least 30% RVT standard cells (`scripts/vt_mix.py`) | 97.4% of 67,508 | 92.0% of 70,963, 62 points above the floor | met |
+| Static IR drop at most 3% | 2.11% VDD, 1.81% VSS (RAMs 3 and 4 mW) | 1.89% VDD, 2.02% VSS (RAMs 3.375 and 4.5 mW) | met (estimate) |
+| Power on the workload, typical corner | 119.5 mW, 109.7 mW in the RAMs | 133.7 mW, 123.0 mW in the RAMs | estimate |
+| Standard-cell leakage at TT and SS (`scripts/leakage_table.py`) | 12.4 and 155.3 uW | 15.6 and 184.6 uW | reported |
+| One match per 8 cycles, latency within 9 cycles | 8 and 8 cycles | 8 and 8 cycles | met |
+| Outline of the RTL freeze | die area 53,617.5 um2 | the same, frozen against the 1.1 DEF with pins, pin order and V7 to M9 | met |
+| About 50,000 placed instances, 20 macros | 67,508 cells, 6,110 taps, 20 macros | 70,963 cells, 6,110 taps, 20 macros | as near as the range allows |
+| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,113 flops (`scripts/scan_shift_check.py`) | the same | met |
+| Clock tree | core_clk skew 26 ps, clock-pin slew 26 ps at TT | core_clk skew 29 ps, clock-pin slew 33 ps at TT | met |
+| DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean | the same | met |
+| Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 | 99.6% and 99.5%; 28 of 30 and 17 of 20 | met |
+| ECO 1 on the 1.0 database | 89 cells added, 0 removed, resized or moved | not an ECO | met |
+| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | from the ECO layout, `build/mcs/views/` | from the grade's layout, `build/mcs_900/views/`; abstract equal to 1.1's (`make abstract-compare`) | met |
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
@@ -78,6 +93,16 @@ This is one flat level, so no flat timing across a hierarchy is needed.
 
 None of these is judged by the sign-off command.
 
+- The 900 MHz grade's RAM timing and power rest on the same typical-only RAM views and derates as the 800 MHz
+  grade's, and its RAM power for static IR on the specification's per-macro figures scaled by the clock (3.375
+  and 4.5 mW).
+- The flow's own timing of the 900 MHz grade reads 16 ps less setup slack than sign-off (+23.3 against +39.2
+  ps, run 015), mostly from the extraction of the long grant wires across the L; sign-off's figure is the one
+  that binds.
+- The bench of the 900 MHz grade scales all three watchdogs, not only that of `drops`, so the hang guard of the
+  runs that end well inside their limit (`workload`, `full`, `random`) is 12.5% looser in cycles at 1.111 ns.
+  No run shows what the model's counter-read window of 26 cycles rests on, and the bench's windows after an
+  abandoned access and after a core reset were not worked out against the clock ratio (verification notes).
 - Estimates. The kit has the RAMs as typical Liberty and LEF only. Their timing at SS and FF rests on derates
   taken from the kit's flip-flops (plan, Derates of the RAMs), and power and static IR drop rest on their
   typical power and the specification's 3 and 4 mW per macro. The GDS holds the RAMs as empty cells, which
@@ -117,12 +142,14 @@ None of these is judged by the sign-off command.
 
 ## Contents of the release
 
-- the 1.0 RTL, model and testbench, and the ECO 1 patches to them in `eco/`;
-- constraints for the `func` and `shift` modes, with the RAM derates and `scan_en` timed in shift;
+- the 1.0 RTL, model and testbench, the ECO 1 patches to them in `eco/`, and the 900 MHz grade's design
+  description and bench patch in `grade900/`;
+- constraints for the `func` and `shift` modes of both grades, with the RAM derates and `scan_en` timed in shift;
 - the flow from synthesis to the 1.0 ECO stage on the frozen L, the ECO 1 stage, and the views of `make views`
   from the ECO layout: GDS, the abstract LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the
   SDC of each mode and the Vt-mix report;
-- the project's own checks of the layout and the views (`make own-checks`);
+- the 900 MHz grade's layout and views in `build/mcs_900/` (`make grade900 grade900-views`);
+- the project's own checks of the layouts and the views (`make own-checks`, `make grade900-own-checks`);
 - the plan, the interface specification, the integration notes, the design review and the run records.
 
 ## Building
@@ -132,7 +159,7 @@ before it.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: RTL checks, bench and mutants, the flow through placement, equivalence, early sign-off and the project's own checks |
+| `make ci` | the test command: RTL checks, bench and mutants of both grades, the flow of both through placement, equivalence, early sign-off and the project's own checks |
 | `make synth` | synthesized netlist |
 | `make floorplan` | the frozen L, macros, taps and scan swap, power grid, pins |
 | `make place` | global placement with scan stitching, detailed placement, placed timing and picture |
@@ -140,7 +167,13 @@ before it.
 | `make eco1` | the ECO 1 copy and its reference netlist in `build/eco1/`, the ECO stage on the 1.0 database (`build/mcs/8_eco1.odb`), its GDS and timing reports |
 | `make views` | the hand-off views of the ECO layout: GDS, abstract LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the SDC of each mode and the Vt-mix report in `build/mcs/views/`; `RELEASE_STAGE=7_eco` makes those of 1.0 |
 | `make own-checks` | Vt mix, floorplan and outline, abstract, timing views against the block, parent routing to the notch pins, scan shift, four-state reset, the bound counter check, the ECO's equivalence proof, clock reports, and the 1.0 checksum |
-| `make signoff` | everything above from a clean checkout, the project's own checks, and the sign-off command on `signoff/mcs.toml` (1.0) and `signoff/mcs_eco1.toml` (1.1) |
+| `make grade900` | the 900 MHz grade from synthesis to its routed ECO stage `build/mcs_900/7_eco.odb`, its GDS and timing reports; `grade900-place` stops after placement |
+| `make grade900-views` | the grade's views in `build/mcs_900/views/` and its picture |
+| `make grade900-own-checks` | the own checks on the grade's layout and views, its abstract against the 800 MHz one (`make abstract-compare`), and the bound counter check at 1.111 ns |
+| `make grade900-worklist` | the routed 1.1 layout timed at the grade's clock, failing endpoints by path class, in `build/mcs_900/worklist/` |
+| `make grade900-bench` | the bench at 1.111 ns with the grade's patch; `grade900-bench-locked` must see the locked bench stop `drops` at its watchdog |
+| `make leakage` | leakage of the 800 MHz layout at the typical and slow corners; `make grade900-own-checks` makes the grade's |
+| `make signoff` | everything above from a clean checkout, the project's own checks, and the sign-off command on `signoff/mcs.toml` (1.0), `signoff/mcs_eco1.toml` (1.1) and `signoff/mcs_900.toml` (900 MHz grade) |
 | `make pictures` | the routed picture of the release and the new cells of ECO 1 |
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
 | `make model-check` | times a parent of one Liberty view at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
@@ -150,8 +183,9 @@ before it.
 
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
 KLayout's Python module for the GDS merge, SymbiYosys with Yosys and Yices for the refill hold proof, and the
-sign-off command `signoff`, which reads `signoff/mcs.toml` (1.0) or `signoff/mcs_eco1.toml` (1.1) and the
-locked limits `signoff/mcs.limits.toml`.
+sign-off command `signoff`, which reads `signoff/mcs.toml` (1.0), `signoff/mcs_eco1.toml` (1.1) or
+`signoff/mcs_900.toml` (900 MHz grade) and the locked limits `signoff/mcs.limits.toml` or
+`signoff/mcs_900.limits.toml`.
 Only its `SIGNOFF PASS` verdict counts as signed off.
 
 ## Contents
@@ -166,7 +200,8 @@ Only its `SIGNOFF PASS` verdict counts as signed off.
 | `scripts/` | the project's own checks (Vt mix, floorplan targets, abstract, timing views, scan shift, four-state reset, clock report) |
 | `proofs/` | properties and cell stand-ins of the refill hold proof |
 | `tests/cases/` | bad inputs on which each own check must fail |
-| `signoff/` | sign-off configuration and limits |
+| `signoff/` | sign-off configurations and limits of both grades |
+| `grade900/` | the 900 MHz grade's design description, bench patch and make rules |
 | `doc/` | plan, interface specification, integration notes, design review, verification notes |
 | `runs/` | table and records of the runs |
-| `tools/` | the tools' make include and scripts, their versions and which tool runs each step |
+| `tools/` | the tools' make include and scripts, their versions and which tool runs each step (see `tools/README.rst`) |
