@@ -120,8 +120,40 @@ page give the paths, causes and fixes.
      - 0
      - 67,508
      - 10,127
+   * - 013
+     - routed 1.1 layout at 1.111 ns, f828425
+     - timing only
+     - -100.4
+     - -42,336
+     - +15.0 (FF)
+     - 0
+     - not run
+     - 67,508
+     - 10,127
+   * - 014
+     - 431d0c1, 900 MHz grade, first pass
+     - GDS, ECO
+     - +117.5
+     - 0
+     - +15.1 (FF)
+     - 0
+     - not run
+     - 72,326
+     - not recorded
+   * - 015
+     - 32bfcb2, 900 MHz grade, recovery to RVT
+     - GDS, ECO, views, sign-off pass
+     - +39.2
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 70,963
+     - 10,395
 
-Rows 003, 004, 007, 008, 010 and 011 give sign-off's own figures on the extracted layout. DRC counts violations beyond the stock
+Rows 003, 004, 007, 008, 010, 011 and 015 give sign-off's own figures on the extracted layout. Rows 013 to 015
+are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
+functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
 
 Placed standard cells leave out taps, fill and macros, and the cell area is theirs. Run 001 counted placed instances
