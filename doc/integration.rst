@@ -217,7 +217,9 @@ Timing
 
 Every port is registered inside the block next to its pin. The neighbouring blocks must meet the
 complementary share of each period. For example the ingress pipes get 625 ps of the 1.25 ns ``core_clk``
-cycle to deliver ``arr_*`` to the west edge, and the buffer manager has 810 ps to take ``deq_*``. Each port
+cycle to deliver ``arr_*`` to the west edge, and the buffer manager has 810 ps to take ``deq_*``. In the
+900 MHz grade the budgets stay in picoseconds, so the ingress pipes get the same 625 ps of the 1.111 ns cycle
+and the buffer manager has 671 ps. Each port
 is assumed to be driven by a cell no weaker than ``BUFx4_ASAP7_75t_R`` and to see at most 5 fF of load.
 
 The Liberty views hold the block's clock insertion delay and its on-chip variation of 5% early and late in

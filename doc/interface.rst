@@ -38,7 +38,7 @@ Ports
      - in
      - 1
      -
-     - Scheduler clock, 800 MHz.
+     - Scheduler clock, 800 MHz, or 900 MHz in the 900 MHz grade.
    * - ``core_rst_n``
      - in
      - 1
@@ -498,3 +498,8 @@ Changes from release 1.0
      - The count is lost.
 
 The ports, the slot timing, matching, the notices and every other register are unchanged.
+
+Release 1.2 adds the 900 MHz grade, with ``core_clk`` at 1.111 ns and the function of release 1.1. Every
+timing in ``core_clk`` cycles is the same in both grades, so times in nanoseconds, such as those of the age
+levels above, are 8/9 of the 800 MHz figures in the 900 MHz grade. ``cfg_clk`` stays at 200 MHz, and a control
+access takes the same time in both.

@@ -535,8 +535,9 @@ taken in the order of their cost:
 4. RTL, as a patch of its own on top of 1.1, only where a path report shows that the three above cannot close
    a path.
 
-The first lever closed the grade. Runs 014 and 015 took setup at SS from -100.4 ps to +23.3 ps with 92.0% of
-the standard cells in RVT, and levers 2 to 4 were not needed (run 015).
+The first lever closed the grade. Runs 014 and 015 took setup at SS from -100.4 ps to +39.2 ps in sign-off
+(+23.3 ps in the flow's own timing) with 92.0% of the standard cells in RVT, and levers 2 to 4 were not needed
+(run 015).
 
 Bench
 ~~~~~
