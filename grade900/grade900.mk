@@ -36,7 +36,7 @@ grade900-views: $(ECO_SRC)/applied
 	$(GRADE_MAKE) views $(GRADE_DIR)/$(GRADE_STAGE).png
 grade900-own-checks: $(GRADE_SRC)/applied
 	$(GRADE_MAKE) $(GRADE_OWN_CHECKS)
-	$(MAKE) --no-print-directory abstract-compare grade900-bound
+	$(MAKE) --no-print-directory abstract-compare abstract-compare-cases grade900-bound
 abstract-compare: $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	$(GRADE_MAKE) $(GRADE_DIR)/views/$(DESIGN_TOP).lef
 	python3 scripts/abstract_compare.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(GRADE_DIR)/views/$(DESIGN_TOP).lef
