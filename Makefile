@@ -315,7 +315,7 @@ release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb
 	sha256sum -c runs/release_1_0.sha256
 
 own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound eco1-equiv clock-reports \
-    release-1.0-rebuilt
+    leakage release-1.0-rebuilt
 
 signoff: eco eco1 views own-checks grade900 grade900-views grade900-own-checks
 	signoff run signoff/mcs.toml

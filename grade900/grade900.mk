@@ -36,13 +36,18 @@ grade900-views: $(ECO_SRC)/applied
 	$(GRADE_MAKE) views $(GRADE_DIR)/$(GRADE_STAGE).png
 grade900-own-checks: $(GRADE_SRC)/applied
 	$(GRADE_MAKE) $(GRADE_OWN_CHECKS)
-	$(MAKE) --no-print-directory abstract-compare abstract-compare-cases grade900-bound
+	$(MAKE) --no-print-directory abstract-compare abstract-compare-cases grade900-bound leakage-table
 abstract-compare: $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	$(GRADE_MAKE) $(GRADE_DIR)/views/$(DESIGN_TOP).lef
 	python3 scripts/abstract_compare.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(GRADE_DIR)/views/$(DESIGN_TOP).lef
 abstract-compare-cases: $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	python3 tests/abstract_compare_test.py $<
-.PHONY: grade900-views grade900-own-checks abstract-compare abstract-compare-cases
+# leakage of both grades side by side, standard cells apart from the RAMs
+leakage-table: leakage
+	$(GRADE_MAKE) leakage
+	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_eco1/$(corner)=$(REPORTS_DIR)/leakage_$(corner).txt) \
+	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_900/$(corner)=$(GRADE_DIR)/reports/leakage_$(corner).txt)
+.PHONY: grade900-views grade900-own-checks abstract-compare abstract-compare-cases leakage-table
 
 # the 900 MHz grade's bench, on a copy of the ECO sources with the grade's patches
 GRADE_DESIGN := grade900/design.json

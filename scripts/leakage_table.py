@@ -13,7 +13,11 @@ GROUPS = ('Sequential', 'Combinational', 'Clock', 'Macro', 'Pad', 'Total')
 
 def leakage(path):
     values = {}
-    with open(path) as stream:
+    try:
+        stream = open(path)
+    except OSError as error:
+        sys.exit(f'leakage_table: {error}')
+    with stream:
         for line in stream:
             fields = line.split()
             if fields and fields[0] in GROUPS and len(fields) >= 5 and fields[0] not in values:
