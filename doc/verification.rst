@@ -505,8 +505,9 @@ that reads a counter at both periods, so the runs do not show what the window's 
      - fails
 
 Sign-off's design, bench, coverage, mutant and gate-simulation checks of ``signoff/mcs_900.toml`` run the same
-bench at 1.111 ns (run 015). The configuration's extra bench holds the bound counter check on the grade copy,
-which sign-off judges in a release run, and ``make grade900-bound`` runs it in the own checks.
+bench at 1.111 ns (run 015). The configuration's extra bench holds the bound counter check on the grade copy.
+Sign-off runs an extra bench only below a release, and the release run of 1.2 (run 016) did not judge it, so
+``make grade900-bound`` runs it in the own checks.
 
 Not checked at the 900 MHz grade:
 

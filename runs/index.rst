@@ -150,8 +150,18 @@ page give the paths, causes and fixes.
      - 0
      - 70,963
      - 10,395
+   * - 016
+     - 6a20fb0, release 1.2, clean build, 900 MHz grade
+     - GDS, ECO, views, sign-off and release pass
+     - +39.2
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 70,963
+     - 10,395
 
-Rows 003, 004, 007, 008, 010, 011 and 015 give sign-off's own figures on the extracted layout. Rows 013 to 015
+Rows 003, 004, 007, 008, 010, 011, 015 and 016 give sign-off's own figures on the extracted layout. Rows 013 to 016
 are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
@@ -182,3 +192,4 @@ Records
    013_grade900_worklist
    014_grade900_first_pass
    015_grade900_recovery
+   016_release_1_2

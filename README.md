@@ -12,9 +12,13 @@ The picture is the routed layout of release 1.1, drawn by `flow/picture.tcl` and
 ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and east edges of the
 east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: release 1.2 candidate.** Release 1.1 (commit 31cfa74) is signed off (run 011). This commit adds the
-900 MHz grade, whose layout ended in `SIGNOFF PASS` on `signoff/mcs_900.toml` in the run that recorded its
-figures (run 015); the release run of 1.2 from a clean checkout is still to come.
+**Status: release 1.2, signed off.** `make signoff` on a clean checkout of commit 6a20fb0 rebuilt release 1.0
+(its routed DEF matches the 1.0 checksum), made ECO 1 on it (release 1.1, the 800 MHz grade), laid out the 900
+MHz grade, made the views of both grades, passed every own check, and ended in `SIGNOFF PASS` on
+`signoff/mcs.toml` (29 passed), `signoff/mcs_eco1.toml` (30 passed) and `signoff/mcs_900.toml` (30 passed);
+`signoff run signoff/mcs_900.toml --release` on the same build ended in `SIGNOFF PASS`, lock included (run 016
+in `runs/`). All three layouts rebuilt byte for byte. Later commits change documents and own checks only.
+Figures that rest on the RAMs' typical-only models are estimates.
 
 ## Release 1.2: the 900 MHz grade
 
@@ -63,8 +67,9 @@ from release 1.0, and the integration notes tell software how to read the counte
 ## Targets
 
 Figures are sign-off's own unless the row names a project script. Those of the 800 MHz grade come from the
-release run of 1.1 (run 011) and the sign-off run of ECO 1 (run 010), those of the 900 MHz grade from the
-sign-off run that recorded its figures (run 015).
+release run of 1.2 (run 016, `signoff/mcs_eco1.toml`) where its summary gives them, else from the sign-off
+run of ECO 1 (run 010), whose layout rebuilt byte for byte. Those of the 900 MHz grade come from the release run
+(run 016) where its summary gives them, else from the recording run on the same layout (run 015).
 
 | Target (specification) | 800 MHz grade (1.1) | 900 MHz grade | State |
 |---|---|---|---|
@@ -115,7 +120,7 @@ None of these is judged by the sign-off command.
   counters' clear, which the bound counter check and `make eco1-bad-clear` test instead.
 - The bound counter check of release 1.1 runs in an extra bench, since sign-off allows no bind in the design's
   bench. Sign-off counts an extra bench below a release only, so the release run does not judge it; the own
-  check `make eco1-bound` runs it in `make signoff`. It is not bound on a netlist, where the control core is
+  check `make eco1-bound` runs it in `make signoff`, and `make grade900-bound` at 1.111 ns. It is not bound on a netlist, where the control core is
   flattened, and it runs in `drops` and `reset_cfg` only.
 - The `iterations` run writes the 1.0 thresholds first: with the 1.1 reset thresholds its traffic made two of
   the three matches first made in iteration 3 that it requires. In `reset_core` the model pins a read cut by a
