@@ -68,7 +68,11 @@ $(eval $(call stage,2_2_macros,macros,$(BUILD_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_taps,taps,$(BUILD_DIR)/2_2_macros.odb,$(SCAN_SWAP_TCL)))
 $(eval $(call stage,2_4_pdn,pdn,$(BUILD_DIR)/2_3_taps.odb))
 $(eval $(call stage,2_5_pins,pins,$(BUILD_DIR)/2_4_pdn.odb))
-$(eval $(call stage,3_1_global,place,$(BUILD_DIR)/2_5_pins.odb,$(CONSTRAINTS) $(SCAN_STITCH_TCL)))
+# a layout with spare cells places them after the pins, ahead of global placement
+PLACE_INPUT_STAGE ?= 2_5_pins
+SPARE_SITES := spare/clusters.txt
+$(eval $(call stage,2_6_spares,spares,$(BUILD_DIR)/2_5_pins.odb,$(SPARE_SITES) flow/spare_settings.tcl,SPARE_SITES=$(SPARE_SITES)))
+$(eval $(call stage,3_1_global,place,$(BUILD_DIR)/$(PLACE_INPUT_STAGE).odb,$(CONSTRAINTS) $(SCAN_STITCH_TCL)))
 $(eval $(call stage,3_2_detail,detail,$(BUILD_DIR)/3_1_global.odb,$(CONSTRAINTS)))
 
 # from the clock tree on, the stages time the slow and the fast corner with the scan enable free
@@ -400,3 +404,4 @@ eco1-bad-models: $(ECO_SRC)/applied
 .PHONY: eco1-bad-models
 
 include grade900/grade900.mk
+include spare/layout.mk
