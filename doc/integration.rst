@@ -1,13 +1,15 @@
 Integration notes
 =================
 
-Antigorite-MCS is delivered as one hard block, four copies on the chip, one per switching pipe. This page
-says what chip integration has to provide and what it gets. Port behaviour is in the interface specification,
-and the outline and budgets are derived in the plan. Figures without a run named come from the layout of
-release 1.0 and its sign-off run, recorded in the runs. Release 1.1 changes only the next-state logic of the
-drop counters and of six ``THRESHOLDS`` bits inside the block (runs 010 and 011), so its ports, pins, outline,
-clock tree and supply mesh are those of 1.0, and so are the figures below. Release 1.2 adds a second speed grade, described
-under Speed grades.
+Antigorite-MCS is delivered as one hard block, four copies on the chip, one per switching pipe. This page says
+what chip integration has to provide and what it gets. Port behaviour is in the interface specification, and
+the outline and budgets are derived in the plan. Figures without a run named come from the layout of release
+1.0 and its sign-off run, recorded in the runs. Release 1.1 changes only the next-state logic of the drop
+counters and of six ``THRESHOLDS`` bits inside the block (runs 010 and 011), so its ports, pins, outline,
+clock tree and supply mesh are those of 1.0, and so are the figures below. Release 1.2 adds a second speed
+grade, described under Speed grades. Release 1.3 adds the ``INPUT_DISABLE`` register to the 800 MHz grade with
+ECO 2, a metal change on spare cells (layout ``mcs_eco2``), described under Draining one input. The figures on
+this page were not taken on that layout.
 
 Views
 -----
@@ -49,9 +51,10 @@ model-check`` times a parent of one model against the flat block at each corner.
 Speed grades
 ------------
 
-Release 1.2 delivers the block in two grades of one function, release 1.1's. The 800 MHz grade is the layout of
-release 1.1. The 900 MHz grade ``mcs_900`` is a layout of its own at ``core_clk`` 1.111 ns, on the same outline,
-pins and M8 and M9 supply mesh, so the chip places either grade in the same slot.
+Release 1.2 delivers the block in two grades of one function, release 1.1's. The 800 MHz grade is the layout
+of release 1.1, which release 1.3 replaces by ``mcs_eco2`` with ``INPUT_DISABLE`` added. The 900 MHz grade
+``mcs_900`` keeps the function of release 1.2. It is a layout of its own at ``core_clk`` 1.111 ns, on the same
+outline, pins and M8 and M9 supply mesh, so the chip places either grade in the same slot.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +257,57 @@ order or together.
 
 To rewrite a group whose cells must stay in order, clear ``ARRIVAL_ENABLE`` for the inputs' sources (or stop
 them), wait until ``EMPTY`` shows the inputs drained, write the group, and enable arrivals again.
+
+Draining one input
+------------------
+
+From release 1.3 one input can be stopped while the others keep sending, for example to take one ingress
+pipe out of service:
+
+1. Read ``CONFIG`` and check that ``REVISION`` (bits 15:8) is 0x01.
+2. Set bit ``i`` of ``INPUT_DISABLE`` (0x407). ``arr_ready[i]`` is low by the time ``ctl_ack`` rises.
+3. Poll ``EMPTY`` until bit ``i`` is set. The cells that input ``i`` held have then been delivered or dropped
+   with their notices.
+4. Clear bit ``i`` to let the input send again.
+
+``ARRIVAL_ENABLE`` still gates all inputs, so an input takes descriptors only while it is set and the input's
+bit is clear. A core reset clears ``INPUT_DISABLE`` and a cfg reset leaves it as it is. Note that a write to
+0x407 is no longer ignored, as the interface specification, Changes from release 1.1, sets out.
+
+Only one layout has the register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 22 22
+
+   * - Layout
+     - Release
+     - ``core_clk``
+     - ``INPUT_DISABLE``
+     - ``REVISION``
+   * - ``mcs_eco2``
+     - 1.3
+     - 800 MHz
+     - yes
+     - 0x01
+   * - ``mcs_900``
+     - 1.2
+     - 900 MHz
+     - no
+     - 0
+   * - ``mcs_eco1``
+     - 1.1
+     - 800 MHz
+     - no
+     - 0
+   * - ``mcs``
+     - 1.0
+     - 800 MHz
+     - no
+     - 0
+
+On a block that reads ``REVISION`` 0, 0x407 reads 0 and a write to it is ignored. Software then drains an
+input by stopping its ingress pipe at the source, or clears ``ARRIVAL_ENABLE`` and drains all of them.
 
 Drop counters
 -------------

@@ -5,9 +5,10 @@ Antigorite-MCS schedules the crossbar of one switching pipe. Sixteen inputs deli
 a buffer pointer and a multicast group ID. The block looks up the group's 16-bit fanout bitmap, queues the
 descriptor in one of ``QUEUES`` fanout-class queues of its input, and makes one crossbar match every
 8-cycle slot. Each match configures the crossbar for one slot and returns a dequeue notice for every input
-that sends a cell. This page defines everything that can be seen at the ports and registers of release 1.1,
-the current interface. Its changes from release 1.0 are listed at the end. The implementation plan is in the
-plan document.
+that sends a cell. This page defines everything that can be seen at the ports and registers of release 1.3,
+the current interface. Its changes from releases 1.0 and 1.1 are listed at the end, together with the 900 MHz
+grade of release 1.2, which keeps the function of release 1.1. The implementation plan is in the plan
+document.
 
 Conventions
 -----------
@@ -182,9 +183,14 @@ Descriptor arrival
 ------------------
 
 Each input has an input register for one descriptor. ``arr_ready[i]`` is high in a cycle exactly when the
-arrival enable (``CONTROL.ARRIVAL_ENABLE``) is set and input ``i``'s input register is empty in that cycle.
-The register is empty after reset. A transfer at the end of cycle ``t`` fills it from cycle ``t+1``, so
-``arr_ready[i]`` is low in cycle ``t+1``.
+arrival enable (``CONTROL.ARRIVAL_ENABLE``) is set, bit ``i`` of ``INPUT_DISABLE`` is clear and input ``i``'s
+input register is empty in that cycle. The register is empty after reset. A transfer at the end of cycle
+``t`` fills it from cycle ``t+1``, so ``arr_ready[i]`` is low in cycle ``t+1``.
+
+``ARRIVAL_ENABLE`` gates all inputs, and ``INPUT_DISABLE`` stops single ones. A disabled input takes no new
+descriptor, but the cells that it already holds in its input register, classified register and queues are
+looked up, dispatched, matched and delivered as usual, with their notices. The input therefore drains, and
+``EMPTY`` bit ``i`` shows when it holds no cell. The other inputs are not affected.
 
 Input ``i`` looks up its group in cycle ``k`` of the slot. In cycle ``k`` the lookup issues when the input
 register is full, the input's classified register is empty, and the cycle is not taken by a table access
@@ -417,14 +423,24 @@ ignored. Bits not listed read 0.
    * - 0x406
      - ``CONFIG``
      - RO
-     - ``QUEUES``
-     - Bits 2:0 are the queues per input.
+     - 0x00000103
+     - Bits 2:0 ``QUEUES``, the queues per input (3 as built). Bits 15:8 ``REVISION``, 0x01.
+   * - 0x407
+     - ``INPUT_DISABLE``
+     - RW
+     - 0
+     - Bit ``i`` set holds ``arr_ready[i]`` low. Cells that input ``i`` already holds are still scheduled and
+       delivered (see `Descriptor arrival`_).
 
 RC registers are cleared by a read. A read of ``ZERO_DROPS`` or ``PARITY_DROPS`` returns the count and clears
 it at the same ``core_clk`` edge, the edge at which the core side captures the read data. A drop that the
 counter takes at that edge starts the new count, so every drop is counted exactly once, either in the value
 read or in the new count. That holds for a parity drop that has been found but is still on its way to the
 counter, which it reaches a few cycles after the drop. Writes to either counter are ignored.
+
+``REVISION`` reads 0x01 in release 1.3. Releases 1.0 to 1.2, the 900 MHz grade included, read 0 there, have
+no ``INPUT_DISABLE`` and treat 0x407 as an address not listed. Software must read ``REVISION`` before it relies
+on ``INPUT_DISABLE``.
 
 Where a control access and the scheduler meet on one resource the outcome is as follows.
 
@@ -433,9 +449,9 @@ Where a control access and the scheduler meet on one resource the outcome is as 
   the other). After a wait of 8 cycles it takes a cycle regardless, and the lookup of that cycle waits one
   slot. A lookup made before the write's cycle reads the old bitmap and one made after it the new one.
   ``ctl_ack`` rises after both copies are written.
-- Register write against the scheduler. ``ARRIVAL_ENABLE`` and ``INJECT`` take effect within two
-  ``core_clk`` edges of the register write, before ``ctl_ack`` rises. A threshold write takes effect at the
-  next cycle-7 edge after it.
+- Register write against the scheduler. ``ARRIVAL_ENABLE``, ``INPUT_DISABLE`` and ``INJECT`` take effect
+  within two ``core_clk`` edges of the register write, before ``ctl_ack`` rises. A threshold write takes
+  effect at the next cycle-7 edge after it.
 - A read of ``EMPTY`` returns its value at one edge of the access, and a read of a drop counter returns and
   clears it at one edge, as given above.
 
@@ -445,25 +461,25 @@ Reset
 Each reset acts at every edge of its own clock at which it is sampled low.
 
 ``core_rst_n`` clears the scheduler: every input register, classified register, queue, head, age, pointer,
-match and notice, the control registers ``CONTROL``, ``THRESHOLDS``, ``INJECT`` and the drop counters, and
-the core side of the control handshake. Cells in the block are lost. The group table keeps its contents.
-While it is low, ``arr_ready``, ``deq_valid``, ``xbar_valid`` are low, no control access is performed and
-``ctl_ack`` does not rise for a new request. A control request that is pending when ``core_rst_n`` rises
-again is then performed. An access that was in progress when the core reset came may be performed a
-second time with the same address and data, which leaves the same result, because no write has a side
-effect beyond its register and the reset has already cleared both drop counters. After the reset ends,
+match and notice, the control registers ``CONTROL``, ``THRESHOLDS``, ``INJECT``, ``INPUT_DISABLE`` and the
+drop counters, and the core side of the control handshake. Cells in the block are lost. The group table keeps
+its contents. While it is low, ``arr_ready``, ``deq_valid``, ``xbar_valid`` are low, no control access is
+performed and ``ctl_ack`` does not rise for a new request. A control request that is pending when
+``core_rst_n`` rises again is then performed. An access that was in progress when the core reset came may be
+performed a second time with the same address and data, which leaves the same result, because no write has a
+side effect beyond its register and the reset has already cleared both drop counters. After the reset ends,
 ``arr_ready`` stays low until software sets ``ARRIVAL_ENABLE``, so no lookup reads a table that was never
 written. A counter read in progress at the core reset therefore returns either the count that the access
 captured before the reset or, when it is performed again, 0. The counts held at the reset are lost with it.
 
 ``cfg_rst_n`` clears the control port's handshake on ``cfg_clk``: ``ctl_ack`` goes low and any request is
-forgotten on that side. The scheduler is not affected. An access that the core side has already taken is
-completed on the core side, and its acknowledge is discarded. The address and data that the port holds for
-the core side are not reset, and the port takes no new request until the core side's acknowledge of the
-old one has fallen, so a cfg reset can neither change an access in progress nor repeat it. A request that
-the host holds when ``cfg_rst_n`` rises is then taken as a new request. When the discarded acknowledge
-belongs to a read of ``ZERO_DROPS`` or ``PARITY_DROPS``, the read has still cleared the counter, and the
-count that it returned is lost.
+forgotten on that side. The scheduler is not affected, and the control registers, ``INPUT_DISABLE`` included,
+keep their values. An access that the core side has already taken is completed on the core side, and its
+acknowledge is discarded. The address and data that the port holds for the core side are not reset, and the
+port takes no new request until the core side's acknowledge of the old one has fallen, so a cfg reset can
+neither change an access in progress nor repeat it. A request that the host holds when ``cfg_rst_n`` rises is
+then taken as a new request. When the discarded acknowledge belongs to a read of ``ZERO_DROPS`` or
+``PARITY_DROPS``, the read has still cleared the counter, and the count that it returned is lost.
 
 Minimum lengths. ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles and ``cfg_rst_n`` for at least
 4 ``cfg_clk`` cycles, with their clocks running. Both reach every register, gated ones included, at the
@@ -503,3 +519,29 @@ Release 1.2 adds the 900 MHz grade, with ``core_clk`` at 1.111 ns and the functi
 timing in ``core_clk`` cycles is the same in both grades, so times in nanoseconds, such as those of the age
 levels above, are 8/9 of the 800 MHz figures in the 900 MHz grade. ``cfg_clk`` stays at 200 MHz, and a control
 access takes the same time in both.
+
+Changes from release 1.1
+------------------------
+
+Release 1.3 adds one register to the 800 MHz grade and a revision field by which software can tell it apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - ``INPUT_DISABLE`` (0x407)
+     - Not listed. Reads 0, writes are ignored.
+     - RW, reset 0. Bit ``i`` holds ``arr_ready[i]`` low while the input's cells drain. Cleared by
+       ``core_rst_n``.
+   * - ``CONFIG`` bits 15:8
+     - Read 0.
+     - ``REVISION``, reads 0x01.
+
+A write to 0x407 is no longer ignored. Software that writes ones to addresses not listed, 0x407 among them,
+now stops the inputs whose bits it sets there, and they stay stopped until it writes 0 to 0x407 or the core
+is reset. The ports, the slot timing,
+matching, the notices and every other register are unchanged. The 900 MHz grade keeps the function of release
+1.2, without ``INPUT_DISABLE`` and with ``REVISION`` reading 0.
