@@ -20,7 +20,7 @@ eco2-bench: $(ECO2_SRC)/applied
 	    fi; \
 	done > $(ECO2_BENCH_DIR).txt
 	cat $(ECO2_BENCH_DIR).txt
-	[ $$(grep -c '^[a-z_]* *pass ' $(ECO2_BENCH_DIR).txt) -eq $(words $(ECO2_RUNS)) ]
+	[ $$(grep -c '^[a-z_,]* *pass ' $(ECO2_BENCH_DIR).txt) -eq $(words $(ECO2_RUNS)) ]
 
 # bad case NAME, MESSAGE: the patch tests/cases/NAME.patch on a copy of the ECO 2 RTL and model, under which
 # input_disable must fail with MESSAGE
