@@ -404,4 +404,6 @@ eco1-bad-models: $(ECO_SRC)/applied
 .PHONY: eco1-bad-models
 
 include grade900/grade900.mk
+include eco2/eco2.mk
+include eco2/bench.mk
 include spare/layout.mk

@@ -25,3 +25,11 @@ set spare_lvt_buffer_every 4
 
 # the cfg_clk pair beside the control port's cfg side
 set spare_cfg_mix {ff SDFHx1_ASAP7_75t_R 2}
+
+# ECO on spares: a new net longer than 80 um or with more than 8 pins gets spare buffers for its loads more
+# than 15 um from the driver, one for each 60 um square of them, from spare buffers within 30 um only
+set spare_buffer_span 80
+set spare_buffer_fanout 8
+set spare_buffer_reach 15
+set spare_buffer_square 60
+set spare_buffer_near 30

@@ -154,7 +154,7 @@ while {[gets $sites line] >= 0} {
 
             # inputs on the row's tie cell, outputs open; a flop keeps SE, CLK and an open SI for the chains
             if {[string match tie* $part]} {
-                set tie_net [odb::dbNet_create $block ${cluster}_$part]
+                set tie_net [odb::dbNet_create $block ${cluster}_low[string range $part 3 end]]
                 [$inst findITerm L] connect $tie_net
                 $inst setDoNotTouch 1
                 continue
