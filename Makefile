@@ -176,7 +176,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_vt_mix.txt: $(BUILD_DIR)/$(RELEASE_STAGE).odb scripts
 
 # timing models against the block: worst slack of each port group through a parent of one model and
 # through the flat layout, each corner and side in a session of its own
-MODEL_CHECK_DIR := $(BUILD_DIR)/model_check
+MODEL_CHECK_DIR ?= $(BUILD_DIR)/model_check
 MODEL_TOLERANCE := 2
 PARENT_FILES := parent/mcs_parent.v parent/mcs_parent.sdc
 # core_clk period of the parent, in ps: the grade's
@@ -261,10 +261,12 @@ eco1-synth: $(ECO_DIR)/synth.v
 
 # leakage of the released layout at the typical and the slow corner, a session each
 LEAKAGE_CORNERS := typical slow
-$(REPORTS_DIR)/leakage_%.txt: $(BUILD_DIR)/$(RELEASE_STAGE).odb flow/leakage.tcl $(FLOW_COMMON)
+LEAKAGE_DIR ?= $(REPORTS_DIR)
+$(LEAKAGE_DIR)/leakage_%.txt: $(BUILD_DIR)/$(RELEASE_STAGE).odb flow/leakage.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
 	INPUT_DB=$< SDC_FILE=$(SDC_FILE) TIMING_CORNERS=$* OUTPUT_REPORT=$@ \
 	    $(RUN_LAYOUT) -log $(LOGS_DIR)/leakage_$*.log flow/leakage.tcl > /dev/null
-leakage: $(foreach corner,$(LEAKAGE_CORNERS),$(REPORTS_DIR)/leakage_$(corner).txt)
+leakage: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE_DIR)/leakage_$(corner).txt)
 .PHONY: leakage
 
 # the project's own checks of the final layout, beside the sign-off command
@@ -312,7 +314,7 @@ bumps: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/bump_sources.py
 	    > signoff/mcs.bumps.toml
 
 # clock skew, insertion and clock-pin slew at each corner come with the final timing reports
-clock-reports: $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco1-reports,eco-reports)
+clock-reports: $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco1-reports,$(if $(filter 8_eco2,$(RELEASE_STAGE)),eco2-reports,eco-reports))
 
 # the routed 1.0 database, which ECO 1 starts from, rebuilds bit for bit; the checksum is that of release 1.0
 release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb

@@ -28,9 +28,59 @@ $(eval $(call stage,8_eco2,eco2,$(BUILD_DIR)/7_eco.odb,$(CONSTRAINTS) flow/spare
 $(foreach corner,$(REPAIR_CORNERS),$(eval $(call corner_spef,8_eco2,$(corner)))\
     $(foreach mode,$(MODES),$(eval $(call corner_report,8_eco2,$(mode),$(corner)))))
 eco2-reports: $(foreach corner,$(REPAIR_CORNERS),$(foreach mode,$(MODES),$(REPORTS_DIR)/8_eco2_$(mode)_$(corner).txt))
-ECO2_MAKE = $(subst RELEASE_STAGE=$(SPARE_STAGE) RELEASE_DESIGN=eco/design.json RELEASE_CONFIG=signoff/mcs_spare.toml,\
-    RELEASE_STAGE=8_eco2 RELEASE_DESIGN=eco2/design.json RELEASE_CONFIG=signoff/mcs_eco2.toml,$(SPARE_MAKE)) \
-    VIEWS_DIR=$(SPARE_DIR)/views_eco2 OWN_DIR=$(SPARE_DIR)/own_eco2 NOTCH_DIR=$(SPARE_DIR)/notch_route_eco2
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SPARE_DIR) REPORTS_DIR=$(SPARE_DIR)/reports LOGS_DIR=$(SPARE_DIR)/logs \
+    VIEWS_DIR=$(SPARE_DIR)/views_eco2 OWN_DIR=$(SPARE_DIR)/own_eco2 RTL_FILES='$(ECO_RTL_FILES)' PLACE_INPUT_STAGE=2_6_spares \
+    RELEASE_STAGE=8_eco2 RELEASE_DESIGN=eco2/design.json RELEASE_CONFIG=signoff/mcs_eco2.toml \
+    NOTCH_DIR=$(SPARE_DIR)/notch_route_eco2 MODEL_CHECK_DIR=$(SPARE_DIR)/model_check_eco2 \
+    LEAKAGE_DIR=$(SPARE_DIR)/reports_eco2
 eco2-layout: $(ECO_SRC)/applied $(ECO2_SRC)/applied $(ECO2_DIR)/synth.v
 	$(ECO2_MAKE) $(SPARE_DIR)/8_eco2.odb $(SPARE_DIR)/8_eco2.gds eco2-reports
 .PHONY: eco2-reports eco2-layout
+
+# the change's ends timed on the flow's parasitics and on sign-off's, slow corner for setup and fast for hold;
+# sign-off's run of mcs_eco2 must have been made first
+ECO2_SLACK_DIR := $(SPARE_DIR)/eco2_slack
+SIGNOFF_PARASITICS := build/signoff/mcs_eco2/parasitics
+SLACK_CORNER_slow := SS
+SLACK_CORNER_fast := FF
+define eco2_slack_table
+$(ECO2_SLACK_DIR)/$(1)_$(2).txt: $(SPARE_DIR)/8_eco2.odb $(3) flow/eco2_slack.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	mkdir -p $(ECO2_SLACK_DIR)
+	INPUT_DB=$(SPARE_DIR)/8_eco2.odb SPEF_FILE=$(3) SDC_FILE=$(SDC_FILE) TIMING_CORNERS=$(2) OUTPUT_TABLE=$$@ \
+	    $(RUN_LAYOUT) -log $(ECO2_SLACK_DIR)/$(1)_$(2).log flow/eco2_slack.tcl > /dev/null
+endef
+$(foreach corner,$(REPAIR_CORNERS),$(eval $(call eco2_slack_table,flow,$(corner),$(SPARE_DIR)/8_eco2_$(corner).spef))\
+    $(eval $(call eco2_slack_table,signoff,$(corner),$(SIGNOFF_PARASITICS)/$(SLACK_CORNER_$(corner)).spef)))
+eco2-slack: $(foreach corner,$(REPAIR_CORNERS),$(ECO2_SLACK_DIR)/flow_$(corner).txt $(ECO2_SLACK_DIR)/signoff_$(corner).txt)
+	for corner in $(REPAIR_CORNERS); do \
+	    echo "corner $$corner"; \
+	    python3 scripts/slack_compare.py $(ECO2_SLACK_DIR)/flow_$$corner.txt $(ECO2_SLACK_DIR)/signoff_$$corner.txt || exit 1; \
+	done | tee $(ECO2_SLACK_DIR)/compare.txt
+
+# a table cut short must not be compared
+eco2-slack-bad: $(ECO2_SLACK_DIR)/flow_slow.txt $(ECO2_SLACK_DIR)/signoff_slow.txt
+	head -n 20 $(ECO2_SLACK_DIR)/signoff_slow.txt > $(ECO2_SLACK_DIR)/signoff_cut.txt
+	python3 scripts/slack_compare.py $(ECO2_SLACK_DIR)/flow_slow.txt $(ECO2_SLACK_DIR)/signoff_cut.txt \
+	    > $(ECO2_SLACK_DIR)/bad.txt; status=$$?; cat $(ECO2_SLACK_DIR)/bad.txt; \
+	    [ $$status -eq 1 ] && grep -q '^slack compare FAILED: the tables differ in' $(ECO2_SLACK_DIR)/bad.txt
+.PHONY: eco2-slack eco2-slack-bad
+
+# views and own checks of both layouts, as of the 1.1 layout's, and their abstracts against 1.1's
+LAYOUT_OWN_CHECKS := vt-mix outline abstract model-check notch-route scan-shift four-state clock-reports leakage
+spare-views: $(ECO_SRC)/applied
+	$(SPARE_MAKE) views $(SPARE_DIR)/$(SPARE_STAGE).png
+spare-own-checks: $(ECO_SRC)/applied
+	$(SPARE_MAKE) $(LAYOUT_OWN_CHECKS)
+	python3 scripts/abstract_compare.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(SPARE_DIR)/views/$(DESIGN_TOP).lef
+	$(MAKE) --no-print-directory leakage
+	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_eco1/$(corner)=$(REPORTS_DIR)/leakage_$(corner).txt) \
+	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_spare/$(corner)=$(SPARE_DIR)/reports/leakage_$(corner).txt)
+eco2-views: $(ECO_SRC)/applied $(ECO2_SRC)/applied
+	$(ECO2_MAKE) views $(SPARE_DIR)/8_eco2.png
+eco2-own-checks: $(ECO_SRC)/applied $(ECO2_SRC)/applied
+	$(ECO2_MAKE) $(LAYOUT_OWN_CHECKS)
+	python3 scripts/abstract_compare.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(SPARE_DIR)/views_eco2/$(DESIGN_TOP).lef
+	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_spare/$(corner)=$(SPARE_DIR)/reports/leakage_$(corner).txt) \
+	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_eco2/$(corner)=$(SPARE_DIR)/reports_eco2/leakage_$(corner).txt)
+	$(MAKE) --no-print-directory eco2-slack eco2-slack-bad
+.PHONY: spare-views spare-own-checks eco2-views eco2-own-checks
