@@ -66,6 +66,14 @@ step grade900_early signoff_partial "$out/grade900_early.txt" signoff/mcs_900.to
 step grade900_placed python3 scripts/floorplan_check.py build/mcs_900/3_2_detail.def --settings flow/settings.tcl --stage placed --chains build/mcs_900/reports/scan_chains.txt
 step grade900_vt_mix python3 scripts/vt_mix.py build/mcs_900/3_2_detail.def
 
+# release 1.3: the function of ECO 2, and the placement of the base layers with their spare cells
+step eco2_sources make eco2-src
+step eco2_function signoff_partial "$out/eco2_function.txt" signoff/mcs_eco2.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_eco2_function"
+step spare_place make spare-place
+step spare_early signoff_partial "$out/spare_early.txt" signoff/mcs_spare.toml --early build/mcs_spare/3_2_detail.def --out "$out/signoff_spare_early"
+step spare_placed python3 scripts/floorplan_check.py build/mcs_spare/3_2_detail.def --settings flow/settings.tcl --stage placed --chains build/mcs_spare/reports/scan_chains.txt
+step spare_vt_mix python3 scripts/vt_mix.py build/mcs_spare/3_2_detail.def
+
 # the project's own checks must fail on their bad inputs
 step floorplan_bad expect_failure 1 python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --settings flow/settings.tcl --chains tests/cases/scan_chains_bad.txt
 step floorplan_unparsed expect_failure 2 python3 scripts/floorplan_check.py tests/cases/floorplan_unparsed.def
@@ -81,6 +89,7 @@ step eco1_bad_clear make eco1-bad-clear
 step eco1_equivalence_bad make eco1-equiv-bad
 step eco1_bad_models make eco1-bad-models
 step grade900_bad_clear make grade900-bad-clear
+step eco2_bad_disable make eco2-bad-disable
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -15,10 +15,13 @@ spare-route: $(ECO_SRC)/applied
 spare-base: $(ECO_SRC)/applied
 	$(SPARE_MAKE) $(SPARE_DIR)/$(SPARE_STAGE).odb $(SPARE_DIR)/$(SPARE_STAGE).gds eco-reports
 
-# cluster sites from the logic of the routed 1.1 layout; spare/clusters.txt is committed from this rule
+# cluster sites from the logic of the routed 1.1 layout, and their reach; spare/clusters.txt and spare/reach.txt
+# are committed from this rule, which must give the committed sites again
 spare-sites: $(BUILD_DIR)/8_eco1.odb flow/spare_sites.tcl flow/spare_settings.tcl $(FLOW_COMMON)
-	INPUT_DB=$< OUTPUT_SITES=$(SPARE_SITES) TIMING_CORNERS=slow \
+	mkdir -p build/spare_sites
+	INPUT_DB=$< OUTPUT_SITES=build/spare_sites/clusters.txt OUTPUT_REACH=spare/reach.txt TIMING_CORNERS=slow \
 	    $(RUN_LAYOUT) -log $(LOGS_DIR)/spare_sites.log flow/spare_sites.tcl > /dev/null
+	diff build/spare_sites/clusters.txt $(SPARE_SITES)
 .PHONY: spare-synth spare-place spare-route spare-base spare-sites
 
 # ECO 2 on the routed base layers, in metal only: the change's functions on spare cells, rewired and routed
@@ -69,18 +72,27 @@ eco2-slack-bad: $(ECO2_SLACK_DIR)/flow_slow.txt $(ECO2_SLACK_DIR)/signoff_slow.t
 LAYOUT_OWN_CHECKS := vt-mix outline abstract model-check notch-route scan-shift four-state clock-reports leakage
 spare-views: $(ECO_SRC)/applied
 	$(SPARE_MAKE) views $(SPARE_DIR)/$(SPARE_STAGE).png
-spare-own-checks: $(ECO_SRC)/applied
+spare-own-checks: spare-layout-checks spare-abstract-compare spare-leakage-table
+spare-layout-checks: $(ECO_SRC)/applied
 	$(SPARE_MAKE) $(LAYOUT_OWN_CHECKS)
+spare-abstract-compare: $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	python3 scripts/abstract_compare.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(SPARE_DIR)/views/$(DESIGN_TOP).lef
-	$(MAKE) --no-print-directory leakage
+spare-leakage-table: leakage
+	$(SPARE_MAKE) leakage
 	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_eco1/$(corner)=$(REPORTS_DIR)/leakage_$(corner).txt) \
 	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_spare/$(corner)=$(SPARE_DIR)/reports/leakage_$(corner).txt)
 eco2-views: $(ECO_SRC)/applied $(ECO2_SRC)/applied
 	$(ECO2_MAKE) views $(SPARE_DIR)/8_eco2.png
-eco2-own-checks: $(ECO_SRC)/applied $(ECO2_SRC)/applied
+eco2-own-checks: eco2-layout-checks eco2-abstract-compare eco2-leakage-table eco2-slack eco2-slack-bad
+eco2-layout-checks: $(ECO_SRC)/applied $(ECO2_SRC)/applied
 	$(ECO2_MAKE) $(LAYOUT_OWN_CHECKS)
+eco2-abstract-compare: $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	python3 scripts/abstract_compare.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(SPARE_DIR)/views_eco2/$(DESIGN_TOP).lef
+eco2-leakage-table: $(ECO_SRC)/applied $(ECO2_SRC)/applied
+	$(SPARE_MAKE) leakage
+	$(ECO2_MAKE) leakage
 	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_spare/$(corner)=$(SPARE_DIR)/reports/leakage_$(corner).txt) \
 	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_eco2/$(corner)=$(SPARE_DIR)/reports_eco2/leakage_$(corner).txt)
-	$(MAKE) --no-print-directory eco2-slack eco2-slack-bad
+.PHONY: spare-layout-checks spare-abstract-compare spare-leakage-table eco2-layout-checks eco2-abstract-compare \
+    eco2-leakage-table
 .PHONY: spare-views spare-own-checks eco2-views eco2-own-checks
