@@ -61,3 +61,34 @@ spare-report-used: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	rm -f $(SPARE_CASES_DIR)/inverter-used.def
 
 .PHONY: spare-report spare-report-bad spare-report-used
+
+# layers an ECO remakes, from the flattened top of the base and the ECO layout compared layer by layer. A
+# metal-only ECO must leave every layer below M1 as it was.
+MASK_BASE_GDS ?= build/mcs_spare/7_eco.gds
+MASK_ECO_GDS ?= build/mcs_spare/8_eco2.gds
+MASK_LAYERS_FLAGS ?= --expect-base-equal
+MASK_LAYERS_DIR ?= build/mask_layers
+MASK_THREADS := 4
+MASK_COMPARE = $(PYTHON_EXE) scripts/mask_layers.py --top $(DESIGN_TOP) --threads $(MASK_THREADS) \
+    --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+mask-layers:
+	mkdir -p $(MASK_LAYERS_DIR)
+	$(MASK_COMPARE) $(MASK_BASE_GDS) $(MASK_ECO_GDS) $(MASK_LAYERS_FLAGS) \
+	    --output $(MASK_LAYERS_DIR)/$(basename $(notdir $(MASK_ECO_GDS))).txt
+
+# small GDS pairs (equal, a metal or a gate shape moved, a cell added, cut files, a foreign layer, no top cell)
+mask-layers-cases:
+	$(PYTHON_EXE) tests/mask_layers_test.py --work $(MASK_LAYERS_DIR)/cases
+
+# ECO 1 placed new cells on release 1.0, so its base layers differ and the metal-only rule must fail. The rule
+# builds neither layout, so the release 1.0 GDS is made first with make build/mcs/7_eco.gds.
+MASK_ECO1_BASE_GDS ?= build/mcs/7_eco.gds
+MASK_ECO1_GDS ?= build/mcs/8_eco1.gds
+mask-layers-eco1:
+	mkdir -p $(MASK_LAYERS_DIR)
+	$(MASK_COMPARE) $(MASK_ECO1_BASE_GDS) $(MASK_ECO1_GDS) --expect-base-equal > $(MASK_LAYERS_DIR)/eco1.txt; \
+	    status=$$?; grep -E '^(mask compare FAILED|[0-9]+ of [0-9]+ layers differ)' $(MASK_LAYERS_DIR)/eco1.txt; \
+	    [ $$status -eq 1 ] && grep -q '^mask compare FAILED: base layer 7/0 (Gate drawing) differs: ' $(MASK_LAYERS_DIR)/eco1.txt
+
+.PHONY: mask-layers mask-layers-cases mask-layers-eco1
