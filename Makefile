@@ -424,4 +424,5 @@ eco1-bad-models: $(ECO_SRC)/applied
 include grade900/grade900.mk
 include eco2/eco2.mk
 include eco2/bench.mk
+include spare/spare.mk
 include spare/layout.mk

@@ -326,6 +326,59 @@ bench at the grade's clock added G5.
        which must see the locked bench stop ``drops`` at 20,000 cycles, and the verification notes, Bench at
        the 900 MHz grade.
 
+Spare cells and ECO 2
+---------------------
+
+The fourth review worked the plan of release 1.3 (plan, Release 1.3: spare cells and ECO 2) against the 1.1
+interface and bench, the 900 MHz grade and the spare report's own rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan took 0x407 as never used by 1.1 software. The 1.1 interface lets software write unlisted
+       addresses, and the 1.1 bench's control run writes 0xFFFF_FFFF to 0x407 and expects 0. On ECO 2 that
+       stops all 16 inputs, the read returns 0x0000FFFF and the drain times out.
+     - serious
+     - The interface specification states that a write to 0x407 is no longer ignored. The bench patch tests
+       0x407 as a register (write, read back, clear, every input takes cells again) and uses 0x408 as the
+       unlisted address, with the reason in the bench.
+     - The control run and the ``input_disable`` run on the ECO 2 sources, at RTL and on the final netlist
+       (sign-off's ``bench`` and ``gatesim`` of ``mcs_eco2``, run 019).
+   * - M2
+     - Spare flip-flops chosen by distance alone: the two ``cfg_clk`` spares sit beside the control core's
+       write nets, so one bit of ``INPUT_DISABLE`` lands on ``cfg_clk``, loads only when a ``cfg_clk`` edge falls
+       in the one-cycle write strobe, and adds two unconstrained crossings.
+     - serious
+     - ``flow/eco2.tcl`` takes flip-flops only among the sinks of the ungated tree of the register's own clock,
+       traced to the clock port through buffers, inverters and clock gates, and stops on any other.
+     - The spare map of the ECO stage, which gives the clock of each flip-flop used (run 018), sign-off's
+       ``crossings`` check and the ``input_disable`` run on the final netlist of ``mcs_eco2`` (run 019).
+   * - M3
+     - The 900 MHz grade has the same abstract, bumps and ``CONFIG`` value but no ``INPUT_DISABLE``, so
+       software that writes bit ``i`` of 0x407 there and polls ``EMPTY`` waits forever.
+     - serious
+     - ``CONFIG`` bits 15:8 read ``REVISION`` 0x01 on release 1.3 and 0 on releases 1.0 to 1.2. Software reads
+       it before using ``INPUT_DISABLE``, and the integration notes say which layout has the register.
+     - The control run's ``CONFIG`` check on the ECO 2 sources, and the locked 1.1 bench, which still expects 0,
+       passing on the 900 MHz grade (sign-off's ``bench`` of ``mcs_900``, run 019).
+   * - M4
+     - The spare report failed on any spare whose inputs are not tied, but spare flip-flops have clock, SE and
+       SI connected by design, and after ECO 2 the used spares are no longer tied, so it failed on every
+       spare flip-flop of ``mcs_spare`` and on every spare the ECO used.
+     - serious
+     - A spare is judged as built by kind: a gate's inputs on tie cells, a flip-flop's D on a tie cell, SE on
+       ``scan_en``, SI on its chain and clock on the ungated tree of its clock. After an ECO only unused spares
+       are judged, and used ones are listed.
+     - The spare report on ``mcs_spare`` and ``mcs_eco2`` and its failure on a bad copy with a spare gate input
+       moved off its tie (``make spare-report spare-report-bad``, runs 017 and 018).
+
 Not reviewed
 ------------
 

@@ -557,3 +557,159 @@ own checks are those of the base grade, made by ``make grade900-views grade900-o
 routed ECO stage (``build/mcs_900/7_eco``), and ``make abstract-compare`` compares its abstract with the base
 grade's. ``make signoff`` builds 1.0, 1.1 and the grade and runs sign-off on all three configurations.
 
+
+Release 1.3: spare cells and ECO 2
+----------------------------------
+
+A block that has taped out is changed in metal. The base layers (wells, implants, diffusion, poly, contacts
+and the cells' own shapes) are kept, and only routing and via masks are remade, which needs spare cells in the
+base. Releases 1.0 to 1.2 have none, so release 1.3 has two layouts of the 800 MHz grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Layout
+     - Content
+     - Sign-off configuration and start
+   * - ``mcs_spare``
+     - release 1.1's function laid out anew from synthesis on the 1.1 floorplan, with the spare set below
+     - ``signoff/mcs_spare.toml``, outline, pins, pin order and the V7 to M9 mesh frozen against the routed 1.1
+       DEF
+   * - ``mcs_eco2``
+     - ECO 2 on the routed ``mcs_spare`` database, in metal only
+     - ``signoff/mcs_eco2.toml``, base layers, clock tree, outline, pins and mesh frozen against routed
+       ``mcs_spare``, no cell added, removed, moved or resized
+
+``mcs_spare`` is what the chip would tape out and a drop-in of 1.1, with the same abstract and bump file.
+``mcs_eco2`` is release 1.3. The 900 MHz grade stays as released in 1.2.
+
+Spare set
+~~~~~~~~~
+
+The set was fixed and committed (``flow/spare_settings.tcl``, ``spare/clusters.txt``) before the ECO 2 stage was
+written, and nothing in it follows ECO 2. Its kinds are the functions that the 1.1 netlist uses most, among the
+simple cells that an ECO can combine, all RVT since the base Vt cannot change later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 44
+
+   * - Function
+     - Instances in 1.1
+     - In a cluster
+     - Master
+   * - scan flip-flop
+     - 12,113 SDFH
+     - 2
+     - ``SDFHx1``, the design's own kind
+   * - inverter
+     - 12,063
+     - 3
+     - ``INVx1``
+   * - two-input NOR
+     - 3,332
+     - 3
+     - ``NOR2x1``
+   * - AND-OR
+     - 3,016 AO21
+     - 2
+     - ``AO21x1``
+   * - two-input AND
+     - 2,128
+     - 2
+     - ``AND2x2``
+   * - two-input OR
+     - 1,895
+     - 2
+     - ``OR2x2``
+   * - OR-AND
+     - 1,382 OA21
+     - 1
+     - ``OA21x2``
+   * - two-input NAND
+     - 557
+     - 2
+     - ``NAND2x1``
+   * - XOR
+     - 422, and 199 XNOR2
+     - 1
+     - ``XOR2x1``
+   * - buffer for a long net
+     - 8,060 BUF
+     - 1
+     - ``BUFx4f``, LVT in every fourth cluster
+   * - tie
+     -
+     - 2
+     - ``TIELOx1``, one for each row of the cluster
+
+The wider AND-OR and OR-AND cells that synthesis also uses often (4,466 OA332, 3,584 AO32) are left out, since
+an ECO rarely needs their exact function and the cells above compose it.
+
+A cluster has 21 cells on two abutting rows, about 4.4 um long. The 1.1 netlist has 67,508 logic cells, so 1.5%
+is 1,013 cells, or 48 clusters, and one pair of ``cfg_clk`` flip-flops with a tie cell makes 1,011 spare cells.
+``flow/spare_sites.tcl`` spreads the clusters over the L from the logic of the routed 1.1 layout, in tiles of
+32.4 um (120 rows by 600 sites). A tile less than a quarter covered by rows (under the macros and their halos,
+at the notch) gets none, every other tile with 10% logic or more gets one, and the rest go by largest remainder
+in proportion to each tile's logic area, so the dense west arm and elbow get two or three clusters a tile. Each
+tile's clusters sit on a sub-grid over its rows. The ``cfg_clk`` pair sits at the centre of the 127 ``cfg_clk``
+flip-flops, beside the control port. ``make spare-sites`` writes the sites and their reach, which are committed
+as ``spare/clusters.txt`` and ``spare/reach.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - ECO
+     - Clusters
+     - Reach, to cluster centres
+   * - 88 gates beside the drop counters, ECO 1's size
+     - 6 of 17 gates
+     - 56.5 um of the counters' centre
+   * - 16 flip-flops with four gates each, anywhere
+     - 8 of 2 flip-flops
+     - 129.2 um of every logic cell, worst at the south-west corner
+
+Stage ``2_6_spares`` (``flow/spares.tcl``) places the clusters after the pins and before global placement, at
+the nearest pair of rows with room beside the taps, and fixes them, so that placement, the tree, routing and
+fill are built around them. Every gate input and every flip-flop's D pin is on its row's tie cell, and outputs
+are open. The gates, tie cells and tie nets are don't-touch, so that repairs leave them. The spare flip-flops
+are not, because a don't-touch sink stops the tree builder. Their clock pins are on the ``core_clk`` or
+``cfg_clk`` port net, so clock tree synthesis balances them as ordinary sinks of the ungated tree, their SE pins
+are on ``scan_en``, and scan stitching takes them into the 16 ``core_clk`` chains and the ``cfg_clk`` chain by
+location. An ECO that uses a spare flip-flop therefore changes neither the tree nor the chains.
+
+The set's area is 111.3 um2, 1.1% of the standard-cell area and 0.3 point of the L's utilization, and it adds
+96 sinks to ``core_clk`` and two to ``cfg_clk``. Spare cells are not logic of the function and are counted apart
+from the placed-instance target.
+
+ECO 2
+~~~~~
+
+The change request is in the interface specification (Changes from release 1.1): ``INPUT_DISABLE`` at 0x407,
+whose bit ``i`` holds input ``i``'s ``arr_ready`` low, and ``REVISION`` 0x01 in ``CONFIG`` bits 15:8. The RTL, model
+and bench changes are patches in ``eco2/``, applied on top of the ECO 1 copy by ``make eco2-src``, described by
+``eco2/design.json``, and the patched copy is synthesized as the reference netlist (``make eco2-synth``).
+
+``flow/eco2.tcl`` makes the change on the routed ``mcs_spare`` database:
+
+1. The change's functions are written out in spare kinds from the access registers' inverted outputs: the
+   decode of 0x406 and 0x407, the write strobe, 16 registers with their next state and the core reset in the
+   last gate, a gate on each ``ready`` and the read-back into ``core_rdata``.
+2. Each function goes on the nearest unused spare of its kind. A flip-flop is taken only among the sinks of the
+   ungated tree of its own clock, traced to the port through buffers, inverters and clock gates, and the stage
+   stops if the reference netlist's registers hang on any other clock or if a chosen flip-flop traces
+   elsewhere. ``ready``'s gate goes on the factor pin of the cell that drives ``ready`` alone, which is its
+   enable term off the ``full_next`` path, and wide or long new nets take spare buffers, or AND2 and OR2 spares
+   with both inputs on one net, within 30 um.
+3. Spare inputs leave their ties for the new nets, the wires of every net whose pins changed are destroyed, and
+   those nets are routed again on M1 to M7. No cell is added, removed, moved or resized, and fill stays; the
+   stage checks that before routing.
+4. The stage writes a readable map (``eco2_map.txt``) with each function, its spare, a flip-flop's clock and
+   the farthest pin of its output net.
+
+The change's ends are timed on the flow's parasitics and on sign-off's (``make eco2-slack``), because with no
+cell to add the mapping must be judged on the figure that binds. ``scripts/mask_layers.py`` lists the GDS layers
+whose shapes differ between the two layouts, the masks that the chip remakes (integration notes, Masks of
+release 1.3).

@@ -73,6 +73,7 @@ step spare_place make spare-place
 step spare_early signoff_partial "$out/spare_early.txt" signoff/mcs_spare.toml --early build/mcs_spare/3_2_detail.def --out "$out/signoff_spare_early"
 step spare_placed python3 scripts/floorplan_check.py build/mcs_spare/3_2_detail.def --settings flow/settings.tcl --stage placed --chains build/mcs_spare/reports/scan_chains.txt
 step spare_vt_mix python3 scripts/vt_mix.py build/mcs_spare/3_2_detail.def
+step spare_report make spare-report-placed
 
 # the project's own checks must fail on their bad inputs
 step floorplan_bad expect_failure 1 python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --settings flow/settings.tcl --chains tests/cases/scan_chains_bad.txt
@@ -90,6 +91,7 @@ step eco1_equivalence_bad make eco1-equiv-bad
 step eco1_bad_models make eco1-bad-models
 step grade900_bad_clear make grade900-bad-clear
 step eco2_bad_disable make eco2-bad-disable
+step mask_layers_cases make mask-layers-cases
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"

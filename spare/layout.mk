@@ -72,7 +72,7 @@ eco2-slack-bad: $(ECO2_SLACK_DIR)/flow_slow.txt $(ECO2_SLACK_DIR)/signoff_slow.t
 LAYOUT_OWN_CHECKS := vt-mix outline abstract model-check notch-route scan-shift four-state clock-reports leakage
 spare-views: $(ECO_SRC)/applied
 	$(SPARE_MAKE) views $(SPARE_DIR)/$(SPARE_STAGE).png
-spare-own-checks: spare-layout-checks spare-abstract-compare spare-leakage-table
+spare-own-checks: spare-layout-checks spare-abstract-compare spare-leakage-table spare-report-base
 spare-layout-checks: $(ECO_SRC)/applied
 	$(SPARE_MAKE) $(LAYOUT_OWN_CHECKS)
 spare-abstract-compare: $(VIEWS_DIR)/$(DESIGN_TOP).lef
@@ -83,7 +83,8 @@ spare-leakage-table: leakage
 	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_spare/$(corner)=$(SPARE_DIR)/reports/leakage_$(corner).txt)
 eco2-views: $(ECO_SRC)/applied $(ECO2_SRC)/applied
 	$(ECO2_MAKE) views $(SPARE_DIR)/8_eco2.png
-eco2-own-checks: eco2-layout-checks eco2-abstract-compare eco2-leakage-table eco2-slack eco2-slack-bad
+eco2-own-checks: eco2-layout-checks eco2-abstract-compare eco2-leakage-table eco2-spare-report eco2-masks eco2-slack \
+    eco2-slack-bad
 eco2-layout-checks: $(ECO_SRC)/applied $(ECO2_SRC)/applied
 	$(ECO2_MAKE) $(LAYOUT_OWN_CHECKS)
 eco2-abstract-compare: $(VIEWS_DIR)/$(DESIGN_TOP).lef
@@ -93,6 +94,23 @@ eco2-leakage-table: $(ECO_SRC)/applied $(ECO2_SRC)/applied
 	$(ECO2_MAKE) leakage
 	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_spare/$(corner)=$(SPARE_DIR)/reports/leakage_$(corner).txt) \
 	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_eco2/$(corner)=$(SPARE_DIR)/reports_eco2/leakage_$(corner).txt)
+
+# the spare report on the base with every spare as built, and its bad copies; on the ECO with the used spares
+# listed; the masks that ECO 2 remakes, with the compare's own cases and ECO 1, which must fail it
+spare-report-base: $(ECO_SRC)/applied
+	$(SPARE_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused
+spare-report-placed: $(ECO_SRC)/applied
+	$(SPARE_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused FINAL_STAGE=3_2_detail
+eco2-spare-report: $(ECO_SRC)/applied $(ECO2_SRC)/applied
+	$(ECO2_MAKE) spare-report
+eco2-masks: $(SPARE_DIR)/$(SPARE_STAGE).gds $(SPARE_DIR)/8_eco2.gds $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/8_eco1.gds
+	$(MAKE) --no-print-directory mask-layers mask-layers-cases mask-layers-eco1
 .PHONY: spare-layout-checks spare-abstract-compare spare-leakage-table eco2-layout-checks eco2-abstract-compare \
-    eco2-leakage-table
+    eco2-leakage-table spare-report-base spare-report-placed eco2-spare-report eco2-masks
 .PHONY: spare-views spare-own-checks eco2-views eco2-own-checks
+
+# the spare cells over the ECO 2 layout, the used ones in the first highlight colour; selection needs the viewer
+$(SPARE_DIR)/8_eco2_spares.png: $(SPARE_DIR)/8_eco2.odb flow/picture_spares.tcl
+	echo 'source flow/picture_spares.tcl; exit' > $(SPARE_DIR)/picture_spares_run.tcl
+	DEF_FILE=$(SPARE_DIR)/8_eco2.def MAP_FILE=$(SPARE_DIR)/reports/eco2_map.txt IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash $(SPARE_DIR)/picture_spares_run.tcl > $(SPARE_DIR)/logs/8_eco2_spares.picture.log 2>&1
