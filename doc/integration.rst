@@ -309,6 +309,50 @@ Only one layout has the register:
 On a block that reads ``REVISION`` 0, 0x407 reads 0 and a write to it is ignored. Software then drains an
 input by stopping its ingress pipe at the source, or clears ``ARRIVAL_ENABLE`` and drains all of them.
 
+Release 1.3: base layers and masks
+----------------------------------
+
+Release 1.3 comes as two layouts of the 800 MHz grade. ``mcs_spare`` holds the base layers that the chip tapes
+out, release 1.1's function with 1,011 spare cells in 48 clusters and one ``cfg_clk`` pair (plan, Release 1.3:
+spare cells and ECO 2). ``mcs_eco2`` is the same base with ECO 2 made in metal on its spares, and it is the
+layout of release 1.3. Both have the 1.1 outline, pins, pin order, V7 to M9 mesh and abstract LEF (982 pins and
+53 supply shapes equal), so the bump file and the chip's slot serve them as they serve 1.1 and the 900 MHz
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layout
+     - Views
+     - Built by
+   * - ``mcs_spare``
+     - ``build/mcs_spare/views/``
+     - ``make spare-base spare-views``
+   * - ``mcs_eco2``
+     - ``build/mcs_spare/views_eco2/``
+     - ``make eco2-layout eco2-views``
+
+The file names are those of the other layouts, so the chip's build must take all views from one folder.
+
+A chip that has taped out ``mcs_spare`` takes ECO 2 by remaking these 12 masks, the layers whose shapes differ
+between the two GDS files (``make mask-layers``, run 018):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Masks
+     - Layers
+   * - remade
+     - M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6 (drawing)
+   * - kept
+     - every layer below M1 (wells, fins, gate, gate cut, active, selects, LIG, LISD, V0, SDT, LVT), M1, and V7,
+       M8, V8 and M9 with the supply mesh
+
+The script compares each layer of the flattened top cell by XOR. M1 holds 169 more shapes in the ECO layout,
+but their union is the same, so its mask is unchanged. Pin and label layers are unchanged.
+
 Drop counters
 -------------
 

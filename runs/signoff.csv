@@ -47,3 +47,35 @@ mcs_eco1,setup_slack_ns,0.050959
 mcs_eco1,synth_cells,58284
 mcs_eco1,timed_endpoints,63891
 mcs_eco1,wire_length_um,519167
+mcs_eco2,bench_cycles,5392
+mcs_eco2,bench_match_interval_cycles,8
+mcs_eco2,bench_match_latency_cycles,8
+mcs_eco2,cell_area_um2,10260.1
+mcs_eco2,core_area_um2,49579.9
+mcs_eco2,die_area_um2,53617.5
+mcs_eco2,excepted_endpoints,316
+mcs_eco2,exceptions,5
+mcs_eco2,hold_slack_ns,0.014062
+mcs_eco2,max_delays_ns,1.25
+mcs_eco2,period_ns,1.25
+mcs_eco2,power_mw,119.378
+mcs_eco2,setup_slack_ns,0.043649
+mcs_eco2,synth_cells,57533
+mcs_eco2,timed_endpoints,64217
+mcs_eco2,wire_length_um,532981
+mcs_spare,bench_cycles,5392
+mcs_spare,bench_match_interval_cycles,8
+mcs_spare,bench_match_latency_cycles,8
+mcs_spare,cell_area_um2,10260.1
+mcs_spare,core_area_um2,49579.9
+mcs_spare,die_area_um2,53617.5
+mcs_spare,excepted_endpoints,316
+mcs_spare,exceptions,5
+mcs_spare,hold_slack_ns,0.014142
+mcs_spare,max_delays_ns,1.25
+mcs_spare,period_ns,1.25
+mcs_spare,power_mw,119.375
+mcs_spare,setup_slack_ns,0.061014
+mcs_spare,synth_cells,58284
+mcs_spare,timed_endpoints,64185
+mcs_spare,wire_length_um,523209
