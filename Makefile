@@ -331,7 +331,7 @@ SIGNOFF_LANE_1 := mcs mcs_eco1 mcs_900
 SIGNOFF_LANE_2 := mcs_spare mcs_eco2
 SIGNOFF_CONFIGS := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
 OWN_CHECK_SETS := own-checks grade900-own-checks spare-own-checks
-signoff: eco eco1 views grade900 grade900-views spare-base spare-views eco2-layout eco2-views
+signoff: eco eco1 views grade900 grade900-views grade900-src spare-base spare-views eco2-layout eco2-views
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/own_checks.txt
 	{ for name in $(SIGNOFF_LANE_1); do signoff run signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1; done; } & \
