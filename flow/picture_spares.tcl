@@ -16,4 +16,5 @@ while {[gets $map line] >= 0} {
 }
 close $map
 save_image -area {0 0 292.896 183.060} -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} $::env(IMAGE_FILE)
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Reset false} \
+    $::env(IMAGE_FILE)
