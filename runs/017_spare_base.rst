@@ -120,3 +120,18 @@ than the flat block, and ``scan_out[3]`` 2.002 ps less, against the check's 2 ps
 
 The model errs on the safe side for setup. The 1.1 layout and the 900 MHz grade read 1.0 to 1.6 ps low on the
 same groups, and the cause of the offset was not found. The miss stays listed.
+
+Sign-off
+--------
+
+The layout was signed off on the working build of commit 71ea85a with ``signoff run signoff/mcs_spare.toml
+--record``, which wrote its figures into ``runs/signoff.csv``::
+
+    SIGNOFF PASS mcs_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    setup_slack_func_SS_ns=0.061014 hold_slack_func_SS_ns=0.0434 hold_slack_func_FF_ns=0.014142
+    setup_slack_shift_SS_ns=1.013769 power_mw=119.38 ir_drop_pct=1.81 placed_cells=70035
+    cell_area_um2=10260.1 clock_skew_ns=0.020376 clock_slew_ps=34.2
+
+``equiv`` and ``rtl`` compared the final netlist with scan held off. The unused spare flip-flops feed only scan
+inputs there, so neither check reported them. The ``frozen`` check held ports, pins, pin order, outline and
+the V7 to M9 mesh to the routed 1.1 DEF.

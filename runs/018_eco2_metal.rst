@@ -110,3 +110,28 @@ Sign-off reads the change's ends 5 to 33 ps better than the flow, so the flow's 
 here too, and the mapping was judged on it. The same run passed ``equiv`` (6 of 6), ``frozen`` (10 of 10:
 base layers, ports, pins, pin order, outline, clock tree and the V7 to M9 mesh, and no cell added, removed,
 moved or resized), ``parasitics``, ``electrical`` and ``slack`` (36 of 36).
+
+Sign-off, spare report and masks
+--------------------------------
+
+The layout was signed off on the working build of commit 71ea85a with ``signoff run signoff/mcs_eco2.toml
+--record``, which wrote its 16 figures into ``runs/signoff.csv``::
+
+    SIGNOFF PASS mcs_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    setup_slack_func_SS_ns=0.043649 hold_slack_func_SS_ns=0.043127 hold_slack_func_FF_ns=0.014062
+    setup_slack_shift_SS_ns=1.013039 power_mw=119.38 ir_drop_pct=1.81 cells_added=0 cells_removed=0
+    cells_resized=0 cells_moved=0 nets_rerouted=293 placed_cells=70035 clock_skew_ns=0.020205
+
+The ``frozen`` check held base layers, fill, clock tree, ports, pins, pin order, outline and the V7 to M9 mesh
+to the routed base. ``crossings`` passed with the 79 crossings of 1.1, so no ``INPUT_DISABLE`` bit landed on
+``cfg_clk``, and the bench's control and ``input_disable`` runs passed on the final netlist in ``gatesim``.
+``make eco2-slack`` on sign-off's parasitics of this run gave the figures above, and at FF::
+
+    hold  worst flow     25.9 ps  sign-off     25.4 ps  sign-off minus flow -7.3 to -0.2 ps over 48 ends
+
+The spare report (``make eco2-spare-report``) passes on the ECO layout, judging the 827 unused spares as built
+and listing the 184 used ones with what each drives: 51 in the north-west arm, 125 in the south-west and 8 in
+the east arm. Whole unused clusters are left in 28 places, and the farthest standard cell is 169.6 um from one.
+
+``make mask-layers`` compared the two GDS files layer by layer: 12 of 41 layers differ, M2 to M7 and V1 to V6,
+and every layer below M1 is equal. M1 holds 169 more shapes with the same union.

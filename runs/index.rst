@@ -160,8 +160,28 @@ page give the paths, causes and fixes.
      - 0
      - 70,963
      - 10,395
+   * - 017
+     - 4c09614, ``mcs_spare``, spare cells
+     - GDS, ECO, views, sign-off pass
+     - +61.0
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 70,035
+     - 10,260
+   * - 018
+     - 71ea85a, ``mcs_eco2``, ECO 2 in metal
+     - GDS, views, sign-off pass
+     - +43.6
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 70,035
+     - 10,260
 
-Rows 003, 004, 007, 008, 010, 011, 015 and 016 give sign-off's own figures on the extracted layout. Rows 013 to 016
+Rows 003, 004, 007, 008, 010, 011, 015 to 018 give sign-off's own figures on the extracted layout. Rows 013 to 016
 are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
@@ -193,3 +213,5 @@ Records
    014_grade900_first_pass
    015_grade900_recovery
    016_release_1_2
+   017_spare_base
+   018_eco2_metal

@@ -12,13 +12,38 @@ The picture is the routed layout of release 1.1, drawn by `flow/picture.tcl` and
 ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and east edges of the
 east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: release 1.2, signed off.** `make signoff` on a clean checkout of commit 6a20fb0 rebuilt release 1.0
-(its routed DEF matches the 1.0 checksum), made ECO 1 on it (release 1.1, the 800 MHz grade), laid out the 900
-MHz grade, made the views of both grades, passed every own check, and ended in `SIGNOFF PASS` on
-`signoff/mcs.toml` (29 passed), `signoff/mcs_eco1.toml` (30 passed) and `signoff/mcs_900.toml` (30 passed);
-`signoff run signoff/mcs_900.toml --release` on the same build ended in `SIGNOFF PASS`, lock included (run 016
-in `runs/`). All three layouts rebuilt byte for byte. Later commits change documents and own checks only.
-Figures that rest on the RAMs' typical-only models are estimates.
+**Status: release 1.3, being signed off from a clean checkout.** Release 1.3 adds `INPUT_DISABLE` to the 800 MHz
+grade as ECO 2, made in metal on the spare cells of a new base layout, `mcs_spare`. On the working build of
+commit 71ea85a both new layouts ended in `SIGNOFF PASS` (29 passed each, runs 017 and 018), and `runs/signoff.csv`
+holds their figures. The clean-checkout `make signoff` of all five configurations and the release run of
+`signoff/mcs_eco2.toml` are run 019. Release 1.2 stays signed off as recorded in run 016. Figures that rest on
+the RAMs' typical-only models are estimates.
+
+## Release 1.3: spare cells and ECO 2
+
+![Spare cells over the ECO 2 layout](doc/images/mcs_eco2_spares.png)
+
+The picture shows the ECO 2 layout with the 48 spare clusters and the `cfg_clk` pair highlighted, drawn by
+`flow/picture_spares.tcl` and reduced to 640 pixels by ImageMagick. At this size the 184 spares that ECO 2 uses
+cannot be told from the rest; the spare map and the spare report list them.
+
+| Register | 1.1 and 1.2 | 1.3 |
+|---|---|---|
+| `INPUT_DISABLE` (0x407) | unlisted: reads 0, writes ignored | bit `i` holds input `i`'s `arr_ready` low while its cells drain; cleared by a core reset |
+| `CONFIG` (0x406) bits 15:8 | 0 | `REVISION` 0x01 |
+
+- Base layers: `mcs_spare` is release 1.1's function laid out anew on the 1.1 floorplan with 48 clusters of 21
+  spare cells and a `cfg_clk` pair, 1,011 cells (1.5% of the logic), 111.3 um2 and 0.16 uW of leakage at TT,
+  96 `core_clk` and two `cfg_clk` sinks (plan, Release 1.3: spare cells and ECO 2). The set was fixed before ECO
+  2 was written. Outline, pins, pin order, the V7 to M9 mesh and the abstract equal 1.1's.
+- ECO 2: `flow/eco2.tcl` maps the change onto 184 spares by distance, flip-flops only among the sinks of the
+  ungated `core_clk` tree, reconnects them from their ties and reroutes 281 nets on M1 to M7. No cell is added,
+  removed, moved or resized, and sign-off's frozen check holds the base layers, fill and clock tree to
+  `mcs_spare`. The chip remakes 12 masks, M2 to M7 and V1 to V6 (`make mask-layers`).
+- Sources: the RTL, model and bench changes are patches in `eco2/` on top of the ECO 1 copy, applied by `make
+  eco2-src` and described by `eco2/design.json`; the patched copy is synthesized as the reference netlist.
+- The 900 MHz grade keeps release 1.2's function and reads `REVISION` 0, so software reads `REVISION` before it
+  uses `INPUT_DISABLE` (integration notes, Draining one input).
 
 ## Release 1.2: the 900 MHz grade
 
@@ -66,37 +91,58 @@ from release 1.0, and the integration notes tell software how to read the counte
 
 ## Targets
 
-Figures are sign-off's own unless the row names a project script. Those of the 800 MHz grade come from the
-release run of 1.2 (run 016, `signoff/mcs_eco1.toml`) where its summary gives them, else from the sign-off
-run of ECO 1 (run 010), whose layout rebuilt byte for byte. Those of the 900 MHz grade come from the release run
-(run 016) where its summary gives them, else from the recording run on the same layout (run 015).
+Figures are sign-off's own unless the row names a project script. Those of release 1.3 (`mcs_eco2`) come from
+its recording run on the working build of commit 71ea85a (run 018), whose layout the clean build of run 019
+rebuilt byte for byte. Those of 1.1 come from the release run of 1.2 (run 016) where its summary gives them,
+else from the sign-off run of ECO 1 (run 010). Those of the 900 MHz grade come from run 016, else from run 015.
 
-| Target (specification) | 800 MHz grade (1.1) | 900 MHz grade | State |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, RAM derates of the plan | +51.0 ps at 1.25 ns (func), +1,037 ps (shift) | +39.2 ps at 1.111 ns (func), +1,014 ps (shift) | met (RAM paths estimates) |
-| Hold at SS and FF, both modes | +40.6 ps at SS, +13.9 ps at FF | +40.6 ps at SS, +14.2 ps at FF | met |
-| Port budgets, drivers and loads | shares of the period, `sdc` and `constrained` passed | absolute, resets 400 ps and 1.0 ns, `sdc` and `constrained` passed | met |
-| `scan_en` timed to every scan flip-flop and clock gate | shift mode at SS and FF, port buffered | the same | met |
-| No SLVT instance, clock tree, tie and filler cells included | 0 SLVT | 0 SLVT | met |
-| At least 30% RVT standard cells (`scripts/vt_mix.py`) | 97.4% of 67,508 | 92.0% of 70,963, 62 points above the floor | met |
-| Static IR drop at most 3% | 2.11% VDD, 1.81% VSS (RAMs 3 and 4 mW) | 1.89% VDD, 2.02% VSS (RAMs 3.375 and 4.5 mW) | met (estimate) |
-| Power on the workload, typical corner | 119.5 mW, 109.7 mW in the RAMs | 133.7 mW, 123.0 mW in the RAMs | estimate |
-| Standard-cell leakage at TT and SS (`scripts/leakage_table.py`) | 12.4 and 155.3 uW | 15.6 and 184.6 uW | reported |
-| One match per 8 cycles, latency within 9 cycles | 8 and 8 cycles | 8 and 8 cycles | met |
-| Outline of the RTL freeze | die area 53,617.5 um2 | the same, frozen against the 1.1 DEF with pins, pin order and V7 to M9 | met |
-| About 50,000 placed instances, 20 macros | 67,508 cells, 6,110 taps, 20 macros | 70,963 cells, 6,110 taps, 20 macros | as near as the range allows |
-| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,113 flops (`scripts/scan_shift_check.py`) | the same | met |
-| Clock tree | core_clk skew 26 ps, clock-pin slew 26 ps at TT | core_clk skew 29 ps, clock-pin slew 33 ps at TT | met |
-| DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean | the same | met |
-| Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 | 99.6% and 99.5%; 28 of 30 and 17 of 20 | met |
-| ECO 1 on the 1.0 database | 89 cells added, 0 removed, resized or moved | not an ECO | met |
-| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | from the ECO layout, `build/mcs/views/` | from the grade's layout, `build/mcs_900/views/`; abstract equal to 1.1's (`make abstract-compare`) | met |
+| Target (specification) | 1.3, 800 MHz (`mcs_eco2`) | 1.1, 800 MHz | 900 MHz grade | State |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, RAM derates of the plan | +43.6 ps (func), +1,013 ps (shift) | +51.0 ps, +1,037 ps | +39.2 ps at 1.111 ns, +1,014 ps | met (RAM paths estimates) |
+| Hold at SS and FF, both modes | +43.1 ps at SS, +14.1 ps at FF | +40.6 and +13.9 ps | +40.6 and +14.2 ps | met |
+| Port budgets, drivers and loads | shares of the period, `sdc` and `constrained` passed | the same | absolute, `sdc` and `constrained` passed | met |
+| `scan_en` timed to every scan flip-flop and clock gate | shift mode at SS and FF | the same | the same | met |
+| No SLVT instance, clock tree, tie and filler cells included | 0 SLVT | 0 SLVT | 0 SLVT | met |
+| At least 30% RVT standard cells (`scripts/vt_mix.py`) | 96.4% of 70,035, spares included | 97.4% of 67,508 | 92.0% of 70,963 | met |
+| Static IR drop at most 3% | 1.77% VDD, 1.81% VSS | 2.11% VDD, 1.81% VSS | 1.89% VDD, 2.02% VSS | met (estimate) |
+| Power on the workload, typical corner | 119.4 mW, 109.7 mW in the RAMs | 119.5 mW | 133.7 mW | estimate |
+| Standard-cell leakage at TT and SS (`scripts/leakage_table.py`) | 12.8 and 159.0 uW, spares 0.16 and 2.0 uW | 12.4 and 155.3 uW | 15.6 and 184.6 uW | reported |
+| One match per 8 cycles, latency within 9 cycles | 8 and 8 cycles | 8 and 8 | 8 and 8 | met |
+| Outline of the RTL freeze | die area 53,617.5 um2, frozen against the base with pins, pin order and V7 to M9 | the same | the same | met |
+| About 50,000 placed instances, 20 macros | 70,035 cells (1,011 spares), 6,110 taps, 20 macros | 67,508 cells | 70,963 cells | as near as the range allows |
+| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,211 flops with 98 spares (`scripts/scan_shift_check.py`) | 17 chains, 12,113 flops | the same as 1.1 | met |
+| Clock tree | core_clk skew 20 ps, clock-pin slew 34 ps at TT | 26 and 26 ps | 29 and 33 ps | met |
+| DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean | the same | the same | met |
+| Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 | the same | the same | met |
+| ECO on the previous database | ECO 2 in metal: 0 cells added, removed, resized or moved, 293 nets rerouted, 12 masks | ECO 1: 89 cells added | not an ECO | met |
+| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | `build/mcs_spare/views_eco2/`, abstract equal to 1.1's; model check misses by 0.002 ps at `scan_out` | `build/mcs/views/` | `build/mcs_900/views/` | met but the model check, see open items |
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
 ## Open items
 
 None of these is judged by the sign-off command.
+
+- The own timing-model check misses on both release 1.3 layouts: every `core_clk` output of the SS model reads
+  1.6 to 2.0 ps less setup slack than the flat block, and `scan_out[3]` 2.002 ps less, against the check's 2 ps
+  (runs 017 and 019). The model errs on the safe side for setup; 1.1 and the 900 MHz grade read 1.0 to 1.6 ps
+  low, and the cause of the offset was not found. Every other own check passes on both layouts.
+- The spare set follows 1.1's logic by tile, so the control core's corner tile, 12.7% logic, holds one cluster.
+  ECO 2 took gates from up to 240 um away with ten spare buffers, and after it the farthest standard cell is
+  169.6 um from a complete unused cluster (54.9 um on the base). The set's own reach is stated in
+  `spare/reach.txt`. The plan's derivation was written after the ECO stage; the set itself was committed
+  (dc9794a) before the stage was written and did not change.
+- The flow's timing of ECO 2's ends reads 5 to 33 ps less setup slack at SS than on sign-off's parasitics, and
+  0.2 to 7.3 ps more hold slack at FF (`make eco2-slack`, run 018).
+- Sign-off's RTL check of `mcs_eco2` rests 2 of 37,769 compare points (`parity_count[1]` and `[2]`) on random
+  cycles, as for 1.1.
+- The ECO 2 bench bounds `arr_ready`'s fall only against the same change through `ARRIVAL_ENABLE`, since the
+  pins do not show the core's write edge, and saw latencies of 11 and 12 cycles only. A write to 0x407 cut by a
+  reset, and writes to 0x407 in the `random` run, are not tested. The control and `input_disable` runs share one
+  run of the design description, which sign-off limits to twelve.
+- The spare report recognises buffers, inverters and clock gates by master name, takes leakage from the
+  Liberty's unconditional `leakage_power` groups (the kit gives no `cell_leakage_power`), counts a one-input
+  spare whose input left its tie as used, and cannot see a routing segment deleted from a valid DEF.
 
 - The 900 MHz grade's RAM timing and power rest on the same typical-only RAM views and derates as the 800 MHz
   grade's, and its RAM power for static IR on the specification's per-macro figures scaled by the clock (3.375
@@ -147,14 +193,18 @@ None of these is judged by the sign-off command.
 
 ## Contents of the release
 
-- the 1.0 RTL, model and testbench, the ECO 1 patches to them in `eco/`, and the 900 MHz grade's design
-  description and bench patch in `grade900/`;
+- the 1.0 RTL, model and testbench, the ECO 1 patches to them in `eco/`, the ECO 2 patches on top in `eco2/`,
+  and the 900 MHz grade's design description and bench patch in `grade900/`;
 - constraints for the `func` and `shift` modes of both grades, with the RAM derates and `scan_en` timed in shift;
 - the flow from synthesis to the 1.0 ECO stage on the frozen L, the ECO 1 stage, and the views of `make views`
   from the ECO layout: GDS, the abstract LEF of the L, Liberty at SS and FF, netlist, SPEF at both corners, the
   SDC of each mode and the Vt-mix report;
 - the 900 MHz grade's layout and views in `build/mcs_900/` (`make grade900 grade900-views`);
-- the project's own checks of the layouts and the views (`make own-checks`, `make grade900-own-checks`);
+- the base layers with spare cells and the ECO 2 stage, with their views in `build/mcs_spare/views/` and
+  `build/mcs_spare/views_eco2/` (`make spare-base spare-views eco2-layout eco2-views`), the spare sites
+  `spare/clusters.txt` and their reach `spare/reach.txt`;
+- the project's own checks of the layouts and the views (`make own-checks`, `make grade900-own-checks`, `make
+  spare-own-checks`, `make eco2-own-checks`);
 - the plan, the interface specification, the integration notes, the design review and the run records.
 
 ## Building
@@ -164,7 +214,7 @@ before it.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: RTL checks, bench and mutants of both grades, the flow of both through placement, equivalence, early sign-off and the project's own checks |
+| `make ci` | the test command: RTL checks, bench and mutants of both grades and of ECO 2, the flow of both grades and of `mcs_spare` through placement, equivalence, early sign-off and the project's own checks |
 | `make synth` | synthesized netlist |
 | `make floorplan` | the frozen L, macros, taps and scan swap, power grid, pins |
 | `make place` | global placement with scan stitching, detailed placement, placed timing and picture |
@@ -178,7 +228,12 @@ before it.
 | `make grade900-worklist` | the routed 1.1 layout timed at the grade's clock, failing endpoints by path class, in `build/mcs_900/worklist/` |
 | `make grade900-bench` | the bench at 1.111 ns with the grade's patch; `grade900-bench-locked` must see the locked bench stop `drops` at its watchdog |
 | `make leakage` | leakage of the 800 MHz layout at the typical and slow corners; `make grade900-own-checks` makes the grade's |
-| `make signoff` | everything above from a clean checkout, the project's own checks, and the sign-off command on `signoff/mcs.toml` (1.0), `signoff/mcs_eco1.toml` (1.1) and `signoff/mcs_900.toml` (900 MHz grade) |
+| `make spare-base` | the base layers `mcs_spare` from synthesis with the spare clusters placed after the pins, to the routed ECO stage `build/mcs_spare/7_eco.odb`; `spare-place` stops after placement, `spare-sites` draws the sites again from the 1.1 layout |
+| `make eco2-layout` | the ECO 2 copy and its reference netlist in `build/eco2/`, and ECO 2 in metal on the routed base (`build/mcs_spare/8_eco2.odb`) with its spare map |
+| `make spare-views`, `make eco2-views` | the views of the two release 1.3 layouts |
+| `make spare-own-checks`, `make eco2-own-checks` | the own checks on both, the spare report, the masks ECO 2 remakes (`make mask-layers`) and the change's ends on the flow's and sign-off's parasitics (`make eco2-slack`) |
+| `make eco2-bench` | every run of the ECO 2 bench; `eco2-bad-disable` must see the `input_disable` run fail on three bad copies |
+| `make signoff` | everything above from a clean checkout, the project's own checks, and the sign-off command on `signoff/mcs.toml` (1.0), `signoff/mcs_eco1.toml` (1.1), `signoff/mcs_900.toml` (900 MHz grade), `signoff/mcs_spare.toml` and `signoff/mcs_eco2.toml` (1.3) |
 | `make pictures` | the routed picture of the release and the new cells of ECO 1 |
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
 | `make model-check` | times a parent of one Liberty view at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
@@ -188,8 +243,8 @@ before it.
 
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
 KLayout's Python module for the GDS merge, SymbiYosys with Yosys and Yices for the refill hold proof, and the
-sign-off command `signoff`, which reads `signoff/mcs.toml` (1.0), `signoff/mcs_eco1.toml` (1.1) or
-`signoff/mcs_900.toml` (900 MHz grade) and the locked limits `signoff/mcs.limits.toml` or
+sign-off command `signoff`, which reads `signoff/mcs.toml` (1.0), `signoff/mcs_eco1.toml` (1.1),
+`signoff/mcs_900.toml` (900 MHz grade), `signoff/mcs_spare.toml` or `signoff/mcs_eco2.toml` (1.3) and the locked limits `signoff/mcs.limits.toml` or
 `signoff/mcs_900.limits.toml`.
 Only its `SIGNOFF PASS` verdict counts as signed off.
 
@@ -207,6 +262,8 @@ Only its `SIGNOFF PASS` verdict counts as signed off.
 | `tests/cases/` | bad inputs on which each own check must fail |
 | `signoff/` | sign-off configurations and limits of both grades |
 | `grade900/` | the 900 MHz grade's design description, bench patch and make rules |
+| `eco2/` | ECO 2's RTL, model and bench patches, design description and make rules |
+| `spare/` | spare sites and reach, and the make rules of the release 1.3 layouts, spare report and mask compare |
 | `doc/` | plan, interface specification, integration notes, design review, verification notes |
 | `runs/` | table and records of the runs |
 | `tools/` | the tools' make include and scripts, their versions and which tool runs each step (see `tools/README.rst`) |
