@@ -323,9 +323,10 @@ release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb
 own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound eco1-equiv clock-reports \
     leakage release-1.0-rebuilt
 
-# every layout, then sign-off in two lanes side by side, since two runs took up to 32 GB of the machine's 47,
-# and beside them the own checks of each layout, each set to its end whatever fails; ECO 2's comparison of its
-# parasitics with sign-off's needs sign-off's run and comes last
+# every layout, the own checks of each, each set to its end whatever fails, then sign-off in two lanes side by
+# side with nothing else running: two runs took up to 37 GB of the machine's 47, and two with the own checks
+# beside them ran out of memory; ECO 2's comparison of its parasitics with sign-off's needs sign-off's run and
+# comes last
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_LANE_1 := mcs mcs_eco1 mcs_900
 SIGNOFF_LANE_2 := mcs_spare mcs_eco2
@@ -334,12 +335,12 @@ OWN_CHECK_SETS := own-checks grade900-own-checks spare-own-checks
 signoff: eco eco1 views grade900 grade900-views grade900-src spare-base spare-views eco2-layout eco2-views
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/own_checks.txt
-	{ for name in $(SIGNOFF_LANE_1); do signoff run signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1; done; } & \
-	{ for name in $(SIGNOFF_LANE_2); do signoff run signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1; done; } & \
 	for set in $(OWN_CHECK_SETS); do \
 	    if $(MAKE) --no-print-directory -k $$set > $(SIGNOFF_LOGS)/$$set.log 2>&1; then result=pass; else result=FAIL; fi; \
 	    echo "$$set $$result" >> $(SIGNOFF_LOGS)/own_checks.txt; \
-	done; \
+	done
+	{ for name in $(SIGNOFF_LANE_1); do signoff run signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1; done; } & \
+	{ for name in $(SIGNOFF_LANE_2); do signoff run signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1; done; } & \
 	wait
 	if $(MAKE) --no-print-directory -k eco2-own-checks > $(SIGNOFF_LOGS)/eco2-own-checks.log 2>&1; then result=pass; \
 	    else result=FAIL; fi; echo "eco2-own-checks $$result" >> $(SIGNOFF_LOGS)/own_checks.txt

@@ -180,8 +180,18 @@ page give the paths, causes and fixes.
      - 0
      - 70,035
      - 10,260
+   * - 019
+     - 5cc7e6a, release 1.3, clean build, ``mcs_eco2``
+     - GDS, ECO, views, sign-off and release pass
+     - +43.6
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 70,035
+     - 10,260
 
-Rows 003, 004, 007, 008, 010, 011, 015 to 018 give sign-off's own figures on the extracted layout. Rows 013 to 016
+Rows 003, 004, 007, 008, 010, 011, 015 to 019 give sign-off's own figures on the extracted layout. Rows 013 to 016
 are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
@@ -215,3 +225,4 @@ Records
    016_release_1_2
    017_spare_base
    018_eco2_metal
+   019_release_1_3

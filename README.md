@@ -12,12 +12,16 @@ The picture is the routed layout of release 1.1, drawn by `flow/picture.tcl` and
 ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and east edges of the
 east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: release 1.3, being signed off from a clean checkout.** Release 1.3 adds `INPUT_DISABLE` to the 800 MHz
-grade as ECO 2, made in metal on the spare cells of a new base layout, `mcs_spare`. On the working build of
-commit 71ea85a both new layouts ended in `SIGNOFF PASS` (29 passed each, runs 017 and 018), and `runs/signoff.csv`
-holds their figures. The clean-checkout `make signoff` of all five configurations and the release run of
-`signoff/mcs_eco2.toml` are run 019. Release 1.2 stays signed off as recorded in run 016. Figures that rest on
-the RAMs' typical-only models are estimates.
+**Status: release 1.3, signed off.** Release 1.3 is commit 5cc7e6a. It adds `INPUT_DISABLE` to the 800 MHz grade
+as ECO 2, made in metal on the spare cells of a new base layout, `mcs_spare`. From a clean checkout of that
+commit, `make signoff` rebuilt releases 1.0 (its DEF matches the 1.0 checksum), 1.1 and 1.2 byte for byte, laid
+out `mcs_spare` and `mcs_eco2`, and ran every own check, and the sign-off command ended in `SIGNOFF PASS` on
+`signoff/mcs.toml` (29 passed), `signoff/mcs_eco1.toml`, `signoff/mcs_900.toml`, `signoff/mcs_spare.toml` (30
+passed each) and on the release run of `signoff/mcs_eco2.toml` with the lock and record (30 passed), run 019.
+Three of those runs were repeated on the same build after the machine ran out of memory. The own
+timing-model check misses by 0.002 ps on both release 1.3 layouts (open items). Later commits change
+documents and the order of `make signoff` only. Figures that rest on the RAMs' typical-only models are
+estimates.
 
 ## Release 1.3: spare cells and ECO 2
 
@@ -92,8 +96,7 @@ from release 1.0, and the integration notes tell software how to read the counte
 ## Targets
 
 Figures are sign-off's own unless the row names a project script. Those of release 1.3 (`mcs_eco2`) come from
-its recording run on the working build of commit 71ea85a (run 018), whose layout the clean build of run 019
-rebuilt byte for byte. Those of 1.1 come from the release run of 1.2 (run 016) where its summary gives them,
+its release run (run 019) and its recording run on the same layout (run 018), which gave the same figures. Those of 1.1 come from the release run of 1.2 (run 016) where its summary gives them,
 else from the sign-off run of ECO 1 (run 010). Those of the 900 MHz grade come from run 016, else from run 015.
 
 | Target (specification) | 1.3, 800 MHz (`mcs_eco2`) | 1.1, 800 MHz | 900 MHz grade | State |
