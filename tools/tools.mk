@@ -29,3 +29,7 @@ export SCAN_SHIFT_SIMULATE
 # four-state check: the same simulator in its four-state mode
 FOUR_STATE_SIMULATE = $(SIMULATOR) sim -nospecify --threads 4 --top {top} -f {files}
 export FOUR_STATE_SIMULATE
+
+# power window: the simulator runs the workload with the window probe bound in
+POWER_WINDOW_SIMULATE = $(SIMULATOR) sim -nospecify --threads 4 --timescale 1ns/1ps --top {top} -f {files}
+export POWER_WINDOW_SIMULATE
