@@ -431,3 +431,5 @@ include eco2/eco2.mk
 include eco2/bench.mk
 include spare/spare.mk
 include spare/layout.mk
+include lp/lp.mk
+include lp/scope.mk

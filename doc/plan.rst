@@ -713,3 +713,103 @@ The change's ends are timed on the flow's parasitics and on sign-off's (``make e
 cell to add the mapping must be judged on the figure that binds. ``scripts/mask_layers.py`` lists the GDS layers
 whose shapes differ between the two layouts, the masks that the chip remakes (integration notes, Masks of
 release 1.3).
+
+Release 1.4: gated RAM clocks
+-----------------------------
+
+Every RAM of releases 1.0 to 1.3 is clocked by the ungated ``core_clk``, and the RAM Liberty charges 1.345 pJ
+on each edge of ``clk`` whether ``ce_in`` is set or not. Release 1.4 (``mcs_lp``) gates each RAM's clock by its
+own enable. It has release 1.3's function exactly, and is laid out anew from synthesis as a drop-in of 1.1
+with a spare set, for the chip's next full-mask revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Layout
+     - Content
+     - Sign-off configuration and start
+   * - ``mcs_lp``
+     - the ECO 2 copy with ``lp/rtl.patch`` on its RTL, laid out from synthesis on the 1.1 floorplan with the
+       spare set below and the 20 RAM gates
+     - ``signoff/mcs_lp.toml``, outline, pins, pin order and the V7 to M9 mesh frozen against the routed 1.1
+       DEF, goal on ``power_mw``
+
+The model, bench and design description are the ECO 2 copy's. ``lp/design.json`` differs from
+``eco2/design.json`` only in the copy's root, and ``make lp-scope`` fails on any other difference.
+
+RAM gates
+~~~~~~~~~
+
+Each RAM wrapper holds its own gate (``mcs_ram_clock_gate``, an ``ICGx4``) in front of the macro's ``clk``,
+enabled by the wrapper's ``ce`` and opened by ``scan_en``. The x1 gate of the other registers would drive
+about 27 fF of pin and wire with 385 ps of slew at SS, over the macro's 227 ps limit. The enables are those of
+release 1.3's ``ce_in``, the queue manager's ``write | read_issue`` and the classifier's access and lookup
+terms. The table's reset term stays on ``ce_in`` alone, because it comes from the port and would make the gate's
+enable late. A RAM with ``ce`` low neither reads nor writes, and every register fed by read data loads only in
+the cycle after its read (landing, classified and table-read registers), so the function does not change.
+
+With the clock stopped, a RAM keeps its last read word, so a load in a wrong cycle would take a stale word with
+good parity and show no unknown. The RTL therefore asserts, in every simulation of the bench, that each macro's
+clock rises exactly in the cycles with its ``ce`` set (outside shift), and that each of those registers loads
+only in the cycle after its own read. The cases ``tests/cases/lp_*.patch`` break each assertion once
+(``make lp-assertions-bad``).
+
+Power goal
+~~~~~~~~~~
+
+The chip's power budget is set at sustained load, so release 1.4 is judged in the workload's measuring phase,
+1,168 cycles from 32 cycles after arrivals are enabled. The locked bench fixes its times, 2268.75 to 3728.75 ns
+of the run (``make lp-power-window``, ``lp/power_window.txt``), and both the baseline and ``mcs_lp`` set them
+as sign-off's ``[power]`` window. The baseline is sign-off's power of the routed 1.3 layout in that window,
+from ``signoff/mcs_eco2_window.toml``, which differs from ``signoff/mcs_eco2.toml`` only in ``[power]`` (run
+020).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure at TT, mW
+     - Whole run
+     - Window
+   * - ``power_mw``
+     - 119.4
+     - 120.8
+   * - of which RAM clock pins (20 x 2.69 pJ x 800 MHz)
+     - 43.0
+     - 43.1
+
+The goal is 20% below the window's baseline: ``power_mw`` at most 0.8 x 120.8 = 96.6 mW, in
+``signoff/mcs_lp.toml``. Static IR is judged at the window's power, the higher of the two.
+
+The bench run gives each RAM's accesses in the window (``lp/power_window.txt``). A group-table macro is
+enabled in 570 to 598 of the 1,168 cycles (about half) and a descriptor RAM in 170 to 204 (about one in six),
+5,365 accesses in all. At 2.69 pJ an access the 20 clock pins take 9.9 mW in the window instead of 43.1, so the
+block should come to about 88 mW there, 27% below the baseline, before the 20 gates' own power. Over the whole
+run the enable rates are 11.6% to 12.2% for the tables and 5.0% to 5.5% for the descriptor RAMs.
+
+A gate held open costs only 2.2 mW, which the total does not reveal. The run record of ``mcs_lp`` therefore
+gives each RAM's clock-pin power from sign-off's power by instance against 2.69 pJ for each access counted
+(``scripts/ram_clock_power.py``), beside the assertions above.
+
+Timing hazards
+~~~~~~~~~~~~~~
+
+The gate's enable must meet its setup at the gate's own clock pin, one gate delay (about 79 ps at SS) ahead of
+the macro's. The macro's clock moves one stage down the tree into a stage that no other sink shares, so the tree
+is balanced through the gates, and both sides of every RAM are timed with the RAM derates (address, data, ``we``
+and ``ce`` into the macro, and read data into the landing, classified and table-read registers). In shift the
+gates are open, so the shift timing of the RAM pins is that of 1.3. Each gate is placed fixed on the nearest free
+sites outside its macro's halo, level with the clock pin (``flow/ram_gates.tcl``), ahead of global placement.
+
+Spare set of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The set is release 1.3's, with a floor of clusters at the register groups that a register-map change touches,
+the commonest metal ECO: four at the control core's registers and two at each classifier's table registers,
+in the eligible tile nearest each group's centre and on top of the tiles' share (``flow/settings_lp.tcl``).
+``make lp-spare-sites`` derives the sites and their reach from the routed 1.1 layout (``lp/spare_clusters.txt``,
+``lp/spare_reach.txt``), before any layout of release 1.4. The set has 55 clusters and the cfg_clk pair.
+A change of ECO 2's size (16 flops and 168 gates, 10 clusters) finds its clusters within 52.6 um of the
+control core's centre and 82.6 um of its farthest register, and within 48.5 and 55.2 um of the first
+classifier's table registers.

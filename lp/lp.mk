@@ -1,0 +1,86 @@
+# release 1.4: the ECO 2 copy with each RAM's clock gated by its own enable; only the RTL is patched, and the
+# model, bench and design description are the ECO 2 copy's
+LP_DIR := build/lp
+LP_SRC := $(LP_DIR)/src
+LP_PATCH := lp/rtl.patch
+
+$(LP_SRC)/applied: $(ECO2_SRC)/applied $(LP_PATCH)
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(LP_SRC)/
+	patch -s -p1 -d $(LP_SRC) < $(LP_PATCH)
+	touch $@
+lp-src: $(LP_SRC)/applied
+
+.PHONY: lp-src
+
+LP_RTL_FILES := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_FILES))
+
+# the layout: the new copy synthesized and laid out on the 1.1 floorplan in a build folder of its own, with a
+# spare set that has floors at the register groups and the RAM gates placed beside their macros ahead of global
+# placement; its last stage is the repair on the routed database
+LP_LAYOUT := build/mcs_lp
+LP_STAGE := 7_eco
+LP_SPARE_SITES := lp/spare_clusters.txt
+LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_LAYOUT) REPORTS_DIR=$(LP_LAYOUT)/reports LOGS_DIR=$(LP_LAYOUT)/logs \
+    VIEWS_DIR=$(LP_LAYOUT)/views OWN_DIR=$(LP_LAYOUT)/own RTL_FILES='$(LP_RTL_FILES)' GRADE_SETTINGS=flow/settings_lp.tcl \
+    SPARE_SITES=$(LP_SPARE_SITES) PLACE_INPUT_STAGE=2_7_ram_gates RELEASE_STAGE=$(LP_STAGE) RELEASE_DESIGN=lp/design.json \
+    RELEASE_CONFIG=signoff/mcs_lp.toml NOTCH_DIR=$(LP_LAYOUT)/notch_route MODEL_CHECK_DIR=$(LP_LAYOUT)/model_check \
+    LEAKAGE_DIR=$(LP_LAYOUT)/reports
+$(eval $(call stage,2_7_ram_gates,ram_gates,$(BUILD_DIR)/2_6_spares.odb))
+lp-synth: $(LP_SRC)/applied
+	$(LP_MAKE) synth
+lp-place: $(LP_SRC)/applied
+	$(LP_MAKE) place
+lp-cts: $(LP_SRC)/applied
+	$(LP_MAKE) cts
+lp-route: $(LP_SRC)/applied
+	$(LP_MAKE) route
+lp-layout: $(LP_SRC)/applied
+	$(LP_MAKE) $(LP_LAYOUT)/$(LP_STAGE).odb $(LP_LAYOUT)/$(LP_STAGE).gds eco-reports
+
+# cluster sites with the register floors, from the routed 1.1 layout; lp/spare_clusters.txt and
+# lp/spare_reach.txt are committed from this rule, which must give the committed sites again
+lp-spare-sites: $(BUILD_DIR)/8_eco1.odb flow/spare_sites.tcl flow/spare_settings.tcl flow/settings_lp.tcl $(FLOW_COMMON)
+	mkdir -p build/lp_spare_sites
+	GRADE_SETTINGS=flow/settings_lp.tcl INPUT_DB=$< OUTPUT_SITES=build/lp_spare_sites/clusters.txt \
+	    OUTPUT_REACH=lp/spare_reach.txt TIMING_CORNERS=slow \
+	    $(RUN_LAYOUT) -log build/lp_spare_sites/spare_sites.log flow/spare_sites.tcl > /dev/null
+	diff build/lp_spare_sites/clusters.txt $(LP_SPARE_SITES)
+.PHONY: lp-synth lp-place lp-cts lp-route lp-layout lp-spare-sites
+
+# the workload's measuring phase, which both power configurations judge, and each RAM's accesses in it, from
+# the locked bench on the ECO 2 copy and on the new copy; lp/power_window.txt is committed from the first
+POWER_WINDOW_MODELS := models/fakeram7_256x32.sv models/fakeram7_256x34.sv \
+    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+POWER_WINDOW_CONFIGS := signoff/mcs_eco2_window.toml signoff/mcs_lp.toml
+lp-power-window: $(ECO2_SRC)/applied $(LP_SRC)/applied tests/power_window.sv scripts/power_window.py
+	python3 scripts/power_window.py --design eco2/design.json --probe tests/power_window.sv \
+	    $(foreach model,$(POWER_WINDOW_MODELS),--model $(model)) --work build/power_window/eco2 \
+	    --output build/power_window/eco2.txt $(foreach config,$(POWER_WINDOW_CONFIGS),--config $(config))
+	diff build/power_window/eco2.txt lp/power_window.txt
+	python3 scripts/power_window.py --design lp/design.json --probe tests/power_window.sv \
+	    $(foreach model,$(POWER_WINDOW_MODELS),--model $(model)) --work build/power_window/lp \
+	    --output build/power_window/lp.txt $(foreach config,$(POWER_WINDOW_CONFIGS),--config $(config))
+	diff build/power_window/eco2.txt build/power_window/lp.txt
+.PHONY: lp-power-window
+
+# copies that break each RTL assertion once: a RAM gate held open, a landing register a cycle late, a classified
+# register loaded in its lookup's cycle and a table read register in its access's; each run must fail at its
+# assertion
+LP_BAD_DIR := $(LP_DIR)/assertions_bad
+define lp_bad_assertion
+	rm -rf $(LP_BAD_DIR)/$(1)
+	mkdir -p $(LP_BAD_DIR)/$(1)
+	cp -r $(LP_SRC)/rtl $(LP_BAD_DIR)/$(1)/
+	patch -s -p1 -d $(LP_BAD_DIR)/$(1) < tests/cases/$(1).patch
+	python3 scripts/four_state_check.py --design lp/design.json --config signoff/mcs_lp.toml --rtl $(LP_BAD_DIR)/$(1)/rtl \
+	    --tests $(2) --work $(LP_BAD_DIR)/$(1)/run > $(LP_BAD_DIR)/$(1).txt; status=$$?; cat $(LP_BAD_DIR)/$(1).txt; \
+	    [ $$status -eq 1 ] && grep -q '^four-state check FAILED: $(2): ERROR: .*$(3)' $(LP_BAD_DIR)/$(1).txt
+endef
+lp-assertions-bad: $(LP_SRC)/applied
+	$(call lp_bad_assertion,lp_ram_gate_held_open,workload,u_ram: macro clock rose in a cycle with ce 0)
+	$(call lp_bad_assertion,lp_landing_late,workload,landing register loaded without a read of the RAM)
+	$(call lp_bad_assertion,lp_classified_early,workload,classified register [0-7] loaded without its lookup)
+	$(call lp_bad_assertion,lp_table_read_early,table,table read register loaded without a table read)
+.PHONY: lp-assertions-bad
