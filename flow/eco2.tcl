@@ -11,7 +11,6 @@ proc read_parasitics {stem} {
         read_spef -corner $corner ${stem}_$corner.spef
     }
 }
-read_parasitics [file rootname $::env(INPUT_DB)]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_parasitics [file rootname $::env(INPUT_DB)]
