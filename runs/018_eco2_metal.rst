@@ -95,7 +95,9 @@ through clock buffers only, as the spare map ``build/mcs_spare/reports/eco2_map.
 
 The spare set carried the change without a new base. Its cost showed in the mapping: the control core sits in
 the south-west corner tile, whose 1.1 logic is 12.7% of its rows, so the tile holds one cluster and the change's
-gates came from up to 240 um away (``buffer_input_disable_4_0``), with ten buffers to drive them.
+gates came from up to 240 um away (``buffer_input_disable_4_0``), with 36 spares as buffers to drive them (10
+BUFx4f, and 18 OR2 and 8 AND2 with both inputs on the net). Two nets found no spare within 30 um and kept no
+buffer (``read_6`` and ``rdata_15``).
 
 Timing on the flow's parasitics and on sign-off's
 --------------------------------------------------
@@ -135,3 +137,123 @@ the east arm. Whole unused clusters are left in 28 places, and the farthest stan
 
 ``make mask-layers`` compared the two GDS files layer by layer: 12 of 41 layers differ, M2 to M7 and V1 to V6,
 and every layer below M1 is equal. M1 holds 169 more shapes with the same union.
+
+Rerouted nets and used spares
+-----------------------------
+
+The stage and sign-off count rerouted nets differently. The stage counts a net when its pins changed, and
+destroys its wires before the router runs: 281 nets, of them 168 new nets (one for each gate output of the
+change, named ``eco2_*``) and 113 nets of the base. The 113 are the 40 tie nets of the 20 clusters used, the
+output nets of the 16 flip-flops used, which also carry their scan chain, and 57 nets of the base logic. Those
+57 are the outputs of the 31 registers that the decode, write strobe and read terms read (``access_addr[0]``
+to ``[11]``, ``access_wdata[0]`` to ``[15]``, ``executing``, ``access_write`` and ``table_busy``), the 16 old
+next-state nets of ``core_rdata[0]`` to ``[15]``, 8 nets of the core reset tree and the 2 enable nets that fed
+the ``ready`` gates' C1 pins. Sign-off's ``frozen`` check counts a net when its wiring on any layer differs
+between ``7_eco.def`` and ``8_eco2.def``, which gives 293. Every one of the 281 differs, and 12 more nets
+whose pins did not change were moved by the detailed router while it routed the 281 (its first pass left 25
+spacing and short markers on M2, M4, M5 and M6). Each of the 12 has a moved wire within 0.1 um of the new
+wiring of a rerouted net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 12 14 16
+
+   * - Net
+     - Driver
+     - Layers
+     - Place (um)
+     - Rerouted net beside it
+   * - ``_007726_``
+     - ``u_match.g_output[1].u_grant_arbiter.grant[34]`` QN
+     - M2 to M5
+     - 109.7, 61.4
+     - ``eco2_disabled_8``
+   * - ``_008952_``
+     - ``g_input[3].u_queue_manager.g_queue[1].u_state.head_residue[3]`` QN
+     - M2 to M4
+     - 79.0, 85.0
+     - ``eco2_disabled_5``
+   * - ``_012151_``
+     - ``g_copy[0].u_classifier.u_table_0.u_macro`` ``rd_out[5]``
+     - M4 to M6
+     - 31.0, 50.2
+     - ``eco2_rdata_8``
+   * - ``_019440_``
+     - ``_065706_``
+     - M4, M5
+     - 45.7, 104.0
+     - ``eco2_buffer_input_disable_1_0``
+   * - ``_023663_``
+     - ``_070066_``
+     - M2 to M5
+     - 108.6, 61.1
+     - ``_000225_`` (``access_wdata[8]``)
+   * - ``_028806_``
+     - ``_075139_``
+     - M5 to M7
+     - 65.6, 83.8
+     - ``eco2_read_bit_10``
+   * - ``_039924_``
+     - ``_086094_``
+     - M5 to M7
+     - 95.1, 57.1
+     - ``eco2_buffer_write_7_n_0_2``
+   * - ``_046962_``
+     - ``_093041_``
+     - M2, M3
+     - 46.7, 125.6
+     - ``eco2_disabled_10``
+   * - ``_050646_``
+     - ``_096652_``
+     - M4 to M6
+     - 116.8, 58.5
+     - ``eco2_buffer_input_disable_11_0``
+   * - ``net4184``
+     - ``rebuffer4184``
+     - M5 to M7
+     - 115.2, 55.3
+     - ``eco2_buffer_input_disable_11_0``
+   * - ``net5153``
+     - ``_068210_``
+     - M1 to M3
+     - 9.1, 117.2
+     - ``eco2_ready_5``
+   * - ``net528``
+     - ``rebuffer528`` (``scan_en`` of the access registers)
+     - M3 to M5
+     - 28.1, 13.6
+     - ``_000222_`` (``access_wdata[5]``)
+
+No net was renamed or removed, and the supply nets are unchanged. Both counts were taken again from the two DEFs
+with a scratch script (``build/counts_dev/net_changes.py``, not committed) that compares each net's pins and
+its wiring merged along each track. It found the same 281 and 293, and the 293 names equal those that
+sign-off's own reader takes from its copies of the two DEFs in ``signoff/mcs_eco2/frozen/``.
+
+Used spares are counted as the spare cells whose inputs left their tie cell (the D pin for a flip-flop). The
+stage (``eco2: 184 spares used``), the spare map and the spare report all give 184, which are 16 flip-flops
+and 168 gates, one for each new net. Compared in the DEFs, exactly these 184 spare cells changed a connection.
+No tie cell and neither ``cfg_clk`` flip-flop is among them, although the 40 tie nets lost loads. Other
+readings of the DEFs give other figures, and only the stage's log comes to 186:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Count
+     - Cells
+   * - Spare cells with an input off its tie, or with any connection changed
+     - 184
+   * - Spare cells whose output has a load (the 82 unused flip-flops drive their scan chain)
+     - 266
+   * - Every cell with an input on another net (the 184, and the 16 OA331 ``ready`` gates and 16
+       ``core_rdata`` registers of the base)
+     - 216
+   * - Spares the mapping asked for, from the stage's log (the 184 and the two buffers for ``read_6`` and
+       ``rdata_15`` that found no spare within 30 um)
+     - 186
+
+The message of commit 4c09614 gives 186 spare cells. ``flow/eco2.tcl`` has not changed since that commit,
+and the stage of that commit, run again on ``7_eco.odb`` into a scratch folder, reported 184 spares and 281
+nets and wrote a DEF equal byte for byte to ``8_eco2.def`` (sha256 56bd73cb...). The 186 is therefore no count
+of the layout. It matches the spares the mapping asked for, and the 184 with the ``cfg_clk`` pair would give it
+too, although neither flip-flop was a candidate. The layout's figure is 184, and the commit message is wrong.
