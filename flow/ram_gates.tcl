@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm GCLK] getNet]
     set pin ""
     foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getMaster] isBlock} {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
             set pin $iterm
         }
     }

@@ -84,3 +84,52 @@ lp-assertions-bad: $(LP_SRC)/applied
 	$(call lp_bad_assertion,lp_classified_early,workload,classified register [0-7] loaded without its lookup)
 	$(call lp_bad_assertion,lp_table_read_early,table,table read register loaded without a table read)
 .PHONY: lp-assertions-bad
+
+# the three timing hazards of the RAM gates on the placed and the routed layout, each corner in a session of
+# its own: each gate's enable at its own clock pin, the macro's inputs and its read data, setup and hold
+LP_RAM_TIMING := $(LP_LAYOUT)/ram_timing
+define lp_ram_timing
+$(LP_RAM_TIMING)/$(1)_$(2).txt: $(LP_LAYOUT)/$(1).odb flow/ram_timing.tcl $(FLOW_COMMON) flow/settings_lp.tcl $(CONSTRAINTS) $(3)
+	mkdir -p $(LP_RAM_TIMING)
+	GRADE_SETTINGS=flow/settings_lp.tcl INPUT_DB=$(LP_LAYOUT)/$(1).odb SPEF_FILE=$(3) SDC_FILE=$(SDC_FILE) \
+	    TIMING_CORNERS=$(2) OUTPUT_REPORT=$$@ $(RUN_LAYOUT) -log $(LP_RAM_TIMING)/$(1)_$(2).log flow/ram_timing.tcl > /dev/null
+endef
+$(foreach corner,$(REPAIR_CORNERS),$(eval $(call lp_ram_timing,3_2_detail,$(corner),))\
+    $(eval $(call lp_ram_timing,$(LP_STAGE),$(corner),$(LP_LAYOUT)/$(LP_STAGE)_$(corner).spef)))
+lp-ram-timing: $(foreach stage,3_2_detail $(LP_STAGE),$(foreach corner,$(REPAIR_CORNERS),$(LP_RAM_TIMING)/$(stage)_$(corner).txt))
+	for file in $^; do echo "$$file"; cat $$file; done
+
+# views and own checks as those of mcs_spare, the abstract against 1.1's and the leakage against release 1.3's
+lp-views: $(LP_SRC)/applied
+	$(LP_MAKE) views $(LP_LAYOUT)/$(LP_STAGE).png
+lp-own-checks: lp-layout-checks lp-abstract-compare lp-leakage-table lp-spare-report lp-ram-timing
+lp-layout-checks: $(LP_SRC)/applied
+	$(LP_MAKE) $(LAYOUT_OWN_CHECKS)
+lp-abstract-compare: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	python3 scripts/abstract_compare.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(LP_LAYOUT)/views/$(DESIGN_TOP).lef
+lp-leakage-table: $(ECO_SRC)/applied $(ECO2_SRC)/applied $(LP_SRC)/applied
+	$(ECO2_MAKE) leakage
+	$(LP_MAKE) leakage
+	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_eco2/$(corner)=$(SPARE_DIR)/reports_eco2/leakage_$(corner).txt) \
+	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_lp/$(corner)=$(LP_LAYOUT)/reports/leakage_$(corner).txt)
+lp-spare-report: $(LP_SRC)/applied
+	$(LP_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused
+.PHONY: lp-ram-timing lp-views lp-own-checks lp-layout-checks lp-abstract-compare lp-leakage-table lp-spare-report
+
+# each RAM's clock-pin power from sign-off's power by instance against 2.69 pJ for each access counted; the
+# run of mcs_lp must have been made first. A copy with one gate's RAM at the ungated power must fail.
+LP_POWER_DIR := $(LP_LAYOUT)/ram_power
+LP_SIGNOFF_INSTANCES := build/signoff/mcs_lp/power/instances.tsv
+lp-ram-power: lp/power_window.txt scripts/ram_clock_power.py
+	mkdir -p $(LP_POWER_DIR)
+	python3 scripts/ram_clock_power.py $(LP_SIGNOFF_INSTANCES) --window lp/power_window.txt --gated \
+	    > $(LP_POWER_DIR)/table.txt; status=$$?; cat $(LP_POWER_DIR)/table.txt; exit $$status
+lp-ram-power-bad: lp/power_window.txt scripts/ram_clock_power.py
+	mkdir -p $(LP_POWER_DIR)
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 ~ /g_input\[5\]\.u_queue_manager\.u_ram\.u_macro$$/ { $$3 = 0.002157 } { print }' \
+	    $(LP_SIGNOFF_INSTANCES) > $(LP_POWER_DIR)/held_open.tsv
+	python3 scripts/ram_clock_power.py $(LP_POWER_DIR)/held_open.tsv --window lp/power_window.txt --gated \
+	    > $(LP_POWER_DIR)/held_open.txt; status=$$?; cat $(LP_POWER_DIR)/held_open.txt; \
+	    [ $$status -eq 1 ] && [ $$(grep -c '^ram clock power FAILED' $(LP_POWER_DIR)/held_open.txt) -eq 1 ] && \
+	    grep -q '^ram clock power FAILED: g_input\[5\]\.u_queue_manager\.u_ram 2\.157 mW against' $(LP_POWER_DIR)/held_open.txt
+.PHONY: lp-ram-power lp-ram-power-bad
