@@ -12,16 +12,17 @@ The picture is the routed layout of release 1.1, drawn by `flow/picture.tcl` and
 ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and east edges of the
 east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: release 1.3, signed off.** Release 1.3 is commit 5cc7e6a. It adds `INPUT_DISABLE` to the 800 MHz grade
-as ECO 2, made in metal on the spare cells of a new base layout, `mcs_spare`. From a clean checkout of that
+**Status: release 1.3, not signed off.** Release 1.3 is commit 5cc7e6a. It adds `INPUT_DISABLE` to the 800 MHz
+grade as ECO 2, made in metal on the spare cells of a new base layout, `mcs_spare`. From a clean checkout of that
 commit, `make signoff` rebuilt releases 1.0 (its DEF matches the 1.0 checksum), 1.1 and 1.2 byte for byte, laid
-out `mcs_spare` and `mcs_eco2`, and ran every own check, and the sign-off command ended in `SIGNOFF PASS` on
+out `mcs_spare` and `mcs_eco2`, and ran every own check (run 019). The sign-off command ended in `SIGNOFF PASS` on
 `signoff/mcs.toml` (29 passed), `signoff/mcs_eco1.toml`, `signoff/mcs_900.toml`, `signoff/mcs_spare.toml` (30
-passed each) and on the release run of `signoff/mcs_eco2.toml` with the lock and record (30 passed), run 019.
-Three of those runs were repeated on the same build after the machine ran out of memory. The own
-timing-model check misses by 0.002 ps on both release 1.3 layouts (open items). Later commits change
-documents and the order of `make signoff` only. Figures that rest on the RAMs' typical-only models are
-estimates.
+passed each) and on the release run of `signoff/mcs_eco2.toml` with the lock and record (30 passed). Three of
+those runs were repeated by hand on the same build after the machine ran out of memory, so `make signoff` did
+not end in one run. Every own check passed but the timing-model check of `mcs_spare` and `mcs_eco2`, where
+`scan_out` setup at SS reads 2.002 ps less through the model than through the block, against a bound of 2 ps.
+That miss stands in `signoff/pending` as `model-check-eco2`. Figures that rest on the RAMs' typical-only models
+are estimates.
 
 ## Release 1.3: spare cells and ECO 2
 
