@@ -379,6 +379,51 @@ interface and bench, the 900 MHz grade and the spare report's own rule.
      - The spare report on ``mcs_spare`` and ``mcs_eco2`` and its failure on a bad copy with a spare gate input
        moved off its tie (``make spare-report spare-report-bad``, runs 017 and 018).
 
+Gated RAM clocks
+----------------
+
+The fifth review worked the plan of release 1.4 (plan, Release 1.4: gated RAM clocks) against the released
+RTL, RAM models and wrappers, the kit's RAM and sequential Liberty, the workload run and sign-off's power rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The power estimate took the access rates of sustained traffic, but sign-off averages over the whole
+       workload run of 5,392 cycles with traffic in about 1,200. A goal of 100 mW would then pass with ten of
+       the 20 gates held open.
+     - serious
+     - Power is judged in the measuring phase (sign-off's ``[power]`` window), against release 1.3's power in
+       the same window measured before any layout work, with a goal 20% below it. Assertions show that each
+       macro's clock rises exactly in its ``ce`` cycles, and each RAM's clock-pin power is compared with its
+       access count.
+     - The baseline run on the 1.3 layout (run 020); sign-off's power of ``mcs_lp`` with its goal and the table
+       of each RAM's clock-pin power (``make lp-ram-power``, run 022); the assertions in every bench run on the
+       RTL and their bad copies (``make lp-assertions-bad``).
+   * - P2
+     - The design's gate wrapper is an ``ICGx1``, which drives a RAM's clock pin with 385 ps of slew at SS
+       against the macro's 227 ps limit, and the tree builder adds no buffer to a one-sink net.
+     - serious
+     - The RAM gate is an ``ICGx4`` in a wrapper of its own (``mcs_ram_clock_gate``), placed beside the macro's
+       clock pin, and the enable and balance hazards are taken from that cell.
+     - Sign-off's electrical, slack and gating checks of ``mcs_lp`` at SS and FF, and the enables' timing on the
+       placed and routed layout (``make lp-ram-timing``, run 022).
+   * - P3
+     - The bench's unknown checks were claimed to show that no register loads read data in a wrong cycle, but
+       with the clock gated by ``ce`` the RAM model never sees an edge without ``ce``, and a late load takes a
+       stale word with good parity.
+     - minor
+     - Claim dropped. RTL assertions state that the landing, classified and table-read registers load only in
+       the cycle after their own read.
+     - The assertions in every bench run on the RTL, each seen to fail on a copy that loads a cycle early or
+       late (``make lp-assertions-bad``).
+
 Not reviewed
 ------------
 

@@ -29,26 +29,67 @@ switch $::env(VIEW) {
         # the model's port checks carry the on-chip variation, but its clock-to-output and clock tree arcs come
         # out nominal; scale those by the views' factors, early where the writer marks early times with an
         # sdf_cond, so that the parent can leave the whole model underated
+
+        # the writer's late clock-to-output tables also stand up to 1 ps above the block's own late arrival, by
+        # the same amount over the whole table, while its early ones match. Each clock-to-output table is
+        # therefore shifted until its first point (a clock ramp of 0 and no load beyond the pin's own) equals the
+        # block's arrival there. The views set no input driver or transition, so only the load is changed.
+        set_load 0 [all_outputs]
         set stream [open $model]
         set lines [split [read -nonewline $stream] \n]
         close $stream
+        set templates {}
         set factor 1.0
         set scaling 0
         set scaled {}
         foreach line $lines {
-            if {[regexp {^\s*timing\(\)} $line]} {
+            if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+            } elseif {[regexp {^\s*index_([12])\("([-0-9.]+)} $line -> axis first]} {
+                dict set templates $template $axis $first
+            } elseif {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
+            } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_load]} {
+            } elseif {[regexp {^\s*timing\(\)} $line]} {
                 set factor 1.0
-            } elseif {[regexp {timing_type : (rising_edge|falling_edge|max_clock_tree_path)} $line]} {
-                set factor [dict get $model_derates late]
-            } elseif {[regexp {timing_type : min_clock_tree_path|sdf_cond :} $line]} {
+                set type ""
+                set check max
+            } elseif {[regexp {related_pin : "(.+)"} $line -> clock]} {
+            } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+                if {$type in {rising_edge falling_edge max_clock_tree_path}} {
+                    set factor [dict get $model_derates late]
+                } elseif {$type eq "min_clock_tree_path"} {
+                    set factor [dict get $model_derates early]
+                }
+            } elseif {[regexp {sdf_cond :} $line]} {
                 set factor [dict get $model_derates early]
-            } elseif {[regexp {^\s*cell_(rise|fall)\(} $line]} {
+                set check min
+            } elseif {[regexp {^\s*cell_(rise|fall)\((\w+)\)} $line -> edge template]} {
                 set scaling 1
+                set offset 0.0
+                set anchor {}
+                if {$type eq "rising_edge"} {
+                    if {[dict get $templates $template 1] != 0 || abs([dict get $templates $template 2] - $pin_load) > 1e-3} {
+                        error "$pin: table $template does not start at a ramp of 0 and the pin's own load"
+                    }
+                    if {![llength [get_clocks -quiet $clock]]} {
+                        error "$pin: no clock is named after its related pin $clock"
+                    }
+                    set path [lindex [find_timing_paths -from [get_clocks $clock] -to [get_ports $pin] \
+                                          -path_delay $check -${edge}_to [get_ports $pin]] 0]
+                    if {$path eq ""} {
+                        error "$pin: the block has no $check $edge path from $clock"
+                    }
+                    set anchor [sta::time_sta_ui [$path arrival]]
+                }
             } elseif {[regexp {^\s*\}} $line]} {
                 set scaling 0
-            } elseif {$scaling && $factor != 1.0} {
+            } elseif {$scaling && ($factor != 1.0 || $anchor ne "")} {
+                if {$anchor ne ""} {
+                    regexp {[-0-9.]+} $line first
+                    set offset [expr {$anchor - $first * $factor}]
+                    set anchor {}
+                }
                 regexp {^(\s*values\(|\s*)(.*)$} $line -> head body
-                set line $head[regsub -all {[-0-9.]+} $body {[format %.2f [expr {\0 * $factor}]]}]
+                set line $head[regsub -all {[-0-9.]+} $body {[format %.2f [expr {\0 * $factor + $offset}]]}]
                 set line [subst -novariables -nobackslashes $line]
             }
             lappend scaled $line

@@ -190,6 +190,26 @@ page give the paths, causes and fixes.
      - 0
      - 70,035
      - 10,260
+   * - 020
+     - 0d09961, ``mcs_eco2``, power in the measuring phase
+     - sign-off power and IR only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 70,035
+     - 10,260
+   * - 021
+     - 7e980b4, views of the 1.1 and 1.3 layouts
+     - timing models against the block
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Rows 003, 004, 007, 008, 010, 011, 015 to 019 give sign-off's own figures on the extracted layout. Rows 013 to 016
 are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
@@ -226,3 +246,5 @@ Records
    017_spare_base
    018_eco2_metal
    019_release_1_3
+   020_power_baseline
+   021_model_check
