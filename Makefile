@@ -323,27 +323,29 @@ release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb
 own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound eco1-equiv clock-reports \
     leakage release-1.0-rebuilt
 
-# every layout, the own checks of each, each set to its end whatever fails, then sign-off in two lanes side by
-# side with nothing else running: two runs took up to 37 GB of the machine's 47, and two with the own checks
-# beside them ran out of memory; ECO 2's comparison of its parasitics with sign-off's needs sign-off's run and
-# comes last
+# every layout, the own checks of each, each set to its end whatever fails, then the sign-off runs one at a time
+# with nothing else running: a run of mcs_lp took up to 26.5 GB and its own checks 1.5 GB (run 022, measured by
+# scripts/peak_memory.py over the whole process tree), so two runs side by side can need 53 GB of the machine's
+# 47, and in run 019 three runs of two lanes were killed for memory. The checks that need sign-off's parasitics
+# or power come last.
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_LANE_1 := mcs mcs_eco1 mcs_900
-SIGNOFF_LANE_2 := mcs_spare mcs_eco2
-SIGNOFF_CONFIGS := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
-OWN_CHECK_SETS := own-checks grade900-own-checks spare-own-checks
-signoff: eco eco1 views grade900 grade900-views grade900-src spare-base spare-views eco2-layout eco2-views
+SIGNOFF_PARALLEL := 1
+SIGNOFF_CONFIGS := mcs_lp mcs_spare mcs mcs_eco2 mcs_eco1 mcs_900
+OWN_CHECK_SETS := own-checks grade900-own-checks spare-own-checks lp-own-checks
+AFTER_SIGNOFF_SETS := eco2-own-checks lp-ram-power lp-ram-power-bad
+signoff: eco eco1 views grade900 grade900-views grade900-src spare-base spare-views eco2-layout eco2-views lp-layout lp-views
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/own_checks.txt
 	for set in $(OWN_CHECK_SETS); do \
 	    if $(MAKE) --no-print-directory -k $$set > $(SIGNOFF_LOGS)/$$set.log 2>&1; then result=pass; else result=FAIL; fi; \
 	    echo "$$set $$result" >> $(SIGNOFF_LOGS)/own_checks.txt; \
 	done
-	{ for name in $(SIGNOFF_LANE_1); do signoff run signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1; done; } & \
-	{ for name in $(SIGNOFF_LANE_2); do signoff run signoff/$$name.toml > $(SIGNOFF_LOGS)/$$name.log 2>&1; done; } & \
-	wait
-	if $(MAKE) --no-print-directory -k eco2-own-checks > $(SIGNOFF_LOGS)/eco2-own-checks.log 2>&1; then result=pass; \
-	    else result=FAIL; fi; echo "eco2-own-checks $$result" >> $(SIGNOFF_LOGS)/own_checks.txt
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I NAME \
+	    sh -c 'signoff run signoff/NAME.toml > $(SIGNOFF_LOGS)/NAME.log 2>&1' || true
+	for set in $(AFTER_SIGNOFF_SETS); do \
+	    if $(MAKE) --no-print-directory -k $$set > $(SIGNOFF_LOGS)/$$set.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$set $$result" >> $(SIGNOFF_LOGS)/own_checks.txt; \
+	done
 	for name in $(SIGNOFF_CONFIGS); do echo "$$name: $$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)"; done
 	cat $(SIGNOFF_LOGS)/own_checks.txt
 	for name in $(SIGNOFF_CONFIGS); do tail -n 1 $(SIGNOFF_LOGS)/$$name.log | grep -q '^SIGNOFF PASS' || exit 1; done

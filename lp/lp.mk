@@ -133,3 +133,20 @@ lp-ram-power-bad: lp/power_window.txt scripts/ram_clock_power.py
 	    [ $$status -eq 1 ] && [ $$(grep -c '^ram clock power FAILED' $(LP_POWER_DIR)/held_open.txt) -eq 1 ] && \
 	    grep -q '^ram clock power FAILED: g_input\[5\]\.u_queue_manager\.u_ram 2\.157 mW against' $(LP_POWER_DIR)/held_open.txt
 .PHONY: lp-ram-power lp-ram-power-bad
+
+# the spare report on the placed layout, for CI
+lp-spare-report-placed: $(LP_SRC)/applied
+	$(LP_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused FINAL_STAGE=3_2_detail
+.PHONY: lp-spare-report-placed
+
+# a configuration whose window starts a cycle late must fail the window's check
+lp-power-window-bad: $(ECO2_SRC)/applied tests/power_window.sv scripts/power_window.py
+	mkdir -p build/power_window
+	sed 's/^from_ns = 2268.75$$/from_ns = 2270.0/' signoff/mcs_lp.toml > build/power_window/late.toml
+	python3 scripts/power_window.py --design eco2/design.json --probe tests/power_window.sv \
+	    $(foreach model,$(POWER_WINDOW_MODELS),--model $(model)) --work build/power_window/late \
+	    --output build/power_window/late.txt --config build/power_window/late.toml > build/power_window/late.log; \
+	    status=$$?; tail -n 1 build/power_window/late.log; \
+	    [ $$status -eq 1 ] && grep -q '^power window FAILED: build/power_window/late.toml judges 2270.0 to 3728.75 ns' \
+	        build/power_window/late.log
+.PHONY: lp-power-window-bad

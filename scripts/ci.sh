@@ -35,6 +35,30 @@ signoff_partial() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)'
 }
 
+# a long step started in the background beside the others, and judged where it is joined
+started=()
+start_step() {
+    local name=$1
+    shift
+    started+=("$name")
+    ( start=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
+}
+
+join_step() {
+    local name=$1
+    wait
+    read -r status seconds < "$out/$name.status"
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "pass  $name ($seconds s, in the background)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($seconds s, in the background), last lines of $out/$name.log:"
+        tail -n 15 "$out/$name.log" | sed 's/^/      /'
+    fi
+}
+
 expect_failure() {
     local expected=$1
     shift
@@ -45,6 +69,8 @@ expect_failure() {
 }
 
 step eco1_sources make eco1-src
+step lp_sources make lp-src
+start_step lp_function signoff_partial "$out/lp_function.txt" signoff/mcs_lp.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_lp_function"
 step function signoff_partial "$out/function.txt" signoff/mcs.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
 step eco1_function signoff_partial "$out/eco1_function.txt" signoff/mcs_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_eco1_function"
 step flow make ci-flow
@@ -75,6 +101,16 @@ step spare_placed python3 scripts/floorplan_check.py build/mcs_spare/3_2_detail.
 step spare_vt_mix python3 scripts/vt_mix.py build/mcs_spare/3_2_detail.def
 step spare_report make spare-report-placed
 
+# release 1.4: the scope of its patch, the measuring phase of the workload, and the placement of the layout
+# with its RAM gates and spare set; its function runs in the background from the start
+step lp_scope make lp-scope
+step lp_power_window make lp-power-window
+step lp_place make lp-place
+step lp_early signoff_partial "$out/lp_early.txt" signoff/mcs_lp.toml --early build/mcs_lp/3_2_detail.def --out "$out/signoff_lp_early"
+step lp_placed python3 scripts/floorplan_check.py build/mcs_lp/3_2_detail.def --settings flow/settings.tcl --stage placed --chains build/mcs_lp/reports/scan_chains.txt
+step lp_vt_mix python3 scripts/vt_mix.py build/mcs_lp/3_2_detail.def
+step lp_spare_report make lp-spare-report-placed
+
 # the project's own checks must fail on their bad inputs
 step floorplan_bad expect_failure 1 python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --settings flow/settings.tcl --chains tests/cases/scan_chains_bad.txt
 step floorplan_unparsed expect_failure 2 python3 scripts/floorplan_check.py tests/cases/floorplan_unparsed.def
@@ -92,6 +128,10 @@ step eco1_bad_models make eco1-bad-models
 step grade900_bad_clear make grade900-bad-clear
 step eco2_bad_disable make eco2-bad-disable
 step mask_layers_cases make mask-layers-cases
+step lp_scope_bad make lp-scope-bad
+step lp_assertions_bad make lp-assertions-bad
+step lp_power_window_bad make lp-power-window-bad
+join_step lp_function
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--interval", type=float, default=2.0)
     parser.add_argument("command", nargs=argparse.REMAINDER)
     arguments = parser.parse_args()
+    if arguments.command[:1] == ["--"]:
+        arguments.command = arguments.command[1:]
     if not arguments.command:
         print("peak memory FAILED: no command")
         sys.exit(2)
