@@ -353,6 +353,20 @@ between the two GDS files (``make mask-layers``, run 018):
 The script compares each layer of the flattened top cell by XOR. M1 holds 169 more shapes in the ECO layout,
 but their union is the same, so its mask is unchanged. Pin and label layers are unchanged.
 
+Release 1.4: gated RAM clocks
+-----------------------------
+
+``mcs_lp`` is release 1.3's function with each RAM's clock gated by its own enable, laid out anew for the
+chip's next full-mask revision, where it takes the place of ``mcs_eco2``. Every layer changes. Software sees no
+difference: the register map, reset values and ``REVISION`` (0x01) are those of release 1.3. The outline, pins,
+pin order, V7 to M9 mesh and abstract LEF are those of 1.1 (982 pins and 53 supply shapes equal), so the bump file
+and the chip's slot serve it unchanged. Its views are in ``build/mcs_lp/views/`` (``make lp-layout lp-views``).
+
+At sustained traffic the block takes 87.3 mW at TT against release 1.3's 120.8 mW in the same phase of the
+workload (runs 020 and 022). The chip's budget at that load falls by 33.5 mW for each of its four schedulers.
+The RAM gates are open in shift, so scan and its timing at the RAM pins are as in release 1.3, and the chip's
+test program needs no change.
+
 Drop counters
 -------------
 

@@ -656,3 +656,36 @@ Not checked for release 1.3:
 - A write to ``INPUT_DISABLE`` cut by a cfg or a core reset, and writes to it in ``random``.
 - Gate-level simulation and equivalence of ECO 2, which were not run with this bench.
 - The rate of an input whose output is shared, where only the model's cycle-exact comparison applies.
+
+RAM clock gating of release 1.4
+-------------------------------
+
+Release 1.4 changes no cycle of the design, so it is judged by the locked bench of release 1.3 unchanged. With
+the RAM clocks gated, a RAM keeps its last read word where the RAM model of earlier releases went unknown after
+a clock edge without ``ce``, so the unknown checks no longer show a load of read data in a wrong cycle. The RTL
+of the new copy therefore carries assertions, compiled in every simulation and left out of synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Assertion, outside shift
+   * - each RAM wrapper
+     - the macro's clock rises in a cycle exactly when ``ce`` was set at the cycle's start
+   * - queue manager
+     - the landing register loads only in the cycle after the RAM's read
+   * - classifier
+     - each classified register loads only in the cycle after its own lookup, and the table read register only
+       in the cycle after a table read
+
+``make lp-assertions-bad`` applies one case of ``tests/cases/lp_*.patch`` to a copy each and needs its run to fail
+at its own assertion: a descriptor RAM's gate held open, the landing register loaded a cycle late, a classified
+register loaded in its lookup's cycle and the table read register in its access's. The last case also fails the
+bench's own read check of the table. Every run of the bench
+passes on the new copy, at RTL and on the final netlist, with coverage of 99.6% of lines and 99.5% of branches and
+28 of 30 and 17 of 20 mutants caught, as for release 1.3 (run 022).
+
+Not checked for release 1.4: the assertions on a netlist, where the wrappers are flattened and the assertions are
+left out, and a gate held open in a cycle that no run reaches. Sign-off's power by instance stands in for the
+second on the workload (``make lp-ram-power``).

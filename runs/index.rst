@@ -210,8 +210,18 @@ page give the paths, causes and fixes.
      - -
      - -
      - -
+   * - 022
+     - dab4cee, ``mcs_lp``, gated RAM clocks
+     - GDS, ECO, views, sign-off pass but record
+     - +70.7
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 70,633
+     - 10,359
 
-Rows 003, 004, 007, 008, 010, 011, 015 to 019 give sign-off's own figures on the extracted layout. Rows 013 to 016
+Rows 003, 004, 007, 008, 010, 011, 015 to 019 and 022 give sign-off's own figures on the extracted layout. Rows 013 to 016
 are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
@@ -248,3 +258,4 @@ Records
    019_release_1_3
    020_power_baseline
    021_model_check
+   022_lp_closure
