@@ -129,7 +129,9 @@ Sign-off
 --------
 
 ``signoff run signoff/mcs_lp.toml -j 8`` on this layout passed 29 checks. The only failure was ``record``,
-because ``runs/signoff.csv`` had no row of ``mcs_lp`` yet. ``--record`` on the same layout wrote the rows.
+because ``runs/signoff.csv`` had no row of ``mcs_lp`` yet. ``signoff run signoff/mcs_lp.toml --record -j 14`` on
+the same layout then ended in ``SIGNOFF PASS`` (29 passed) with the same figures and wrote the 16 rows
+(36.7 minutes beside other work, at most 26.8 GB).
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +202,9 @@ Power at TT in the measuring phase, in mW, 1.3 from run 020:
      - 76.59
      - -33.24
 
-The goal of 96.6 mW passes with 9.3 mW to spare. Nearly all the saving is the macros' internal power, which is
+The goal of 96.6 mW passes with 9.3 mW to spare. Over the whole workload run, from a scratch copy of
+``signoff/mcs_lp.toml`` without its window and goal (``--only power``), ``mcs_lp`` takes 78.9 mW against release
+1.3's 119.4 mW (run 019), 33.9% less, close to the plan's estimate of 79 mW. Nearly all the saving is the macros' internal power, which is
 their clock pins'. ``make lp-ram-power`` compares each RAM's internal power from sign-off's power by instance
 with 2.69 pJ for each access that the bench counted in the window; every RAM is within 0.5% to 1.7% above it,
 so each gate passes exactly the edges of its accesses::

@@ -212,7 +212,7 @@ page give the paths, causes and fixes.
      - -
    * - 022
      - dab4cee, ``mcs_lp``, gated RAM clocks
-     - GDS, ECO, views, sign-off pass but record
+     - GDS, ECO, views, sign-off pass with record
      - +70.7
      - 0
      - +13.2 (FF)

@@ -12,17 +12,42 @@ The picture is the routed layout of release 1.1, drawn by `flow/picture.tcl` and
 ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and east edges of the
 east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: release 1.3, not signed off.** Release 1.3 is commit 5cc7e6a. It adds `INPUT_DISABLE` to the 800 MHz
-grade as ECO 2, made in metal on the spare cells of a new base layout, `mcs_spare`. From a clean checkout of that
-commit, `make signoff` rebuilt releases 1.0 (its DEF matches the 1.0 checksum), 1.1 and 1.2 byte for byte, laid
-out `mcs_spare` and `mcs_eco2`, and ran every own check (run 019). The sign-off command ended in `SIGNOFF PASS` on
-`signoff/mcs.toml` (29 passed), `signoff/mcs_eco1.toml`, `signoff/mcs_900.toml`, `signoff/mcs_spare.toml` (30
-passed each) and on the release run of `signoff/mcs_eco2.toml` with the lock and record (30 passed). Three of
-those runs were repeated by hand on the same build after the machine ran out of memory, so `make signoff` did
-not end in one run. Every own check passed but the timing-model check of `mcs_spare` and `mcs_eco2`, where
-`scan_out` setup at SS reads 2.002 ps less through the model than through the block, against a bound of 2 ps.
-That miss stands in `signoff/pending` as `model-check-eco2`. Figures that rest on the RAMs' typical-only models
-are estimates.
+**Status: release 1.4, sign-off run pending.** Release 1.4 adds `mcs_lp`, release 1.3's function with each
+RAM's clock gated by its own enable, laid out anew as a drop-in of 1.1. On the working build (run 022) its
+sign-off ended in `SIGNOFF PASS` (29 passed) with the recording run; the release run from a clean checkout has
+not yet been made.
+
+Release 1.3 (commit 5cc7e6a) was not signed off by the rule of the specification. From a clean checkout, `make
+signoff` rebuilt releases 1.0 to 1.2 byte for byte and gave `SIGNOFF PASS` on all five configurations with the
+release run of `mcs_eco2` (run 019), but three of its runs were repeated by hand after the machine ran out of
+memory, and the own timing-model check missed on `mcs_spare` and `mcs_eco2` (`scan_out` setup at SS, 2.002 ps
+against 2 ps). That miss stood in `signoff/pending` until the views were fixed (run 021). Figures that rest on
+the RAMs' typical-only models are estimates.
+
+## Release 1.4: gated RAM clocks
+
+![Routed layout of mcs_lp](doc/images/mcs_lp_routed.png)
+
+The picture is the routed `mcs_lp`, drawn by `flow/picture.tcl` and reduced to 640 pixels by ImageMagick.
+
+- Change: `lp/rtl.patch` on the ECO 2 copy puts an `ICGx4` gate in each RAM wrapper, enabled by the wrapper's
+  `ce` and opened by `scan_en`, with the table's reset term on `ce_in` alone. Assertions in the RTL state that each
+  macro's clock rises exactly in the cycles with its `ce` set and that the landing, classified and table-read
+  registers load only in the cycle after their own read. The model, bench and design description are the ECO 2
+  copy's (`make lp-scope`). No register, port or reset value changes, and `REVISION` stays 0x01.
+- Power: sign-off judges power in the workload's measuring phase, 2268.75 to 3728.75 ns of the run (`make
+  lp-power-window`). There release 1.3 takes 120.8 mW (run 020), so the goal is 96.6 mW, and `mcs_lp` takes
+  87.3 mW (run 022). Each RAM's clock-pin power is within 1.7% of 2.69 pJ for each access the bench counted
+  (`make lp-ram-power`).
+- Layout: from synthesis on the 1.1 floorplan with 55 spare clusters and the `cfg_clk` pair, 1,158 spares,
+  with floors of four clusters at the control core and two at each classifier's table registers
+  (`lp/spare_reach.txt`). Each RAM gate sits beside its macro's clock pin, and the tree is balanced through the
+  gates. Outline, pins, pin order, the V7 to M9 mesh and the abstract equal 1.1's.
+
+| Power at TT by sign-off, mW | Measuring phase, 2268.75 to 3728.75 ns | Whole workload run, 6,740 ns |
+|---|---|---|
+| 1.3, `mcs_eco2` | 120.8 (run 020) | 119.4 (run 019) |
+| 1.4, `mcs_lp` | 87.3 (run 022) | 78.9 (run 022, `--only power` without the window) |
 
 ## Release 1.3: spare cells and ECO 2
 
@@ -45,6 +70,10 @@ cannot be told from the rest; the spare map and the spare report list them.
   ungated `core_clk` tree, reconnects them from their ties and reroutes 281 nets on M1 to M7. No cell is added,
   removed, moved or resized, and sign-off's frozen check holds the base layers, fill and clock tree to
   `mcs_spare`. The chip remakes 12 masks, M2 to M7 and V1 to V6 (`make mask-layers`).
+- Counts: ECO 2 puts 184 spare cells to use, those whose inputs left their tie cells, 16 flip-flops and 168
+  gates. The stage routes 281 nets again, those whose pins changed, 168 of them new. Sign-off's 293 rerouted
+  nets also count 12 neighbouring nets that the router moved while routing them, because sign-off compares
+  every net's wiring between the base and ECO layouts (run 018).
 - Sources: the RTL, model and bench changes are patches in `eco2/` on top of the ECO 1 copy, applied by `make
   eco2-src` and described by `eco2/design.json`; the patched copy is synthesized as the reference netlist.
 - The 900 MHz grade keeps release 1.2's function and reads `REVISION` 0, so software reads `REVISION` before it
@@ -96,30 +125,32 @@ from release 1.0, and the integration notes tell software how to read the counte
 
 ## Targets
 
-Figures are sign-off's own unless the row names a project script. Those of release 1.3 (`mcs_eco2`) come from
-its release run (run 019) and its recording run on the same layout (run 018), which gave the same figures. Those of 1.1 come from the release run of 1.2 (run 016) where its summary gives them,
-else from the sign-off run of ECO 1 (run 010). Those of the 900 MHz grade come from run 016, else from run 015.
+Figures are sign-off's own unless the row names a project script. Those of release 1.4 (`mcs_lp`) come from
+its sign-off run on the working build (run 022). Those of release 1.3 (`mcs_eco2`) come from its release run
+(run 019) and its recording run on the same layout (run 018), and its power in the measuring phase from run 020.
+Those of the 900 MHz grade come from run 016, else from run 015. Power is sign-off's at TT on the locked
+workload: `mcs_lp` in the measuring phase, which is its target, the others over the whole run.
 
-| Target (specification) | 1.3, 800 MHz (`mcs_eco2`) | 1.1, 800 MHz | 900 MHz grade | State |
+| Target (specification) | 1.4, 800 MHz (`mcs_lp`) | 1.3, 800 MHz (`mcs_eco2`) | 900 MHz grade | State |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, RAM derates of the plan | +43.6 ps (func), +1,013 ps (shift) | +51.0 ps, +1,037 ps | +39.2 ps at 1.111 ns, +1,014 ps | met (RAM paths estimates) |
-| Hold at SS and FF, both modes | +43.1 ps at SS, +14.1 ps at FF | +40.6 and +13.9 ps | +40.6 and +14.2 ps | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, RAM derates of the plan | +70.7 ps (func), +1,027 ps (shift) | +43.6 ps, +1,013 ps | +39.2 ps at 1.111 ns, +1,014 ps | met (RAM paths estimates) |
+| Hold at SS and FF, both modes | +43.0 ps at SS, +13.2 ps at FF | +43.1 and +14.1 ps | +40.6 and +14.2 ps | met |
+| RAM gate enables at the gates' clock pins (plan, Release 1.4) | +124.5 ps setup at SS, +132.1 ps hold at FF | no RAM gates | no RAM gates | met |
 | Port budgets, drivers and loads | shares of the period, `sdc` and `constrained` passed | the same | absolute, `sdc` and `constrained` passed | met |
 | `scan_en` timed to every scan flip-flop and clock gate | shift mode at SS and FF | the same | the same | met |
 | No SLVT instance, clock tree, tie and filler cells included | 0 SLVT | 0 SLVT | 0 SLVT | met |
-| At least 30% RVT standard cells (`scripts/vt_mix.py`) | 96.4% of 70,035, spares included | 97.4% of 67,508 | 92.0% of 70,963 | met |
-| Static IR drop at most 3% | 1.77% VDD, 1.81% VSS | 2.11% VDD, 1.81% VSS | 1.89% VDD, 2.02% VSS | met (estimate) |
-| Power on the workload, typical corner | 119.4 mW, 109.7 mW in the RAMs | 119.5 mW | 133.7 mW | estimate |
-| Standard-cell leakage at TT and SS (`scripts/leakage_table.py`) | 12.8 and 159.0 uW, spares 0.16 and 2.0 uW | 12.4 and 155.3 uW | 15.6 and 184.6 uW | reported |
+| At least 30% RVT standard cells (`scripts/vt_mix.py`) | 97.4% of 70,633, spares included | 96.4% of 70,035 | 92.0% of 70,963 | met |
+| Static IR drop at most 3% | 1.26% VDD, 1.20% VSS (measuring phase) | 1.77% VDD, 1.81% VSS | 1.89% VDD, 2.02% VSS | met (estimate) |
+| Power on the workload, typical corner | 87.3 mW in the measuring phase, goal 96.6 mW (20% below 1.3's 120.8 mW there) | 119.4 mW, 109.7 mW in the RAMs | 133.7 mW | met (estimate) |
 | One match per 8 cycles, latency within 9 cycles | 8 and 8 cycles | 8 and 8 | 8 and 8 | met |
-| Outline of the RTL freeze | die area 53,617.5 um2, frozen against the base with pins, pin order and V7 to M9 | the same | the same | met |
-| About 50,000 placed instances, 20 macros | 70,035 cells (1,011 spares), 6,110 taps, 20 macros | 67,508 cells | 70,963 cells | as near as the range allows |
-| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,211 flops with 98 spares (`scripts/scan_shift_check.py`) | 17 chains, 12,113 flops | the same as 1.1 | met |
-| Clock tree | core_clk skew 20 ps, clock-pin slew 34 ps at TT | 26 and 26 ps | 29 and 33 ps | met |
+| Outline of the RTL freeze | die area 53,617.5 um2, frozen against 1.1 with pins, pin order and V7 to M9 | the same, against the base | the same | met |
+| About 50,000 placed instances, 20 macros | 70,633 cells (1,158 spares, 20 RAM gates), 6,110 taps, 20 macros | 70,035 cells (1,011 spares) | 70,963 cells | as near as the range allows |
+| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,241 flops with 112 spares (`scripts/scan_shift_check.py`) | 17 chains, 12,211 flops | 17 chains, 12,113 flops | met |
+| Clock tree | core_clk skew 24 ps, clock-pin slew 33 ps at TT | 20 and 34 ps | 29 and 33 ps | met |
 | DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean | the same | the same | met |
 | Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 | the same | the same | met |
-| ECO on the previous database | ECO 2 in metal: 0 cells added, removed, resized or moved, 293 nets rerouted, 12 masks | ECO 1: 89 cells added | not an ECO | met |
-| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | `build/mcs_spare/views_eco2/`, abstract equal to 1.1's; model check misses by 0.002 ps at `scan_out` | `build/mcs/views/` | `build/mcs_900/views/` | met but the model check, see open items |
+| ECO on the previous database | a new layout for a full-mask revision | ECO 2 in metal: 0 cells added, removed, resized or moved, 293 nets rerouted, 12 masks | not an ECO | met |
+| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | `build/mcs_lp/views/`, abstract equal to 1.1's, model within 2 ps | `build/mcs_spare/views_eco2/`, model within 2 ps with the views of run 021 | `build/mcs_900/views/` | met |
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
@@ -127,15 +158,17 @@ This is one flat level, so no flat timing across a hierarchy is needed.
 
 None of these is judged by the sign-off command.
 
-- The own timing-model check misses on both release 1.3 layouts: every `core_clk` output of the SS model reads
-  1.6 to 2.0 ps less setup slack than the flat block, and `scan_out[3]` 2.002 ps less, against the check's 2 ps
-  (runs 017 and 019). The model errs on the safe side for setup; 1.1 and the 900 MHz grade read 1.0 to 1.6 ps
-  low, and the cause of the offset was not found. Every other own check passes on both layouts.
-- The spare set follows 1.1's logic by tile, so the control core's corner tile, 12.7% logic, holds one cluster.
-  ECO 2 took gates from up to 240 um away with ten spare buffers, and after it the farthest standard cell is
-  169.6 um from a complete unused cluster (54.9 um on the base). The set's own reach is stated in
-  `spare/reach.txt`. The plan's derivation was written after the ECO stage; the set itself was committed
-  (dc9794a) before the stage was written and did not change.
+- The timing views match the flat block within 2 ps at every port group of every layout since run 021. What is
+  left, 1.0 to 1.6 ps on the `core_clk` outputs, is the clock port's 81 um wire to the root buffer, which a
+  Liberty pin carries only as a lumped load, so a longer wire there would bring the miss back.
+- Release 1.3's spare set follows 1.1's logic by tile, so the control core's corner tile, 12.7% logic, holds one
+  cluster. ECO 2 took gates from up to 240 um away, 36 spares acting as buffers, and after it the farthest
+  standard cell is 169.6 um from a complete unused cluster (54.9 um on the base). The plan's derivation was
+  written after the ECO stage; the set itself was committed (dc9794a) before the stage was written. The set of
+  release 1.4 has floors at the register groups and states its reach from them, derived before its layout.
+- The power of release 1.4 is judged in the measuring phase, where the RAM enable rates are highest. Over the
+  whole run it is lower. Sign-off counts no glitch power, and the 20 gates' assertions run on the RTL only,
+  where the wrappers are not flattened.
 - The flow's timing of ECO 2's ends reads 5 to 33 ps less setup slack at SS than on sign-off's parasitics, and
   0.2 to 7.3 ps more hold slack at FF (`make eco2-slack`, run 018).
 - Sign-off's RTL check of `mcs_eco2` rests 2 of 37,769 compare points (`parity_count[1]` and `[2]`) on random
@@ -207,8 +240,11 @@ None of these is judged by the sign-off command.
 - the base layers with spare cells and the ECO 2 stage, with their views in `build/mcs_spare/views/` and
   `build/mcs_spare/views_eco2/` (`make spare-base spare-views eco2-layout eco2-views`), the spare sites
   `spare/clusters.txt` and their reach `spare/reach.txt`;
+- release 1.4's RTL patch and design description in `lp/`, the layout `mcs_lp` with its views in
+  `build/mcs_lp/views/` (`make lp-layout lp-views`), its spare sites `lp/spare_clusters.txt` and reach
+  `lp/spare_reach.txt`, and the measuring phase with each RAM's accesses in `lp/power_window.txt`;
 - the project's own checks of the layouts and the views (`make own-checks`, `make grade900-own-checks`, `make
-  spare-own-checks`, `make eco2-own-checks`);
+  spare-own-checks`, `make eco2-own-checks`, `make lp-own-checks`);
 - the plan, the interface specification, the integration notes, the design review and the run records.
 
 ## Building
@@ -218,7 +254,7 @@ before it.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: RTL checks, bench and mutants of both grades and of ECO 2, the flow of both grades and of `mcs_spare` through placement, equivalence, early sign-off and the project's own checks |
+| `make ci` | the test command: RTL checks, bench and mutants of both grades, of ECO 2 and of release 1.4, the flow of both grades, of `mcs_spare` and of `mcs_lp` through placement, equivalence, early sign-off and the project's own checks with their bad inputs |
 | `make synth` | synthesized netlist |
 | `make floorplan` | the frozen L, macros, taps and scan swap, power grid, pins |
 | `make place` | global placement with scan stitching, detailed placement, placed timing and picture |
@@ -237,7 +273,11 @@ before it.
 | `make spare-views`, `make eco2-views` | the views of the two release 1.3 layouts |
 | `make spare-own-checks`, `make eco2-own-checks` | the own checks on both, the spare report, the masks ECO 2 remakes (`make mask-layers`) and the change's ends on the flow's and sign-off's parasitics (`make eco2-slack`) |
 | `make eco2-bench` | every run of the ECO 2 bench; `eco2-bad-disable` must see the `input_disable` run fail on three bad copies |
-| `make signoff` | everything above from a clean checkout, the project's own checks, and the sign-off command on `signoff/mcs.toml` (1.0), `signoff/mcs_eco1.toml` (1.1), `signoff/mcs_900.toml` (900 MHz grade), `signoff/mcs_spare.toml` and `signoff/mcs_eco2.toml` (1.3) |
+| `make lp-layout` | the release 1.4 copy in `build/lp/src/` (`lp-src`) and `mcs_lp` from synthesis with its spares and RAM gates to the routed ECO stage `build/mcs_lp/7_eco.odb`; `lp-place` stops after placement, `lp-spare-sites` draws the sites again from the 1.1 layout |
+| `make lp-views`, `make lp-own-checks` | the views of `mcs_lp`, its own checks as those of `mcs_spare`, the abstract against 1.1's, the leakage against 1.3's, the spare report and the RAM gates' hazard tables (`lp-ram-timing`) |
+| `make lp-scope`, `make lp-power-window`, `make lp-assertions-bad` | the patch-scope rule (`lp-scope-bad` must fail four bad copies), the measuring phase and each RAM's accesses (`lp-power-window-bad` must fail a late window), and the bad copies of the RTL assertions |
+| `make lp-ram-power` | each RAM's clock-pin power from sign-off's run of `mcs_lp` against its accesses; `lp-ram-power-bad` must fail a copy with one gate held open |
+| `make signoff` | everything above from a clean checkout, the project's own checks, and the sign-off command, one run at a time, on `signoff/mcs_lp.toml` (1.4), `signoff/mcs_spare.toml` and `signoff/mcs_eco2.toml` (1.3), `signoff/mcs.toml` (1.0), `signoff/mcs_eco1.toml` (1.1) and `signoff/mcs_900.toml` (900 MHz grade); about three hours |
 | `make pictures` | the routed picture of the release and the new cells of ECO 1 |
 | `make bumps` | regenerates the IR feed points in `signoff/mcs.bumps.toml` from the final layout |
 | `make model-check` | times a parent of one Liberty view at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
@@ -248,8 +288,10 @@ before it.
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
 KLayout's Python module for the GDS merge, SymbiYosys with Yosys and Yices for the refill hold proof, and the
 sign-off command `signoff`, which reads `signoff/mcs.toml` (1.0), `signoff/mcs_eco1.toml` (1.1),
-`signoff/mcs_900.toml` (900 MHz grade), `signoff/mcs_spare.toml` or `signoff/mcs_eco2.toml` (1.3) and the locked limits `signoff/mcs.limits.toml` or
-`signoff/mcs_900.limits.toml`.
+`signoff/mcs_900.toml` (900 MHz grade), `signoff/mcs_spare.toml` or `signoff/mcs_eco2.toml` (1.3),
+`signoff/mcs_lp.toml` (1.4) and the locked limits `signoff/mcs.limits.toml` or `signoff/mcs_900.limits.toml`.
+`signoff/mcs_eco2_window.toml` is `signoff/mcs_eco2.toml` with the measuring phase as its power window, the
+baseline of release 1.4's power goal (run 020).
 Only its `SIGNOFF PASS` verdict counts as signed off.
 
 ## Contents
@@ -268,6 +310,7 @@ Only its `SIGNOFF PASS` verdict counts as signed off.
 | `grade900/` | the 900 MHz grade's design description, bench patch and make rules |
 | `eco2/` | ECO 2's RTL, model and bench patches, design description and make rules |
 | `spare/` | spare sites and reach, and the make rules of the release 1.3 layouts, spare report and mask compare |
+| `lp/` | release 1.4's RTL patch, design description, spare sites and reach, power window and make rules |
 | `doc/` | plan, interface specification, integration notes, design review, verification notes |
 | `runs/` | table and records of the runs |
 | `tools/` | the tools' make include and scripts, their versions and which tool runs each step (see `tools/README.rst`) |
