@@ -35,7 +35,7 @@ signoff_partial() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)'
 }
 
-# a long step started in the background beside the others, and judged where it is joined
+# long steps started in the background beside the others, and judged where they are joined
 started=()
 start_step() {
     local name=$1
@@ -69,7 +69,9 @@ expect_failure() {
 }
 
 step eco1_sources make eco1-src
+step eco2_sources make eco2-src
 step lp_sources make lp-src
+start_step eco2_function signoff_partial "$out/eco2_function.txt" signoff/mcs_eco2.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_eco2_function"
 start_step lp_function signoff_partial "$out/lp_function.txt" signoff/mcs_lp.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_lp_function"
 step function signoff_partial "$out/function.txt" signoff/mcs.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
 step eco1_function signoff_partial "$out/eco1_function.txt" signoff/mcs_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_eco1_function"
@@ -93,8 +95,6 @@ step grade900_placed python3 scripts/floorplan_check.py build/mcs_900/3_2_detail
 step grade900_vt_mix python3 scripts/vt_mix.py build/mcs_900/3_2_detail.def
 
 # release 1.3: the function of ECO 2, and the placement of the base layers with their spare cells
-step eco2_sources make eco2-src
-step eco2_function signoff_partial "$out/eco2_function.txt" signoff/mcs_eco2.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_eco2_function"
 step spare_place make spare-place
 step spare_early signoff_partial "$out/spare_early.txt" signoff/mcs_spare.toml --early build/mcs_spare/3_2_detail.def --out "$out/signoff_spare_early"
 step spare_placed python3 scripts/floorplan_check.py build/mcs_spare/3_2_detail.def --settings flow/settings.tcl --stage placed --chains build/mcs_spare/reports/scan_chains.txt
@@ -131,6 +131,7 @@ step mask_layers_cases make mask-layers-cases
 step lp_scope_bad make lp-scope-bad
 step lp_assertions_bad make lp-assertions-bad
 step lp_power_window_bad make lp-power-window-bad
+join_step eco2_function
 join_step lp_function
 
 if [ $failed -gt 0 ]; then
