@@ -220,8 +220,18 @@ page give the paths, causes and fixes.
      - 0
      - 70,633
      - 10,359
+   * - 023
+     - 65c71e1, release 1.4, clean build, ``mcs_lp``
+     - GDS, ECO, views, sign-off and release pass
+     - +70.7
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 70,633
+     - 10,359
 
-Rows 003, 004, 007, 008, 010, 011, 015 to 019 and 022 give sign-off's own figures on the extracted layout. Rows 013 to 016
+Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022 and 023 give sign-off's own figures on the extracted layout. Rows 013 to 016
 are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
@@ -259,3 +269,4 @@ Records
    020_power_baseline
    021_model_check
    022_lp_closure
+   023_release_1_4

@@ -12,10 +12,14 @@ The picture is the routed layout of release 1.1, drawn by `flow/picture.tcl` and
 ImageMagick. The 16 descriptor RAMs sit at the north edge of the west arm and the south and east edges of the
 east arm, and the four group-table macros at the west side of the elbow.
 
-**Status: release 1.4, sign-off run pending.** Release 1.4 adds `mcs_lp`, release 1.3's function with each
-RAM's clock gated by its own enable, laid out anew as a drop-in of 1.1. On the working build (run 022) its
-sign-off ended in `SIGNOFF PASS` (29 passed) with the recording run; the release run from a clean checkout has
-not yet been made.
+**Status: release 1.4, signed off.** Release 1.4 is commit 65c71e1. It adds `mcs_lp`, release 1.3's function
+with each RAM's clock gated by its own enable, laid out anew as a drop-in of 1.1. From a clean checkout of that
+commit, one `make signoff` rebuilt releases 1.0 (its DEF matches the 1.0 checksum), 1.1, 1.2 and 1.3 byte for
+byte, laid out `mcs_lp`, ran every own check with no failure, gave `SIGNOFF PASS` on `signoff/mcs_lp.toml`,
+`signoff/mcs_spare.toml`, `signoff/mcs_eco2.toml`, `signoff/mcs_eco1.toml`, `signoff/mcs_900.toml` (30 passed
+each) and `signoff/mcs.toml` (29 passed), and exited 0 (run 023). The release run of `signoff/mcs_lp.toml` on the
+same build passed with the lock and record (30 passed). Later commits change documents and CI only. Figures that
+rest on the RAMs' typical-only models are estimates.
 
 Release 1.3 (commit 5cc7e6a) was not signed off by the rule of the specification. From a clean checkout, `make
 signoff` rebuilt releases 1.0 to 1.2 byte for byte and gave `SIGNOFF PASS` on all five configurations with the
@@ -47,7 +51,7 @@ The picture is the routed `mcs_lp`, drawn by `flow/picture.tcl` and reduced to 6
 | Power at TT by sign-off, mW | Measuring phase, 2268.75 to 3728.75 ns | Whole workload run, 6,740 ns |
 |---|---|---|
 | 1.3, `mcs_eco2` | 120.8 (run 020) | 119.4 (run 019) |
-| 1.4, `mcs_lp` | 87.3 (run 022) | 78.9 (run 022, `--only power` without the window) |
+| 1.4, `mcs_lp` | 87.3 (runs 022 and 023) | 78.9 (run 022, `--only power` without the window) |
 
 ## Release 1.3: spare cells and ECO 2
 
@@ -126,7 +130,7 @@ from release 1.0, and the integration notes tell software how to read the counte
 ## Targets
 
 Figures are sign-off's own unless the row names a project script. Those of release 1.4 (`mcs_lp`) come from
-its sign-off run on the working build (run 022). Those of release 1.3 (`mcs_eco2`) come from its release run
+its release run (run 023), which gave the figures of its recording run on the working build (run 022). Those of release 1.3 (`mcs_eco2`) come from its release run
 (run 019) and its recording run on the same layout (run 018), and its power in the measuring phase from run 020.
 Those of the 900 MHz grade come from run 016, else from run 015. Power is sign-off's at TT on the locked
 workload: `mcs_lp` in the measuring phase, which is its target, the others over the whole run.
