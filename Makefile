@@ -32,7 +32,9 @@ export DESIGN_TOP THREADS QUEUES RTL_FILES PLATFORM_DIR SDC_FILE TIMING_CORNERS 
 export SYNTH_NETLIST SCAN_SWAP_TCL SCAN_STITCH_TCL GRADE_SETTINGS
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/util.tcl $(GRADE_SETTINGS)
+# settings files that a grade's own settings source in turn
+GRADE_SETTINGS_SOURCES ?=
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/util.tcl $(GRADE_SETTINGS) $(GRADE_SETTINGS_SOURCES)
 
 .PHONY: synth floorplan place cts route final gds eco eco-reports eco1 eco1-reports views reports ci-flow clean versions
 .DELETE_ON_ERROR:
@@ -435,3 +437,4 @@ include spare/spare.mk
 include spare/layout.mk
 include lp/lp.mk
 include lp/scope.mk
+include compact/compact.mk

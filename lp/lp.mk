@@ -27,7 +27,9 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_LAYOUT) REPORTS_DIR=$(LP_L
     SPARE_SITES=$(LP_SPARE_SITES) PLACE_INPUT_STAGE=2_7_ram_gates RELEASE_STAGE=$(LP_STAGE) RELEASE_DESIGN=lp/design.json \
     RELEASE_CONFIG=signoff/mcs_lp.toml NOTCH_DIR=$(LP_LAYOUT)/notch_route MODEL_CHECK_DIR=$(LP_LAYOUT)/model_check \
     LEAKAGE_DIR=$(LP_LAYOUT)/reports
-$(eval $(call stage,2_7_ram_gates,ram_gates,$(BUILD_DIR)/2_6_spares.odb))
+# the gates go in after the spares, or after the pins in a layout without spares
+RAM_GATES_INPUT_STAGE ?= 2_6_spares
+$(eval $(call stage,2_7_ram_gates,ram_gates,$(BUILD_DIR)/$(RAM_GATES_INPUT_STAGE).odb))
 lp-synth: $(LP_SRC)/applied
 	$(LP_MAKE) synth
 lp-place: $(LP_SRC)/applied

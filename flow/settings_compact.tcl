@@ -1,0 +1,12 @@
+# release 1.5: release 1.4 laid out anew on the compact L, 80% of 1.1's bounding box; what differs from 1.4
+source [file join [file dirname [info script]] settings_lp.tcl]
+
+# the same L on the placement grid (4,848 sites by 606 rows), the core 4.32 um inside; 1.1's floorplan count
+# (cells after the scan swap, taps and macros, 16,641 um2) fills 58.3% of its core
+set die_outline {0 0 261.792 0 261.792 81.810 130.896 81.810 130.896 163.620 0 163.620}
+set core_outline {4.320 4.320 257.472 4.320 257.472 77.490 126.576 77.490 126.576 159.300 4.320 159.300}
+set target_utilization 0.583
+
+# macros: the four north pairs of the northwest arm need 71.4 um of RAM and three channels of 6.048 um,
+# 89.6 um, where 1.1's 17.28 um keep-out from the west and notch pin edges leaves 87.7 um
+set pin_keepout 16.2
