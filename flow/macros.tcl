@@ -57,10 +57,34 @@ proc spread_pairs {pairs left right y grid_x channel} {
     if {$gap < $channel} {
         error "pairs need [format %.1f [expr {$width + $channel * ([llength $pairs] - 1)}]] um between $left and $right"
     }
+    if {[info exists ::macro_pitch_on_grid] && $::macro_pitch_on_grid} {
+        spread_pairs_on_grid $pairs $left $right $y $grid_x $channel $width $gap
+        return
+    }
     set x $left
     foreach pair $pairs {
         set x [snap $x $grid_x]
         set x [expr {$x + [place_pair {*}$pair $x $y] + $gap}]
+    }
+}
+
+# pairs of one width at one pitch on the grid, the first on the grid line at or east of the span's start: the
+# pitch is the grid multiple at or under the even one, or over it where that leaves a channel under the least,
+# so that no channel falls under it by the snapping of each pair's start
+proc spread_pairs_on_grid {pairs left right y grid_x channel width gap} {
+    set pair_width [expr {$width / [llength $pairs]}]
+    set pitch [expr {$grid_x * floor(($pair_width + $gap) / $grid_x + 1e-6)}]
+    if {$pitch - $pair_width < $channel - 1e-6} {
+        set pitch [expr {$grid_x * ceil(($pair_width + $channel) / $grid_x - 1e-6)}]
+    }
+    set x [expr {$grid_x * ceil($left / $grid_x - 1e-6)}]
+    set end [expr {$x + $pitch * ([llength $pairs] - 1) + $pair_width}]
+    if {$end > $right + 1e-6} {
+        error "pairs at a pitch of [format %.3f $pitch] um on the grid end at [format %.3f $end], past $right"
+    }
+    foreach pair $pairs {
+        place_pair {*}$pair $x $y
+        set x [expr {$x + $pitch}]
     }
 }
 

@@ -7,6 +7,12 @@ set die_outline {0 0 261.792 0 261.792 81.810 130.896 81.810 130.896 163.620 0 1
 set core_outline {4.320 4.320 257.472 4.320 257.472 77.490 126.576 77.490 126.576 159.300 4.320 159.300}
 set target_utilization 0.583
 
-# macros: the four north pairs of the northwest arm need 71.4 um of RAM and three channels of 6.048 um,
-# 89.6 um, where 1.1's 17.28 um keep-out from the west and notch pin edges leaves 87.7 um
-set pin_keepout 16.2
+# macros: the four north pairs of the northwest arm need 71.4 um of RAM and three channels of 6.048 um. Each
+# pair starts on the 0.432 um grid, so the pitch is a grid multiple and the channels are 6.332 um at least:
+# 90.4 um from the first pair's start to the last one's end. A keep-out of 15.66 um from the west and the
+# notch pin edges leaves 90.9 um; the first run's 16.2 um left 89.9 um, where snapping each start gave
+# channels of 5.9 um. The pins that the keep-outs carry need far less: about 116 arr_ pins and 80 deq_ pins
+# face a RAM's height there, 4.2 and 2.9 um of M3 tracks to turn in
+set pin_keepout 15.66
+set macro_pitch_on_grid 1
+
