@@ -304,10 +304,13 @@ vt-mix: $(BUILD_DIR)/$(FINAL_STAGE).odb
 abstract: $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	python3 scripts/abstract_check.py $< --def $(BUILD_DIR)/$(FINAL_STAGE).def --tech $(TECH_LEF)
 
+# the outline and utilization of the settings, a layout of another outline's own read after the base's
+OUTLINE_SETTINGS ?= flow/settings.tcl
 outline: $(BUILD_DIR)/$(FINAL_STAGE).odb
-	python3 scripts/floorplan_check.py $(BUILD_DIR)/2_5_pins.def --settings flow/settings.tcl --stage floorplan
-	python3 scripts/floorplan_check.py $(BUILD_DIR)/$(FINAL_STAGE).def --settings flow/settings.tcl --stage placed \
-	    --chains $(REPORTS_DIR)/scan_chains.txt
+	python3 scripts/floorplan_check.py $(BUILD_DIR)/2_5_pins.def $(foreach file,$(OUTLINE_SETTINGS),--settings $(file)) \
+	    --stage floorplan
+	python3 scripts/floorplan_check.py $(BUILD_DIR)/$(FINAL_STAGE).def $(foreach file,$(OUTLINE_SETTINGS),--settings $(file)) \
+	    --stage placed --chains $(REPORTS_DIR)/scan_chains.txt
 
 # feed points of the chip's bumps for static IR; the file is committed with this generator
 BUMP_PITCH := 43.2

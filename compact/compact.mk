@@ -11,12 +11,113 @@ compact_make = $(MAKE) --no-print-directory BUILD_DIR=$(1) REPORTS_DIR=$(1)/repo
     RELEASE_CONFIG=signoff/mcs_compact.toml NOTCH_DIR=$(1)/notch_route MODEL_CHECK_DIR=$(1)/model_check \
     LEAKAGE_DIR=$(1)/reports
 COMPACT_BARE_MAKE = $(call compact_make,$(COMPACT_BARE)) PLACE_INPUT_STAGE=2_7_ram_gates RAM_GATES_INPUT_STAGE=2_5_pins
-COMPACT_MAKE = $(call compact_make,$(COMPACT_LAYOUT)) SPARE_SITES=$(COMPACT_SPARE_SITES) PLACE_INPUT_STAGE=2_7_ram_gates
+COMPACT_MAKE = $(call compact_make,$(COMPACT_LAYOUT)) SPARE_SITES=$(COMPACT_SPARE_SITES) PLACE_INPUT_STAGE=2_7_ram_gates \
+    OUTLINE_SETTINGS='flow/settings.tcl $(COMPACT_SETTINGS)'
 
 # the layout without spares: the RAM gates beside their macros, placed and globally routed
 compact-bare-place: $(LP_SRC)/applied
 	$(COMPACT_BARE_MAKE) place
 .PHONY: compact-bare-place
+
+# cluster sites with 1.4's floors from the compact placement without spares, the set sized on 1.4's routed
+# count; compact/spare_clusters.txt and compact/spare_reach.txt are committed from this rule, which must give
+# the committed sites again
+compact-spare-sites: $(LP_SRC)/applied flow/spare_sites.tcl flow/spare_settings.tcl
+	$(COMPACT_BARE_MAKE) place
+	mkdir -p build/compact_spare_sites
+	GRADE_SETTINGS=$(COMPACT_SETTINGS) INPUT_DB=$(COMPACT_BARE)/3_2_detail.odb OUTPUT_SITES=build/compact_spare_sites/clusters.txt \
+	    OUTPUT_REACH=compact/spare_reach.txt TIMING_CORNERS=slow \
+	    $(RUN_LAYOUT) -log build/compact_spare_sites/spare_sites.log flow/spare_sites.tcl > /dev/null
+	diff build/compact_spare_sites/clusters.txt $(COMPACT_SPARE_SITES)
+.PHONY: compact-spare-sites
+
+# the layout: spares after the pins, the RAM gates beside their macros, then as release 1.4
+compact-synth: $(LP_SRC)/applied
+	$(COMPACT_MAKE) synth
+compact-place: $(LP_SRC)/applied
+	$(COMPACT_MAKE) place
+compact-cts: $(LP_SRC)/applied
+	$(COMPACT_MAKE) cts
+compact-route: $(LP_SRC)/applied
+	$(COMPACT_MAKE) route
+compact-layout: $(LP_SRC)/applied
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/$(COMPACT_STAGE).odb $(COMPACT_LAYOUT)/$(COMPACT_STAGE).gds eco-reports
+.PHONY: compact-synth compact-place compact-cts compact-route compact-layout
+
+# the three hazards of the RAM gates on the placed and the routed layout, each corner in a session of its own
+COMPACT_RAM_TIMING := $(COMPACT_LAYOUT)/ram_timing
+define compact_ram_timing
+$(COMPACT_RAM_TIMING)/$(1)_$(2).txt: $(COMPACT_LAYOUT)/$(1).odb flow/ram_timing.tcl $(FLOW_COMMON) flow/settings_lp.tcl $(COMPACT_SETTINGS) \
+        $(CONSTRAINTS) $(3)
+	mkdir -p $(COMPACT_RAM_TIMING)
+	GRADE_SETTINGS=$(COMPACT_SETTINGS) INPUT_DB=$(COMPACT_LAYOUT)/$(1).odb SPEF_FILE=$(3) SDC_FILE=$(SDC_FILE) \
+	    TIMING_CORNERS=$(2) OUTPUT_REPORT=$$@ $(RUN_LAYOUT) -log $(COMPACT_RAM_TIMING)/$(1)_$(2).log flow/ram_timing.tcl > /dev/null
+endef
+$(foreach corner,$(REPAIR_CORNERS),$(eval $(call compact_ram_timing,3_2_detail,$(corner),))\
+    $(eval $(call compact_ram_timing,$(COMPACT_STAGE),$(corner),$(COMPACT_LAYOUT)/$(COMPACT_STAGE)_$(corner).spef)))
+compact-ram-timing: $(foreach stage,3_2_detail $(COMPACT_STAGE),$(foreach corner,$(REPAIR_CORNERS),$(COMPACT_RAM_TIMING)/$(stage)_$(corner).txt))
+	for file in $^; do echo "$$file"; cat $$file; done
+.PHONY: compact-ram-timing
+
+# feed points of the chip's bumps: 1.1's pitch and half-pitch offset of VSS, the array of both rails centred on
+# the compact L's bounding box, 12 columns and 8 rows at 21.6 um, 12.096 um in from the west and east edges and
+# 6.21 um from the south and north. An odd count of rows would put one row on the notch's floor, where three
+# of its bumps would land on the edge. signoff/mcs_compact.bumps.toml is committed from this rule
+compact-bumps: $(LP_SRC)/applied scripts/bump_sources.py
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/$(COMPACT_STAGE).odb
+	python3 scripts/bump_sources.py $(COMPACT_LAYOUT)/$(COMPACT_STAGE).def --pitch $(BUMP_PITCH) --origin 12.096 6.21 \
+	    > signoff/mcs_compact.bumps.toml
+.PHONY: compact-bumps
+
+# views and own checks as those of mcs_lp, with the floorplan check at the compact outline, the abstract held to
+# 1.1's for a new outline and the leakage against release 1.4's
+compact-views: $(LP_SRC)/applied
+	$(COMPACT_MAKE) views $(COMPACT_LAYOUT)/$(COMPACT_STAGE).png
+compact-own-checks: compact-layout-checks compact-floorplan-bad compact-abstract-compare compact-leakage-table \
+    compact-spare-report compact-ram-timing
+compact-layout-checks: $(LP_SRC)/applied
+	$(COMPACT_MAKE) $(LAYOUT_OWN_CHECKS)
+compact-leakage-table: $(LP_SRC)/applied
+	$(LP_MAKE) leakage
+	$(COMPACT_MAKE) leakage
+	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_lp/$(corner)=$(LP_LAYOUT)/reports/leakage_$(corner).txt) \
+	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_compact/$(corner)=$(COMPACT_LAYOUT)/reports/leakage_$(corner).txt)
+compact-spare-report: $(LP_SRC)/applied
+	$(COMPACT_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused
+compact-spare-report-placed: $(LP_SRC)/applied
+	$(COMPACT_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused FINAL_STAGE=3_2_detail
+.PHONY: compact-views compact-own-checks compact-layout-checks compact-leakage-table compact-spare-report \
+    compact-spare-report-placed
+
+# the floorplan check at the compact outline must fail on its floorplan with the notch filled in, at the outline
+COMPACT_CHECKS := build/compact_checks
+compact-floorplan-bad: $(LP_SRC)/applied
+	$(COMPACT_MAKE) floorplan
+	mkdir -p $(COMPACT_CHECKS)
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 261792 163620 ) ;/' $(COMPACT_LAYOUT)/2_5_pins.def > $(COMPACT_CHECKS)/notch_filled.def
+	python3 scripts/floorplan_check.py $(COMPACT_CHECKS)/notch_filled.def --settings flow/settings.tcl \
+	    --settings $(COMPACT_SETTINGS) --stage floorplan > $(COMPACT_CHECKS)/notch_filled.txt; status=$$?; \
+	    cat $(COMPACT_CHECKS)/notch_filled.txt; \
+	    [ $$status -eq 1 ] && grep -q '^outline  *MISS  the die is no L' $(COMPACT_CHECKS)/notch_filled.txt
+.PHONY: compact-floorplan-bad
+
+# each RAM's clock-pin power from sign-off's power by instance against its accesses; the run of mcs_compact must
+# have been made first, and a copy with one gate's RAM at the ungated power must fail
+COMPACT_POWER_DIR := $(COMPACT_LAYOUT)/ram_power
+COMPACT_SIGNOFF_INSTANCES := build/signoff/mcs_compact/power/instances.tsv
+compact-ram-power: lp/power_window.txt scripts/ram_clock_power.py
+	mkdir -p $(COMPACT_POWER_DIR)
+	python3 scripts/ram_clock_power.py $(COMPACT_SIGNOFF_INSTANCES) --window lp/power_window.txt --gated \
+	    > $(COMPACT_POWER_DIR)/table.txt; status=$$?; cat $(COMPACT_POWER_DIR)/table.txt; exit $$status
+compact-ram-power-bad: lp/power_window.txt scripts/ram_clock_power.py
+	mkdir -p $(COMPACT_POWER_DIR)
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 ~ /g_input\[5\]\.u_queue_manager\.u_ram\.u_macro$$/ { $$3 = 0.002157 } { print }' \
+	    $(COMPACT_SIGNOFF_INSTANCES) > $(COMPACT_POWER_DIR)/held_open.tsv
+	python3 scripts/ram_clock_power.py $(COMPACT_POWER_DIR)/held_open.tsv --window lp/power_window.txt --gated \
+	    > $(COMPACT_POWER_DIR)/held_open.txt; status=$$?; cat $(COMPACT_POWER_DIR)/held_open.txt; \
+	    [ $$status -eq 1 ] && [ $$(grep -c '^ram clock power FAILED' $(COMPACT_POWER_DIR)/held_open.txt) -eq 1 ] && \
+	    grep -q '^ram clock power FAILED: g_input\[5\]\.u_queue_manager\.u_ram 2\.157 mW against' $(COMPACT_POWER_DIR)/held_open.txt
+.PHONY: compact-ram-power compact-ram-power-bad
 
 # congestion of a placement by region, against release 1.4's: the router's overflow and guides on a copy of the
 # placed database (scripts/congestion_regions.py), and a map of M2 to M4
@@ -39,8 +140,14 @@ define congestion_table
 	    'release 1.4' --tech $(TECH_LEF) $(CONGESTION_LEFS) --label '$(3)' --image $(CONGESTION_DIR)/$(1)/map.png \
 	    > $(CONGESTION_DIR)/$(1)/regions.txt; status=$$?; cat $(CONGESTION_DIR)/$(1)/regions.txt; exit $$status
 endef
-compact-bare-congestion: $(CONGESTION_DIR)/compact_bare/guides.txt $(CONGESTION_DIR)/lp/guides.txt scripts/congestion_regions.py
+compact-bare-congestion: $(LP_SRC)/applied scripts/congestion_regions.py
+	$(COMPACT_BARE_MAKE) place
+	$(LP_MAKE) place
+	$(MAKE) --no-print-directory $(CONGESTION_DIR)/compact_bare/guides.txt $(CONGESTION_DIR)/lp/guides.txt
 	$(call congestion_table,compact_bare,$(COMPACT_BARE),compact L without spares)
-compact-congestion: $(CONGESTION_DIR)/compact/guides.txt $(CONGESTION_DIR)/lp/guides.txt scripts/congestion_regions.py
+compact-congestion: $(LP_SRC)/applied scripts/congestion_regions.py
+	$(COMPACT_MAKE) place
+	$(LP_MAKE) place
+	$(MAKE) --no-print-directory $(CONGESTION_DIR)/compact/guides.txt $(CONGESTION_DIR)/lp/guides.txt
 	$(call congestion_table,compact,$(COMPACT_LAYOUT),mcs_compact)
 .PHONY: compact-bare-congestion compact-congestion

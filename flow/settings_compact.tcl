@@ -16,3 +16,7 @@ set target_utilization 0.583
 set pin_keepout 15.66
 set macro_pitch_on_grid 1
 
+# spares: 1.4's rule, the set sized on release 1.4's routed count of logic cells (70,633, run 023), since the
+# sites come from the compact placement without spares, which has fewer cells than a routed layout
+set spare_basis_cells 70633
+set spare_sites_source "the compact placement without spares"

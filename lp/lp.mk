@@ -55,7 +55,7 @@ lp-spare-sites: $(BUILD_DIR)/8_eco1.odb flow/spare_sites.tcl flow/spare_settings
 # the locked bench on the ECO 2 copy and on the new copy; lp/power_window.txt is committed from the first
 POWER_WINDOW_MODELS := models/fakeram7_256x32.sv models/fakeram7_256x34.sv \
     $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-POWER_WINDOW_CONFIGS := signoff/mcs_eco2_window.toml signoff/mcs_lp.toml
+POWER_WINDOW_CONFIGS := signoff/mcs_eco2_window.toml signoff/mcs_lp.toml signoff/mcs_compact.toml
 lp-power-window: $(ECO2_SRC)/applied $(LP_SRC)/applied tests/power_window.sv scripts/power_window.py
 	python3 scripts/power_window.py --design eco2/design.json --probe tests/power_window.sv \
 	    $(foreach model,$(POWER_WINDOW_MODELS),--model $(model)) --work build/power_window/eco2 \

@@ -374,7 +374,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("def_file", help="floorplan or placed DEF")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's technology, cells and fakeram7")
-    parser.add_argument("--settings", help="the flow's settings (make or Tcl) for the routing layers")
+    parser.add_argument("--settings", action="append", help="the flow's settings (make or Tcl); a later file's values "
+                        "take the place of an earlier one's")
     parser.add_argument("--chains", help="chain report of the stitching step")
     parser.add_argument("--stage", choices=("floorplan", "placed"), default="floorplan")
     parser.add_argument("--target", type=float, default=46.0, help="utilization of the L's core, percent")
@@ -406,7 +407,11 @@ def main():
             lef.read(path)
         if not lef.routing_layers or not lef.sites:
             raise ParseError("no technology LEF among the LEF files")
-        settings_layer_read, settings_values = read_settings(arguments.settings) if arguments.settings else (None, {})
+        settings_layer_read, settings_values = None, {}
+        for path in arguments.settings or []:
+            layer, values = read_settings(path)
+            settings_layer_read = layer or settings_layer_read
+            settings_values.update(values)
         design = Def(arguments.def_file)
         if design.dbu is None or design.die is None or not design.rows:
             raise ParseError(f"{arguments.def_file}: UNITS, DIEAREA or ROW missing")
@@ -703,9 +708,9 @@ def main():
                 if layer in order and order.index(layer) > order.index(arguments.top_layer)]
         settings_layer = settings_layer_read
         if arguments.settings and settings_layer is None:
-            raise ParseError(f"{arguments.settings}: no MAX_ROUTING_LAYER or set_routing_layers -signal")
+            raise ParseError(f"{', '.join(arguments.settings)}: no MAX_ROUTING_LAYER or set_routing_layers -signal")
         if settings_layer is not None and settings_layer not in order:
-            raise ParseError(f"{arguments.settings}: routing layer {settings_layer} is no routing layer")
+            raise ParseError(f"{', '.join(arguments.settings)}: routing layer {settings_layer} is no routing layer")
         if settings_layer is not None and order.index(settings_layer) > order.index(arguments.top_layer):
             high.append(f"settings allow {settings_layer}")
         high += layer_misses

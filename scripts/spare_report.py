@@ -1163,6 +1163,8 @@ def report(arguments, say):
                                                                        for corner in CORNERS))
     say(f"spare area {area_total:.3f} um2 of {cell_area:.3f} um2 standard-cell area (fill and taps left out), "
         f"{100 * area_total / cell_area:.2f}%")
+    say(f"spare cells {len(spares)} of {len(cells) + len(spares)} standard cells (fill and taps left out), "
+        f"{100 * len(spares) / (len(cells) + len(spares)):.2f}%")
     say("")
 
     # clock sinks
