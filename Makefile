@@ -335,10 +335,11 @@ own-checks: vt-mix outline abstract model-check notch-route scan-shift four-stat
 # or power come last.
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_PARALLEL := 1
-SIGNOFF_CONFIGS := mcs_lp mcs_spare mcs mcs_eco2 mcs_eco1 mcs_900
-OWN_CHECK_SETS := own-checks grade900-own-checks spare-own-checks lp-own-checks
-AFTER_SIGNOFF_SETS := eco2-own-checks lp-ram-power lp-ram-power-bad
-signoff: eco eco1 views grade900 grade900-views grade900-src spare-base spare-views eco2-layout eco2-views lp-layout lp-views
+SIGNOFF_CONFIGS := mcs_compact mcs_lp mcs_spare mcs mcs_eco2 mcs_eco1 mcs_900
+OWN_CHECK_SETS := own-checks grade900-own-checks spare-own-checks lp-own-checks compact-own-checks
+AFTER_SIGNOFF_SETS := eco2-own-checks lp-ram-power lp-ram-power-bad compact-ram-power compact-ram-power-bad
+signoff: eco eco1 views grade900 grade900-views grade900-src spare-base spare-views eco2-layout eco2-views lp-layout lp-views \
+    compact-layout compact-views
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/own_checks.txt
 	for set in $(OWN_CHECK_SETS); do \

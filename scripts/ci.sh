@@ -111,6 +111,17 @@ step lp_placed python3 scripts/floorplan_check.py build/mcs_lp/3_2_detail.def --
 step lp_vt_mix python3 scripts/vt_mix.py build/mcs_lp/3_2_detail.def
 step lp_spare_report make lp-spare-report-placed
 
+# release 1.5: the spare sites from the compact placement without spares, and the placement of mcs_compact
+# with its spare set and RAM gates on the compact L
+compact_settings=(--settings flow/settings.tcl --settings flow/settings_compact.tcl)
+step compact_spare_sites make compact-spare-sites
+step compact_place make compact-place
+step compact_early signoff_partial "$out/compact_early.txt" signoff/mcs_compact.toml --early build/mcs_compact/3_2_detail.def --out "$out/signoff_compact_early"
+step compact_floorplan python3 scripts/floorplan_check.py build/mcs_compact/2_5_pins.def "${compact_settings[@]}" --stage floorplan
+step compact_placed python3 scripts/floorplan_check.py build/mcs_compact/3_2_detail.def "${compact_settings[@]}" --stage placed --chains build/mcs_compact/reports/scan_chains.txt
+step compact_vt_mix python3 scripts/vt_mix.py build/mcs_compact/3_2_detail.def
+step compact_spare_report make compact-spare-report-placed
+
 # the project's own checks must fail on their bad inputs
 step floorplan_bad expect_failure 1 python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --settings flow/settings.tcl --chains tests/cases/scan_chains_bad.txt
 step floorplan_unparsed expect_failure 2 python3 scripts/floorplan_check.py tests/cases/floorplan_unparsed.def
@@ -131,6 +142,8 @@ step mask_layers_cases make mask-layers-cases
 step lp_scope_bad make lp-scope-bad
 step lp_assertions_bad make lp-assertions-bad
 step lp_power_window_bad make lp-power-window-bad
+step compact_floorplan_bad make compact-floorplan-bad
+step compact_abstract_bad python3 tests/abstract_compare_outline_test.py tests/cases/abstract_outline_base.lef build/mcs/3_2_detail.def --new-def build/mcs_compact/3_2_detail.def --cases "$out/abstract_outline"
 join_step eco2_function
 join_step lp_function
 
