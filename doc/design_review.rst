@@ -424,6 +424,67 @@ RTL, RAM models and wrappers, the kit's RAM and sequential Liberty, the workload
      - The assertions in every bench run on the RTL, each seen to fail on a copy that loads a cycle early or
        late (``make lp-assertions-bad``).
 
+The compact outline
+-------------------
+
+The sixth review worked the compact L of release 1.5 (plan, Release 1.5: the compact outline) through its
+budgets and limits against the requirements, the locked limits of the compact outline and of the 800 MHz grade,
+and the released floorplan, pin, power grid, spare-site, bump and notch-route scripts with their run records:
+outline, utilization, macro fit by region, pins by edge, notch route, bumps and drop, the power goal and the
+spare set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first run was to use 1.1's settings on the compact L, but the macro stage gives the four north pairs
+       of the northwest arm 87.7 um between the pin keep-outs, and eight RAMs (71.4 um) leave 5.4 um for each
+       of three channels against 6.05 um. It stops before placement, and the run records nothing.
+     - serious
+     - The first run changes the outline and the least macro setting that lets the pairs fit (the keep-out from
+       17.28 to 16.2 um), and its record says so. The floorplan is then designed from that run's congestion and
+       paths.
+     - The first run's record with its macros, overflow by region, congestion map, worst placed paths and
+       picture (run 024), and the floorplan drawn from it (run 025).
+   * - C2
+     - The rise in demand per track was put at 12%, taking capacity down by a fifth with the core. The 20 RAMs
+       block M1 to M4 in both outlines and do not shrink, so the area open to M2 to M4 falls by 27% (28% in the
+       northwest arm) and demand per track there rises by about 23%.
+     - serious
+     - The estimate is restated with the RAM area held out, and the first run's overflow is judged region by
+       region against it.
+     - Demand per track and overflow by region against release 1.4's placement (``make
+       compact-bare-congestion``, runs 024 and 025). It rose by 32.6% on M2 to M4, more than the 23%, since wire
+       length did not fall, and the global route still ended without overflow.
+   * - C3
+     - The abstract comparison compares size and every pin shape exactly and fails on any new outline. With no
+       ``[frozen]`` table nothing holds the M8 straps and the V7 and V8 arrays that the plan keeps.
+     - minor
+     - A mode of the comparison for a new outline: pins by name, layer, edge and order, M9 shapes by width and
+       pitch, and M8, V7 and V8 held to 1.1's width and pitch from the DEFs.
+     - The comparison on the compact layout and its failures on bad inputs, a pin moved to another edge and a
+       strap pitch changed (``make compact-abstract-compare compact-abstract-compare-bad``, run 026).
+   * - C4
+     - The spare-site script sizes the set from the cells of its input database. A placed database has about 7%
+       fewer cells than a routed one, so the set falls to about 1.36% of the final count before the floors.
+     - minor
+     - The set is sized at 1.5% of release 1.4's routed count (70,633 cells), given in the compact settings.
+     - The spare report on the compact layout with spares as a share of its final cells (``make
+       compact-spare-report``, run 026).
+   * - C5
+     - The die goal reads only the bounding box, so a rectangle of 261.792 by 163.620 um passes it, and the
+       floorplan check and the notch route take the polygon and the 46% from 1.1's settings.
+     - minor
+     - ``flow/settings_compact.tcl`` carries the polygon and the utilization figure, and both checks read it.
+     - The floorplan check on the compact layout and its failure on the floorplan with the notch filled in
+       (``make compact-floorplan-bad``), and the notch route on the compact abstract (run 026).
+
 Not reviewed
 ------------
 

@@ -367,6 +367,46 @@ workload (runs 020 and 022). The chip's budget at that load falls by 33.5 mW for
 The RAM gates are open in shift, so scan and its timing at the RAM pins are as in release 1.3, and the chip's
 test program needs no change.
 
+Release 1.5: the compact outline
+--------------------------------
+
+``mcs_compact`` is release 1.4's function laid out anew on an L of 80% of 1.1's bounding box, for the chip's
+revision in which each pipe's blocks give back a fifth of their area. Software sees no difference from release
+1.4. It is not a drop-in: the slot, the abstract and the bumps change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Releases 1.1 to 1.4
+     - Release 1.5
+   * - Die polygon (um)
+     - (0, 0), (292.896, 0), (292.896, 91.530), (146.448, 91.530), (146.448, 183.060), (0, 183.060)
+     - (0, 0), (261.792, 0), (261.792, 81.810), (130.896, 81.810), (130.896, 163.620), (0, 163.620)
+   * - Bounding-box area
+     - 53,617.5 um2
+     - 42,834.4 um2
+   * - Pins
+     - 982 signal pins, names, layers and edges as listed in the interface specification
+     - the same names, layers, edges and order, spread over the shorter edges
+   * - Supply
+     - M8 and M9 mesh of 2 um straps every 10.8 um, supply pins on M9
+     - the same mesh
+   * - Bumps
+     - ``signoff/mcs.bumps.toml``, 22 VDD and 18 VSS bumps
+     - ``signoff/mcs_compact.bumps.toml``, 18 of each, the same 43.2 um pitch and half-pitch offset, centred on
+       the compact L
+   * - Views
+     - ``build/mcs_lp/views/`` for release 1.4
+     - ``build/mcs_compact/views/`` (``make compact-layout compact-views``)
+
+The ``arr_`` pins on the west edge stand at about 0.31 um for each half of the 464, and the 160 ``deq_`` pins of
+inputs 0 to 7 share the notch's 81.8 um vertical edge with its corner keep-outs. A parent with a flop on each of
+the 320 notch pins routes clean to them through the compact abstract (``make compact-own-checks``, run 026). The
+block takes 87.6 mW at TT in the measuring phase of the workload, against release 1.4's 87.3 mW, and its static
+drop there is 1.29% on VDD and 1.10% on VSS with the compact bumps.
+
 Drop counters
 -------------
 

@@ -813,3 +813,156 @@ in the eligible tile nearest each group's centre and on top of the tiles' share 
 A change of ECO 2's size (16 flops and 168 gates, 10 clusters) finds its clusters within 52.6 um of the
 control core's centre and 82.6 um of its farthest register, and within 48.5 and 55.2 um of the first
 classifier's table registers.
+
+Release 1.5: the compact outline
+--------------------------------
+
+The chip's next revision gives each pipe's blocks a fifth less area. Release 1.5 (``mcs_compact``) is release
+1.4's function, sources, constraints and bench laid out anew on a smaller L. It is not a drop-in of 1.1: the
+chip's slot, the abstract and the bump array change with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Layout
+     - Content
+     - Sign-off configuration and start
+   * - ``mcs_compact``
+     - release 1.4's netlist laid out from synthesis on the compact L with the spare set below and the 20 RAM
+       gates (``flow/settings_compact.tcl``, ``compact/compact.mk``)
+     - ``signoff/mcs_compact.toml``, the locked compact limits, the compact bumps, the 1.4 power window and a
+       goal on ``power_mw``, no frozen layers
+
+Outline
+~~~~~~~
+
+The L keeps its 1.6:1 bounding box and notched northeast quarter, at the largest size on the placement grid
+within 80% of 1.1's 53,617.5 um2. The die area is 42,834.4 um2 (79.9%), 4,848 sites by 606 rows, with the core
+4.32 um inside. The locked limits hold only the bounding box, so ``flow/settings_compact.tcl`` carries the
+polygon and the utilization figure, and the floorplan check and the notch route read both from there. The
+floorplan check fails on the compact floorplan with the notch filled in (``make compact-floorplan-bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value (um)
+   * - Die polygon
+     - (0, 0), (261.792, 0), (261.792, 81.810), (130.896, 81.810), (130.896, 163.620), (0, 163.620)
+   * - Core polygon
+     - (4.320, 4.320), (257.472, 4.320), (257.472, 77.490), (126.576, 77.490), (126.576, 159.300),
+       (4.320, 159.300)
+   * - Bounding-box die area
+     - 42,834.4 um2
+   * - Core area of the L
+     - 28,524.9 um2
+
+1.1's floorplan count (cells after the scan swap, taps and macros, 16,641 um2) fills 58.3% of this core, and
+the floorplan check holds the compact layout to 58.3% within one point. The standard cells then fill about half
+of what the macros and their halos leave, against about a third in 1.1.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+The 20 RAMs (7,405 um2) block M1 to M4 in both outlines, so the area open to M2 to M4 falls by 27% (28,770 to
+21,120 um2), and by 28% in the northwest arm. With wire length a tenth shorter, demand per track was estimated
+to rise by about 23% on M2 to M4 and 18% over M2 to M7, most in the matching core, the northwest arm and the
+channels between RAM pairs. The first run judges that estimate region by region
+(``scripts/congestion_regions.py``). Its demand is the length of the global route's guides along each layer's
+direction, and its capacity is the area open to each layer over the layer's pitch, RAMs taken out of M1 to M4.
+
+The first run (run 024) met the estimate of capacity but not of demand. Capacity on M2 to M4 fell by 24.6%
+over the die, while wire length did not fall (the global route's 665,756 um against 651,217 um for 1.4), so
+demand per track rose by 32.6% on M2 to M4 and 31.2% over M2 to M7. The rise was 12.9% in the matching core,
+23.2% in the northwest arm and 32.7% in the southeast arm. The cells spread to the placement density of 1.4
+in both outlines, so local wiring, which dominates the length, does not shrink with the die. The global route
+still ended without overflow.
+
+Floorplan of the compact L
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions, the data flow and the macro rules are 1.1's (see Floorplan): pairs back to back, pins facing the
+logic, no macro on an edge with M4 ports. Two settings change, both from the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Setting
+     - 1.1
+     - Compact
+     - Reason
+   * - Pin keep-out of the macros from the west and notch edges
+     - 17.28 um
+     - 15.66 um
+     - The four north pairs of the northwest arm need 71.44 um of RAM and three channels of 6.048 um, 89.6 um,
+       where 17.28 um leaves 87.7 um. The first run took 16.2 um (89.9 um). The keep-out must carry about 116
+       ``arr_`` pins and 80 ``deq_`` pins that face a RAM's height, which need 4.2 and 2.9 um of M3 tracks to
+       turn in.
+   * - Pair pitch
+     - even spread, each start snapped
+     - a multiple of the 0.432 um grid
+     - Snapping each start in the first run left channels of 5.9 um in the northwest arm. A pitch of 24.192 um
+       gives channels of 6.332 um, and the four pairs end at 110.74 um, inside the keep-out of the notch edge.
+
+With those changes (run 025) placed setup rose from -3.3 to +20.2 ps and the tightest spot of the global route
+from 123% to 110% of what detailed routing can fill, with no overflow. The first run's worst paths were grant
+paths of the matching core, which detoured 30 um to a net of fanout 30. No pair was moved: the demand of the
+channels stayed low (30.7% of their tracks against 88% in the matching core), and the southeast arm's first-round
+overflow lay on one M6 row over a RAM pair, which the rip-up cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Macros
+     - Northwest arm, y = 116.64 um
+     - Southeast arm and elbow
+   * - Queue RAMs 0 to 7
+     - pairs at x = 20.304, 44.496, 68.688 and 92.880 um
+     -
+   * - Queue RAMs 8 to 13
+     -
+     - pairs at x = 146.880, 177.984 and 209.088 um on the south edge
+   * - Queue RAMs 14 and 15
+     -
+     - pair at (233.280, 34.560) um at the east edge
+   * - Group tables
+     -
+     - pairs at x = 19.872 and 42.336 um, y = 38.88 um
+
+Spare set of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule is release 1.4's, with its floors at the control core's and the classifiers' table registers. The sites
+come from the compact placement without spares (``make compact-spare-sites``), before the layout with spares.
+A placed database has about 7% fewer cells than a routed one, so the set is sized at 1.5% of release 1.4's
+routed count of 70,633 logic cells rather than of the 62,702 that the placement holds. That gives 50 clusters
+before the floors and 53 with them, and the cfg_clk pair, 1,116 spares. ``compact/spare_reach.txt`` states the
+reach: a change of ECO 2's size finds its clusters within 55.7 um of the control core's centre and 67.1 um of
+its farthest register.
+
+Supply and bumps
+~~~~~~~~~~~~~~~~
+
+The grid is 1.1's: the lower grid and RAM straps, and the M8 and M9 mesh of 2 um straps every 10.8 um. The bump
+array keeps 1.1's pitch of 43.2 um for each rail with VSS offset by half a pitch, centred on the compact L's
+bounding box: 12 columns and 8 rows of bumps at 21.6 um, 12.096 um in from the west and east edges and 6.21 um
+from the south and north. Seven rows would centre too, but put one row on the notch's floor, where three bumps
+would land on the edge. ``make compact-bumps`` writes the feed points into ``signoff/mcs_compact.bumps.toml``, 18
+bumps on each rail. The power density rises by about a quarter under the same pitch, so the drop was expected
+near 1.6%.
+
+Sign-off and views
+~~~~~~~~~~~~~~~~~~
+
+``signoff/mcs_compact.toml`` includes ``signoff/mcs_compact.limits.toml`` (the 800 MHz limits with the compact
+die area), the compact bumps, the common settings and the base grade's modes, with the 1.4 design description,
+the compact netlist, the 1.4 ``[power]`` window and a goal of at most 88.2 mW (release 1.4's 87.34 mW and 1% for
+the repairs of a new layout). It has no ``[frozen]`` table. The abstract comparison's mode for a new outline holds
+the pins to 1.1's by name, layer, edge and order, and the M9 supply shapes by width and pitch, and holds the M8
+straps and the V7 and V8 arrays to 1.1's from the DEFs. Views and own checks are those of ``mcs_lp``, with the
+floorplan check at the compact outline, leakage against release 1.4's and the notch route on the compact
+abstract.

@@ -1,9 +1,9 @@
 Release history
 ===============
 
-Antigorite-MCS keeps one outline and one pin map through every release. After release 1.0, a release changes a
-routed database by an ECO, lays the block out anew from synthesis on the 1.1 floorplan, or both, as release 1.3
-does. Each release was built from a clean checkout by ``make signoff``, which rebuilds every earlier release as
+Antigorite-MCS keeps one pin map through every release, and one outline up to release 1.4. After release 1.0, a
+release changes a routed database by an ECO, lays the block out anew from synthesis on the 1.1 floorplan, or
+both, as release 1.3 does. Release 1.5 lays release 1.4's netlist out anew on a smaller L. Each release was built from a clean checkout by ``make signoff``, which rebuilds every earlier release as
 well, and its release run on that build is recorded in the run named below.
 
 .. list-table::
@@ -15,6 +15,11 @@ well, and its release run on that build is recorded in the run named below.
      - Commit
      - Sign-off configuration
      - Release run
+   * - 1.5
+     - ``mcs_compact``, release 1.4 on the compact L
+     - see the README's status
+     - ``signoff/mcs_compact.toml``
+     - run 027
    * - 1.4
      - ``mcs_lp``, gated RAM clocks, laid out anew
      - 65c71e1
@@ -40,6 +45,22 @@ well, and its release run on that build is recorded in the run named below.
      - a2ffc22
      - ``signoff/mcs.toml``
      - run 008
+
+Release 1.5: the compact outline
+--------------------------------
+
+Release 1.5 adds ``mcs_compact``, release 1.4's function, sources, constraints and bench laid out anew on an L
+of 80% of 1.1's bounding box (42,834.4 um2). The pins keep 1.1's names, layers, edges and order, and the supply
+keeps 1.1's mesh, while the slot, the abstract and the bump file (``signoff/mcs_compact.bumps.toml``) change. A
+first run on the compact L (run 024) set the floorplan (run 025): the pairs start on the macro grid at a pitch
+that keeps every channel at 6.048 um or more, and the pin keep-out of the macros is 15.66 um. The spare set
+follows release 1.4's rule, sized on release 1.4's routed count. ``mcs_compact`` closed in one pass with
+``SIGNOFF PASS`` at 87.6 mW in the measuring phase against a goal of 88.2 mW (run 026).
+
+.. figure:: images/mcs_compact_routed.png
+   :alt: Routed layout of mcs_compact
+
+   The routed ``mcs_compact``, drawn by ``flow/picture.tcl`` at 0.409 um a pixel (``make compact-pictures``).
 
 Release 1.4: gated RAM clocks
 -----------------------------

@@ -230,8 +230,38 @@ page give the paths, causes and fixes.
      - 0
      - 70,633
      - 10,359
+   * - 024
+     - fb8f254, 1.4 netlist on the compact L, no spares
+     - global route of the placement
+     - -3.3
+     - -6.5
+     - not run
+     - 0 (34 after the first round)
+     - not run
+     - 62,858
+     - 9,478
+   * - 025
+     - e1462fa, compact floorplan, no spares
+     - global route of the placement
+     - +20.2
+     - 0
+     - not run
+     - 0 (35 after the first round)
+     - not run
+     - 62,702
+     - 9,460
+   * - 026
+     - 46a4748, ``mcs_compact``, compact L with spares
+     - GDS, ECO, views, sign-off pass with record
+     - +70.1
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 69,467
+     - 10,276
 
-Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022 and 023 give sign-off's own figures on the extracted layout. Rows 013 to 016
+Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023 and 026 give sign-off's own figures on the extracted layout. Rows 013 to 016
 are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
@@ -270,3 +300,6 @@ Records
    021_model_check
    022_lp_closure
    023_release_1_4
+   024_compact_first_run
+   025_compact_floorplan
+   026_compact_closure

@@ -31,6 +31,22 @@ mcs_900,setup_slack_ns,0.039193
 mcs_900,synth_cells,59537
 mcs_900,timed_endpoints,63891
 mcs_900,wire_length_um,540809
+mcs_compact,bench_cycles,5392
+mcs_compact,bench_match_interval_cycles,8
+mcs_compact,bench_match_latency_cycles,8
+mcs_compact,cell_area_um2,10276.3
+mcs_compact,core_area_um2,39233.5
+mcs_compact,die_area_um2,42834.4
+mcs_compact,excepted_endpoints,316
+mcs_compact,exceptions,5
+mcs_compact,hold_slack_ns,0.014125
+mcs_compact,max_delays_ns,1.25
+mcs_compact,period_ns,1.25
+mcs_compact,power_mw,87.6002
+mcs_compact,setup_slack_ns,0.070056
+mcs_compact,synth_cells,57768
+mcs_compact,timed_endpoints,64355
+mcs_compact,wire_length_um,532002
 mcs_eco1,bench_cycles,5392
 mcs_eco1,bench_match_interval_cycles,8
 mcs_eco1,bench_match_latency_cycles,8
