@@ -17,7 +17,7 @@ well, and its release run on that build is recorded in the run named below.
      - Release run
    * - 1.5
      - ``mcs_compact``, release 1.4 on the compact L
-     - see the README's status
+     - 482af8a
      - ``signoff/mcs_compact.toml``
      - run 027
    * - 1.4
@@ -55,7 +55,10 @@ keeps 1.1's mesh, while the slot, the abstract and the bump file (``signoff/mcs_
 first run on the compact L (run 024) set the floorplan (run 025): the pairs start on the macro grid at a pitch
 that keeps every channel at 6.048 um or more, and the pin keep-out of the macros is 15.66 um. The spare set
 follows release 1.4's rule, sized on release 1.4's routed count. ``mcs_compact`` closed in one pass with
-``SIGNOFF PASS`` at 87.6 mW in the measuring phase against a goal of 88.2 mW (run 026).
+``SIGNOFF PASS`` at 87.6 mW in the measuring phase against a goal of 88.2 mW (run 026). From a clean checkout of
+commit 482af8a, one ``make signoff`` rebuilt releases 1.0 to 1.4 byte for byte, laid out ``mcs_compact``, passed
+every own check and gave ``SIGNOFF PASS`` on all seven configurations, and the release run of
+``signoff/mcs_compact.toml`` passed with the lock and record (run 027).
 
 .. figure:: images/mcs_compact_routed.png
    :alt: Routed layout of mcs_compact
@@ -315,6 +318,14 @@ Open items
 
 None of these is judged by the sign-off command.
 
+- Release 1.5 takes 87.60 mW in the measuring phase against release 1.4's 87.34 mW, within its goal of 88.2 mW.
+  The smaller L did not shorten the wires (532,002 um against 525,645 um), since the cells spread to the same
+  placement density, and the clock tree took 0.22 mW more at a skew of 33 ps against 24 ps (run 026).
+- The plan's estimate of routing demand on the compact L assumed wire length a tenth shorter. Demand per track on
+  M2 to M4 rose by 33% against release 1.4 in place of 23%, and the route still ended without overflow (runs 024
+  to 026). The region figures count each guide box at its full length, so only their ratios are read.
+- The picture and map of the compact L's first run (run 024) were drawn from that run's layout at commit
+  fb8f254, and no later commit rebuilds them, since the floorplan changed after it.
 - The timing views match the flat block within 2 ps at every port group of every layout since run 021. What is
   left, 1.0 to 1.6 ps on the ``core_clk`` outputs, is the clock port's 81 um wire to the root buffer, which a
   Liberty pin carries only as a lumped load, so a longer wire there would bring the miss back.

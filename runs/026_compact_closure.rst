@@ -130,9 +130,9 @@ Sign-off
    * - die area
      - 53,617.5 um2
      - 42,834.4 um2
-   * - utilization of the L's core, floorplan and routed (floorplan check)
-     - 46.0%, 49.6%
-     - 58.3%, 62.6%
+   * - utilization of the L's core at the floorplan, placed and routed
+     - 46.0%, 47.4%, 49.6%
+     - 58.3%, 60.2%, 62.6%
    * - setup at SS, TT, FF (func)
      - +70.7, +336.0, +438.9 ps
      - +70.1, +367.7, +455.9 ps
@@ -157,6 +157,10 @@ Sign-off
    * - ``core_clk`` skew, clock-pin slew at TT
      - 24.4 ps, 33.3 ps
      - 33.1 ps, 32.9 ps
+
+The floorplan and routed figures are the floorplan check's, the placed ones the placement's area report, each
+over the L's core with taps and macros. Sign-off's own utilization, over the core's bounding box, is 45.5%
+against 36.2%.
 
 Power at TT in the measuring phase, in mW:
 

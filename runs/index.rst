@@ -260,8 +260,18 @@ page give the paths, causes and fixes.
      - 0
      - 69,467
      - 10,276
+   * - 027
+     - 482af8a, release 1.5, clean build, ``mcs_compact``
+     - GDS, ECO, views, sign-off and release pass
+     - +70.1
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 69,467
+     - 10,276
 
-Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023 and 026 give sign-off's own figures on the extracted layout. Rows 013 to 016
+Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026 and 027 give sign-off's own figures on the extracted layout. Rows 013 to 016
 are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
@@ -303,3 +313,4 @@ Records
    024_compact_first_run
    025_compact_floorplan
    026_compact_closure
+   027_release_1_5

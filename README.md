@@ -14,7 +14,8 @@ area. The [release history](doc/release_history.rst) describes every release wit
 ## Targets
 
 Figures are sign-off's own unless the row names a project script. Those of release 1.5 (`mcs_compact`) come
-from its recording run on the working build (run 026), those of release 1.4 (`mcs_lp`) from its release run
+from its release run (run 027), which gave the figures of its recording run on the working build (run 026),
+those of release 1.4 (`mcs_lp`) from its release run
 (run 023), and those of the 900 MHz grade from run 016, else from run 015. Power is sign-off's at TT on the
 locked workload: 1.5 and 1.4 in the workload's measuring phase, which is their target, the grade over the whole
 run. Utilization is the floorplan check's, over the L's core, at the floorplan and on the routed layout.
@@ -43,9 +44,13 @@ run. Utilization is the floorplan check's, over the L's core, at the floorplan a
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
-**Status: release 1.5 signed off on the working build; its release run from a clean checkout is open.**
-`mcs_compact` gave `SIGNOFF PASS` with its record (run 026), and every own check of it passed. Release 1.4 is
-commit 65c71e1, signed off in run 023. Figures that rest on the RAMs' typical-only models are estimates.
+**Status: release 1.5, signed off.** Release 1.5 is commit 482af8a. It adds `mcs_compact`, release 1.4's
+function laid out anew on an L of 80% of 1.1's area. From a clean checkout of that commit, one `make signoff`
+rebuilt releases 1.0 (its DEF matches the 1.0 checksum) to 1.4 byte for byte, laid out `mcs_compact` as in run
+026, ran every own check with no failure, gave `SIGNOFF PASS` on all seven configurations
+(`signoff/mcs_compact.toml` and `signoff/mcs.toml` 29 passed, the other five 30), and exited 0 (run 027). The
+release run of `signoff/mcs_compact.toml` on the same build passed with the lock and record. Later commits change
+documents only. Figures that rest on the RAMs' typical-only models are estimates.
 
 ## Open items
 
