@@ -34,7 +34,9 @@ def simulate(design, work, probe, models):
     workload = [word for word in bench["plusargs"] if "workload" in word]
     if len(workload) != 1:
         fail(f"the design description has {len(workload)} workload runs, not one")
-    command = template.format(top=bench["top"], files=file_list) + " " + workload[0]
+    # the bench's core_clk period is the design description's, as sign-off's bench runs give it
+    period = description["clocks"][0]["period_ns"]
+    command = template.format(top=bench["top"], files=file_list) + " " + workload[0] + f" +period_ns={period}"
     try:
         run = subprocess.run(shlex.split(command), cwd=ROOT, capture_output=True, text=True, timeout=600)
     except FileNotFoundError:
