@@ -442,3 +442,5 @@ include spare/layout.mk
 include lp/lp.mk
 include lp/scope.mk
 include compact/compact.mk
+include compact900/compact900.mk
+include compact900/bench.mk

@@ -1,0 +1,135 @@
+# release 1.6: release 1.4's function at 900 MHz on the compact L, in build folders of its own; the sources are
+# a copy of the 1.4 sources with the grade's bench patch, the layout follows mcs_compact under the grade's
+# constraints
+C9_DIR := build/compact900
+C9_SRC := $(C9_DIR)/src
+C9_PATCHES := $(wildcard compact900/model.patch) compact900/tb.patch
+C9_DESIGN := compact900/design.json
+C9_CONFIG := signoff/mcs_compact_900.toml
+
+$(C9_SRC)/applied: $(LP_SRC)/applied $(C9_PATCHES)
+	rm -rf $(C9_SRC)
+	mkdir -p $(C9_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb $(C9_SRC)/
+	for patch in $(C9_PATCHES); do patch -s -p1 -d $(C9_SRC) < $$patch || exit 1; done
+	touch $@
+compact900-src: $(C9_SRC)/applied
+.PHONY: compact900-src
+
+# the routed mcs_compact database timed at the grade's clock and constraints, before any layout work of the
+# grade: setup endpoints below zero by path class
+C9_WORKLIST := $(C9_DIR)/worklist
+compact900-worklist: $(COMPACT_LAYOUT)/$(COMPACT_STAGE).odb flow/worklist.tcl scripts/worklist.py
+	mkdir -p $(C9_WORKLIST)
+	GRADE_SETTINGS=$(COMPACT_SETTINGS) INPUT_DB=$(COMPACT_LAYOUT)/$(COMPACT_STAGE).odb \
+	    SPEF_FILE=$(COMPACT_LAYOUT)/$(COMPACT_STAGE)_slow.spef SDC_FILE=constraints/mcs_900_func.sdc TIMING_CORNERS=slow \
+	    OUTPUT_JSON=$(C9_WORKLIST)/setup.json OUTPUT_REPORT=$(C9_WORKLIST)/summary.txt \
+	    $(RUN_LAYOUT) -log $(C9_WORKLIST)/worklist.log flow/worklist.tcl > /dev/null
+	python3 scripts/worklist.py $(C9_WORKLIST)/setup.json --output $(C9_WORKLIST)/worklist.txt
+	cat $(C9_WORKLIST)/summary.txt $(C9_WORKLIST)/worklist.txt
+.PHONY: compact900-worklist
+
+# the layout without spares, from whose placement the spare sites come, and the layout with spares and RAM
+# gates, as mcs_compact's under the grade's constraints and settings
+C9_SETTINGS := flow/settings_compact_900.tcl
+C9_LAYOUT := build/mcs_compact_900
+C9_BARE := build/mcs_compact_900_bare
+C9_STAGE := 7_eco
+C9_SPARE_SITES := compact900/spare_clusters.txt
+c9_make = $(MAKE) --no-print-directory BUILD_DIR=$(1) REPORTS_DIR=$(1)/reports LOGS_DIR=$(1)/logs \
+    VIEWS_DIR=$(1)/views OWN_DIR=$(1)/own RTL_FILES='$(LP_RTL_FILES)' GRADE_SETTINGS=$(C9_SETTINGS) \
+    GRADE_SETTINGS_SOURCES='$(COMPACT_SETTINGS) flow/settings_lp.tcl' SDC_FILE=constraints/mcs_900_func.sdc \
+    FLOW_SDC_FILE=constraints/mcs_900_flow.sdc VIEWS_SDC_FILE=constraints/mcs_900_views.sdc \
+    RELEASE_STAGE=$(C9_STAGE) RELEASE_DESIGN=$(C9_DESIGN) RELEASE_CONFIG=$(C9_CONFIG) MODEL_CORE_PERIOD=1111 \
+    NOTCH_DIR=$(1)/notch_route MODEL_CHECK_DIR=$(1)/model_check LEAKAGE_DIR=$(1)/reports
+C9_BARE_MAKE = $(call c9_make,$(C9_BARE)) PLACE_INPUT_STAGE=2_7_ram_gates RAM_GATES_INPUT_STAGE=2_5_pins
+C9_MAKE = $(call c9_make,$(C9_LAYOUT)) SPARE_SITES=$(C9_SPARE_SITES) PLACE_INPUT_STAGE=2_7_ram_gates \
+    OUTLINE_SETTINGS='flow/settings.tcl $(COMPACT_SETTINGS)'
+
+compact900-bare-place: $(LP_SRC)/applied
+	$(C9_BARE_MAKE) place
+.PHONY: compact900-bare-place
+
+# cluster sites with 1.4's floors from the grade's placement without spares; compact900/spare_clusters.txt and
+# compact900/spare_reach.txt are committed from this rule, which must give the committed sites again
+compact900-spare-sites: $(LP_SRC)/applied flow/spare_sites.tcl flow/spare_settings.tcl
+	$(C9_BARE_MAKE) place
+	mkdir -p build/compact900_spare_sites
+	GRADE_SETTINGS=$(C9_SETTINGS) INPUT_DB=$(C9_BARE)/3_2_detail.odb OUTPUT_SITES=build/compact900_spare_sites/clusters.txt \
+	    OUTPUT_REACH=compact900/spare_reach.txt TIMING_CORNERS=slow \
+	    $(RUN_LAYOUT) -log build/compact900_spare_sites/spare_sites.log flow/spare_sites.tcl > /dev/null
+	diff build/compact900_spare_sites/clusters.txt $(C9_SPARE_SITES)
+.PHONY: compact900-spare-sites
+
+compact900-synth: $(LP_SRC)/applied
+	$(C9_MAKE) synth
+compact900-place: $(LP_SRC)/applied
+	$(C9_MAKE) place
+compact900-cts: $(LP_SRC)/applied
+	$(C9_MAKE) cts
+compact900-route: $(LP_SRC)/applied
+	$(C9_MAKE) route
+compact900-layout: $(LP_SRC)/applied
+	$(C9_MAKE) $(C9_LAYOUT)/$(C9_STAGE).odb $(C9_LAYOUT)/$(C9_STAGE).gds eco-reports
+.PHONY: compact900-synth compact900-place compact900-cts compact900-route compact900-layout
+
+# the windows of the power basis: the workload's measuring phase on the released 1.1 layout's bench at 1.25 ns
+# and on the 1.2 grade's bench at 1.111 ns, which the two window configurations must judge
+compact900-power-basis-window: $(ECO_SRC)/applied $(GRADE_SRC)/applied tests/power_window.sv scripts/power_window.py
+	python3 scripts/power_window.py --design eco/design.json --probe tests/power_window.sv \
+	    $(foreach model,$(POWER_WINDOW_MODELS),--model $(model)) --work build/power_basis/eco1 \
+	    --output build/power_basis/eco1.txt --config signoff/mcs_eco1_window.toml
+	python3 scripts/power_window.py --design $(GRADE_DESIGN) --probe tests/power_window.sv \
+	    $(foreach model,$(POWER_WINDOW_MODELS),--model $(model)) --work build/power_basis/grade900 \
+	    --output build/power_basis/grade900.txt --config signoff/mcs_900_window.toml
+.PHONY: compact900-power-basis-window
+
+# the three hazards of the RAM gates on the placed and the routed layout at the grade's clock, each corner in a
+# session of its own
+C9_RAM_TIMING := $(C9_LAYOUT)/ram_timing
+define c9_ram_timing
+$(C9_RAM_TIMING)/$(1)_$(2).txt: $(C9_LAYOUT)/$(1).odb flow/ram_timing.tcl $(FLOW_COMMON) flow/settings_lp.tcl $(COMPACT_SETTINGS) \
+        $(C9_SETTINGS) $(CONSTRAINTS) $(3)
+	mkdir -p $(C9_RAM_TIMING)
+	GRADE_SETTINGS=$(C9_SETTINGS) INPUT_DB=$(C9_LAYOUT)/$(1).odb SPEF_FILE=$(3) SDC_FILE=constraints/mcs_900_func.sdc \
+	    TIMING_CORNERS=$(2) OUTPUT_REPORT=$$@ $(RUN_LAYOUT) -log $(C9_RAM_TIMING)/$(1)_$(2).log flow/ram_timing.tcl > /dev/null
+endef
+$(foreach corner,$(REPAIR_CORNERS),$(eval $(call c9_ram_timing,3_2_detail,$(corner),))\
+    $(eval $(call c9_ram_timing,$(C9_STAGE),$(corner),$(C9_LAYOUT)/$(C9_STAGE)_$(corner).spef)))
+compact900-ram-timing: $(foreach stage,3_2_detail $(C9_STAGE),$(foreach corner,$(REPAIR_CORNERS),$(C9_RAM_TIMING)/$(stage)_$(corner).txt))
+	for file in $^; do echo "$$file"; cat $$file; done
+.PHONY: compact900-ram-timing
+
+# views and own checks as those of mcs_compact, with the abstract compared exactly with mcs_compact's and the
+# leakage against release 1.5's
+compact900-views: $(LP_SRC)/applied
+	$(C9_MAKE) views $(C9_LAYOUT)/$(C9_STAGE).png
+compact900-own-checks: compact900-spare-sites compact900-layout-checks compact900-abstract-compare \
+    compact900-leakage-table compact900-spare-report compact900-ram-timing
+compact900-layout-checks: $(C9_SRC)/applied
+	$(C9_MAKE) $(LAYOUT_OWN_CHECKS)
+compact900-abstract-compare: $(LP_SRC)/applied
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/views/$(DESIGN_TOP).lef
+	$(C9_MAKE) $(C9_LAYOUT)/views/$(DESIGN_TOP).lef
+	python3 scripts/abstract_compare.py $(COMPACT_LAYOUT)/views/$(DESIGN_TOP).lef $(C9_LAYOUT)/views/$(DESIGN_TOP).lef
+compact900-leakage-table: $(LP_SRC)/applied
+	$(COMPACT_MAKE) leakage
+	$(C9_MAKE) leakage
+	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_compact/$(corner)=$(COMPACT_LAYOUT)/reports/leakage_$(corner).txt) \
+	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_compact_900/$(corner)=$(C9_LAYOUT)/reports/leakage_$(corner).txt)
+compact900-spare-report: $(LP_SRC)/applied
+	$(C9_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused
+compact900-spare-report-placed: $(LP_SRC)/applied
+	$(C9_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused FINAL_STAGE=3_2_detail
+.PHONY: compact900-views compact900-own-checks compact900-layout-checks compact900-abstract-compare \
+    compact900-leakage-table compact900-spare-report compact900-spare-report-placed
+
+# each RAM's clock-pin power from sign-off's power by instance against its accesses in the grade's window; the
+# run of mcs_compact_900 must have been made first, and a copy with one gate's RAM held open must fail
+C9_POWER_DIR := $(C9_LAYOUT)/ram_power
+C9_SIGNOFF_INSTANCES := build/signoff/mcs_compact_900/power/instances.tsv
+compact900-ram-power: compact900/power_window.txt scripts/ram_clock_power.py
+	mkdir -p $(C9_POWER_DIR)
+	python3 scripts/ram_clock_power.py $(C9_SIGNOFF_INSTANCES) --window compact900/power_window.txt --gated \
+	    > $(C9_POWER_DIR)/table.txt; status=$$?; cat $(C9_POWER_DIR)/table.txt; exit $$status
+.PHONY: compact900-ram-power
