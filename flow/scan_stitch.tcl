@@ -35,7 +35,7 @@ proc scan_on_enable {net} {
       return 0
     }
     set master_name [[[$driver getInst] getMaster] getName]
-    if {[regexp {^INV} $master_name]} {
+    if {[regexp {^(CKINVDC|INV)} $master_name]} {
       set inverted [expr {1 - $inverted}]
     } elseif {![regexp {^(BUF|HB)} $master_name]} {
       return 0
