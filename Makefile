@@ -325,6 +325,24 @@ clock-reports: $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco1-reports,$(if $(filter
 release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb
 	sha256sum -c runs/release_1_0.sha256
 
+# every released DEF rebuilds bit for bit: 1.0, 1.1, the 1.2 grade, the base layers and ECO 2 of 1.3, 1.4 and
+# 1.5, as run 027 rebuilt them from a clean checkout
+RELEASED_DEFS := runs/released_defs.sha256
+released-defs:
+	sha256sum -c $(RELEASED_DEFS)
+
+# a copy of the 1.5 DEF with one cell moved by a site must fail the check, and only that DEF
+RELEASED_DEFS_BAD := build/released_defs_bad
+released-defs-bad: build/mcs_compact/7_eco.def
+	mkdir -p $(RELEASED_DEFS_BAD)
+	perl -pe 'if (!$$moved && s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' $< \
+	    > $(RELEASED_DEFS_BAD)/7_eco.def
+	sed 's#  $<$$#  $(RELEASED_DEFS_BAD)/7_eco.def#' $(RELEASED_DEFS) > $(RELEASED_DEFS_BAD)/released_defs.sha256
+	sha256sum -c $(RELEASED_DEFS_BAD)/released_defs.sha256 > $(RELEASED_DEFS_BAD)/check.txt 2>&1; status=$$?; \
+	    cat $(RELEASED_DEFS_BAD)/check.txt; [ $$status -eq 1 ] && [ $$(grep -c ': FAILED$$' $(RELEASED_DEFS_BAD)/check.txt) -eq 1 ] && \
+	    grep -q '^$(RELEASED_DEFS_BAD)/7_eco.def: FAILED$$' $(RELEASED_DEFS_BAD)/check.txt
+.PHONY: released-defs released-defs-bad
+
 own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound eco1-equiv clock-reports \
     leakage release-1.0-rebuilt
 
