@@ -89,7 +89,7 @@ C9_POWER_WINDOW_DIR := $(C9_DIR)/power_window
 compact900-power-window: $(C9_SRC)/applied tests/power_window.sv scripts/power_window.py
 	python3 scripts/power_window.py --design $(C9_DESIGN) --probe tests/power_window.sv \
 	    $(foreach model,$(POWER_WINDOW_MODELS),--model $(model)) --work $(C9_POWER_WINDOW_DIR) \
-	    --output $(C9_DIR)/power_window.txt --config $(C9_CONFIG)
+	    --output $(C9_DIR)/power_window.txt --config $(C9_CONFIG) --rule "make compact900-power-window"
 	diff $(C9_DIR)/power_window.txt compact900/power_window.txt
 
 # a configuration whose window starts a cycle late must fail the window's check
