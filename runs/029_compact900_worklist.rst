@@ -85,3 +85,87 @@ Levers planned, in the order of the plan:
 - Clock. Only if the Vt pass leaves one-sided paths. The RAM gates' enables must not see an earlier gate clock.
 - Placement. The queue-state and drop FIFO registers beside their RAM pairs, if the placed report shows them
   far apart.
+
+Wire and skew of 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+On the compact L the routed wire rose by 1.2% (532,002 against 525,645 um) where a tenth less was expected, and
+sign-off's ``core_clk`` skew rose from 24 to 33 ps (run 026). ``make compact-wire-classes`` sorts every routed
+net of both DEFs into classes by name and connectivity. Its sums equal the router's totals within 1 um on each
+layer, and it fails on a DEF without a ``NETS`` section (``make compact-wire-classes-bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 15 15
+
+   * - Net class
+     - 1.4 (um)
+     - 1.5 (um)
+     - Change
+     - Share of the rise
+   * - Queue manager and request
+     - 209,125
+     - 221,843
+     - +6.1%
+     - +200%
+   * - Drop FIFO
+     - 17,113
+     - 20,542
+     - +20.0%
+     - +54%
+   * - Scan chain
+     - 21,335
+     - 23,083
+     - +8.2%
+     - +28%
+   * - RAM read data
+     - 18,853
+     - 14,786
+     - -21.6%
+     - -64%
+   * - Port nets
+     - 17,761
+     - 15,677
+     - -11.7%
+     - -33%
+   * - RAM inputs
+     - 8,919
+     - 7,038
+     - -21.1%
+     - -30%
+   * - Grant matrix
+     - 149,709
+     - 147,989
+     - -1.1%
+     - -27%
+   * - ``core_clk`` tree
+     - 28,309
+     - 27,496
+     - -2.9%
+     - -13%
+   * - All nets
+     - 525,645
+     - 532,002
+     - +1.2%
+     - +100%
+
+The nets bound to the outline shrank as expected: the RAM data by a fifth and the port nets by 12%. The logic of
+each input grew instead. The queue managers carry twice the whole rise and the drop FIFOs half of it, more than
+half of that in inputs 13 and 14 of the southeast arm. Placed wire rose by 1.5% as routed wire did, so the cause
+is the placement. In 1.4 about a third of the free core held no cells, while on the compact L the cells at 60.2%
+placed fill the core to both arms' ends against the placement density of 0.62, and each input's logic lies
+farther from its RAM pair. That last point rests on the placement pictures and was not tested by a re-placement.
+
+``make compact-clock-latency`` times both trees at SS with their SS parasitics. The spread at the register clock
+pins is 22.4 ps in 1.4 and 32.6 ps in 1.5. The earliest sinks of 1.5 are input 2's drop FIFO and queue state in
+the northwest arm (242.4 ps), the latest input 15's queue state at the east end of the southeast arm
+(274.9 ps). The ``core_clk`` pin stands at the same place relative to the notch in both, but the southeast arm
+now holds registers to its east end, 224 um from the pin against 213 um. The tree builder drove three top
+branches from a root buffer 64 um inside the block, against 1.4's one buffer at the elbow feeding two matched
+halves, so the level-4 arrivals already differed by 24.4 ps (5.6 ps in 1.4). It met its own limit of 40 ps
+(``clock_max_skew``) with 34.8 ps and stopped there. Clock wire fell by 2.9%, so the skew comes from the tree's
+shape, not its length. Why the builder chose three top branches is not in its log.
+
+For the grade both bear on the same paths: the queue state and the drop FIFOs lead the worklist, and the skew
+falls across them. The grade's first pass rebuilt the tree under the same limit and came out at 24.3 ps
+(run 030), so no clock lever was taken.
