@@ -485,6 +485,53 @@ spare set.
      - The floorplan check on the compact layout and its failure on the floorplan with the notch filled in
        (``make compact-floorplan-bad``), and the notch route on the compact abstract (run 026).
 
+The 900 MHz grade on the compact L
+----------------------------------
+
+The seventh review worked the grade of release 1.6 (plan, Release 1.6: the 900 MHz grade on the compact L)
+through its timing budget, the RAM gate hazards at the faster clock, the power goal, static drop, utilization,
+the Vt floor, the spare set, the 1.2 grade's constraints on the 1.4 netlist, and the release run's time and
+memory, against the locked limits of the grade beside those of the 900 MHz grade and the compact outline, and
+the run records of the 1.2 grade and of releases 1.4 and 1.5. It found no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The plan put the critical grant path in the region whose demand per track rose most on the compact L,
+       while the matching core rose least, the worst placed paths of 1.5 were the drop FIFO of input 14, and
+       the 1.2 grade's worst class was the RAM address. A placement lever aimed at the matching core works
+       where there is most headroom.
+     - minor
+     - The region claim is dropped, and the worklist's path classes set the order of the levers.
+     - The worklist on release 1.5's routed database at 1.111 ns by path class (``make compact900-worklist``,
+       run 029). The queue state was worst (-84.6 ps), then the control core, the RAM address, the grant
+       matrix and the drop FIFO, all on logic depth in RVT, and the first lever closed every class (run 030).
+   * - K2
+     - The plan gave the deficit as 69 ps from sign-off's +70.1 ps, while the worklist and the hazard tables
+       are the flow's, which read +54.4 ps on the same layout.
+     - minor
+     - Both figures are stated. The worklist and the levers are judged in the flow's figures, the closure in
+       sign-off's.
+     - The worklist's record with both timers' figures on release 1.5 (run 029): -84.6 ps in the flow, against
+       the -85 ps expected.
+   * - K3
+     - The power goal allowed 1% for the repairs of a faster layout, citing whole-run figures of ungated
+       layouts in which the standard cells take about 11 of 134 mW, so the cited figure cannot show what the
+       repairs cost.
+     - minor
+     - The allowance is measured on the released 1.1 and 1.2 layouts in the window before the grade is laid
+       out, and the goal is 98.23 mW plus that difference, at least 99.2 mW.
+     - Sign-off's power runs on both layouts (``signoff/mcs_eco1_window.toml``, ``signoff/mcs_900_window.toml``,
+       run 028): the allowance is -0.33 mW, so the goal is 99.2 mW, and sign-off's ``power_mw`` goal on the
+       grade (run 030).
+
 Not reviewed
 ------------
 

@@ -407,6 +407,38 @@ the 320 notch pins routes clean to them through the compact abstract (``make com
 block takes 87.6 mW at TT in the measuring phase of the workload, against release 1.4's 87.3 mW, and its static
 drop there is 1.29% on VDD and 1.10% on VSS with the compact bumps.
 
+Release 1.6: the 900 MHz grade on the compact L
+-----------------------------------------------
+
+``mcs_compact_900`` is release 1.5 at 900 MHz and drops into the compact slot in place of ``mcs_compact``.
+Software sees release 1.4's function and ``REVISION`` 0x01. The die polygon, the 982 signal pins in name, shape,
+layer and order, the abstract LEF, the M8 and M9 mesh, the V7 and V8 arrays and the bumps
+(``signoff/mcs_compact.bumps.toml``) are those of ``mcs_compact``. Sign-off's ``[frozen]`` table holds them to the
+routed ``mcs_compact``, and the abstract comparison finds both abstracts equal (``make compact900-own-checks``).
+The parent times ``core_clk`` at 1.111 ns with the 1.2 grade's port and reset budgets, in picoseconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - ``core_clk``
+     - 1.25 ns
+     - 1.111 ns, ``cfg_clk`` and shift as in 1.5
+   * - Views
+     - ``build/mcs_compact/views/``
+     - ``build/mcs_compact_900/views/`` (``make compact900-layout compact900-views``), from
+       ``constraints/mcs_900_views.sdc``
+   * - Power in the measuring phase, TT
+     - 87.6 mW
+     - 98.7 mW, at most 99.2 mW
+   * - Static drop in the measuring phase
+     - 1.29% VDD, 1.10% VSS
+     - 1.46% VDD, 1.23% VSS
+
+
 Drop counters
 -------------
 

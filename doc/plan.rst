@@ -966,3 +966,92 @@ the pins to 1.1's by name, layer, edge and order, and the M9 supply shapes by wi
 straps and the V7 and V8 arrays to 1.1's from the DEFs. Views and own checks are those of ``mcs_lp``, with the
 floorplan check at the compact outline, leakage against release 1.4's and the notch route on the compact
 abstract.
+
+Release 1.6: the 900 MHz grade on the compact L
+-----------------------------------------------
+
+The chip's next revision places each pipe's scheduler in the compact slot, and its faster product needs a
+900 MHz scheduler there. Release 1.6 (``mcs_compact_900``) is release 1.5 at 900 MHz: release 1.4's function
+laid out anew on the compact L under the 1.2 grade's constraints. Releases 1.0 to 1.5, the 1.2 grade among
+them, stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Layout
+     - Content
+     - Sign-off configuration and start
+   * - ``mcs_compact_900``
+     - the 1.4 copy's netlist at 1.111 ns on 1.5's floorplan, with its own spare sites and the 20 RAM gates
+       (``flow/settings_compact_900.tcl``, ``compact900/compact900.mk``)
+     - ``signoff/mcs_compact_900.toml``, the locked compact 900 MHz limits, the compact bumps, the grade's window
+       and power goal, frozen against the routed ``mcs_compact``
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function is release 1.4's exactly, so ``REVISION`` stays 0x01. The RTL is the 1.4 copy, and a change to it
+is the last lever, taken only as a patch of its own with its path report. The die polygon, pins, abstract,
+M8 and M9 mesh, V7 and V8 arrays, bumps and macro placement are 1.5's, and the ``[frozen]`` table holds the
+ports, pins, pin order, outline and the layers V7 to M9 to the routed ``mcs_compact``. The RAM gates, the 17
+chains and the spare-set rule of 1.5 stay: the sites come from the grade's own placement without spares
+(``make compact900-spare-sites``), sized on 1.4's routed count of 70,633 cells.
+
+``core_clk`` runs at 1.111 ns with 25 ps of setup and 8 ps of hold uncertainty, and the port and reset budgets
+keep their picoseconds, as in ``constraints/mcs_900_*.sdc`` of the 1.2 grade, which name only registers and
+ports and apply to the 1.4 netlist unchanged. Shift keeps the base grade's constraints. The locked limits
+``signoff/mcs_compact_900.limits.toml`` are the 900 MHz limits with the compact die goal, and count 3.375 and
+4.5 mW per macro for static drop.
+
+The design description ``compact900/design.json`` is 1.4's with ``core_clk`` at 1.111 ns. The bench patch
+``compact900/tb.patch`` scales each watchdog from cycles of the 1.25 ns clock to the same time at the run's
+period, by the rule of the 1.2 grade's patch, and changes no check or stimulus. The model's counter-read window
+of 26 cycles is not scaled. A read clears its counter at one ``core_clk`` edge, and the checker keeps a copy for
+each edge at which the crossing may take it, so the window does not follow from the clock ratio (run 030).
+
+Power goal
+~~~~~~~~~~
+
+Release 1.5 takes 87.60 mW in its window (run 026), 2.59 mW of it leakage and 76.59 mW the macros. The dynamic
+85.01 mW scaled by 900/800 gives 95.64 mW, and 98.23 mW with the leakage. A faster layout adds LVT cells, larger
+drivers and hold buffers, so the allowance for them is what they cost the 1.2 grade: its standard-cell power in
+its window at 1.111 ns less 9/8 of release 1.1's at 1.25 ns, both measured by sign-off's power run on the
+released layouts before any power figure of the new grade was read (run 028).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Standard cells in the window (all but the macro class)
+     - 1.1, 1.25 ns
+     - 1.2 grade, 1.111 ns
+   * - Measured
+     - 11.154 mW
+     - 12.216 mW
+   * - 9/8 of 1.1's
+     -
+     - 12.548 mW
+
+The allowance is 12.216 - 12.548 = -0.33 mW, since the 1.2 grade's recovery to RVT on the global routes more
+than paid for its repairs. 98.23 - 0.33 = 97.90 mW lies below the floor of 1% above the scaled figure, so the
+goal on ``power_mw`` is 99.2 mW. The window is the workload's measuring phase at the grade's period, the same
+1,168 cycles, from 2,265.144 to 3,563.960 ns (``make compact900-power-window``).
+
+Budget and levers
+~~~~~~~~~~~~~~~~~
+
+The grade takes 139 ps from every ``core_clk`` path. Sign-off read +70.1 ps on release 1.5 and the flow +54.4
+ps, so the flow's worklist was expected near -85 ps. It read -84.6 ps, with 678 failing endpoints, all on logic
+depth in RVT (run 029). The levers are judged in the flow's figures and the closure in sign-off's, in the order
+that costs least:
+
+1. Vt: synthesis and every repair map to RVT and LVT at 1.111 ns, and on the global routes all slack above the
+   routed margin goes back to RVT and smaller cells (``recover_power_percent`` 100), as in the 1.2 grade.
+2. Clock: tighter balance, and skew only where a report shows one-sided paths. A RAM gate's clock must not come
+   earlier, since its enable had +146.8 ps at 1.25 ns and so +7.8 ps at the grade's clock.
+3. Placement: the registers of the worst classes beside their RAMs, and the high-fanout nets of the drop FIFOs
+   buffered by what the placed report shows.
+4. RTL, as above.
+
+The first lever closed the flow's timing (run 030), so the others were not taken.

@@ -270,9 +270,39 @@ page give the paths, causes and fixes.
      - 0
      - 69,467
      - 10,276
+   * - 028
+     - 2e7a937, released 1.1 and 1.2 layouts, power in the window
+     - sign-off's power run only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - 029
+     - fa966ba, routed ``mcs_compact`` at 1.111 ns
+     - flow timing of the routed database
+     - -84.6
+     - -11,019
+     - +39.9 (SS)
+     - 0
+     - not run
+     - 69,467
+     - 10,276
+   * - 030
+     - b49d11f, ``mcs_compact_900``
+     - GDS, ECO, views, sign-off pass with record
+     - +36.2
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 72,500
+     - 10,597
 
-Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026 and 027 give sign-off's own figures on the extracted layout. Rows 013 to 016
-are at the 900 MHz grade's ``core_clk`` of 1.111 ns, and rows 013 and 014 give the flow's own timing of the
+Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026, 027 and 030 give sign-off's own figures on the extracted layout. Rows 013 to 016
+and 029 and 030 are at the 900 MHz grades' ``core_clk`` of 1.111 ns, and rows 013, 014 and 029 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
 
@@ -314,3 +344,6 @@ Records
    025_compact_floorplan
    026_compact_closure
    027_release_1_5
+   028_compact900_power_basis
+   029_compact900_worklist
+   030_compact900_closure

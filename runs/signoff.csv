@@ -47,6 +47,22 @@ mcs_compact,setup_slack_ns,0.070056
 mcs_compact,synth_cells,57768
 mcs_compact,timed_endpoints,64355
 mcs_compact,wire_length_um,532002
+mcs_compact_900,bench_cycles,5633
+mcs_compact_900,bench_match_interval_cycles,8
+mcs_compact_900,bench_match_latency_cycles,8
+mcs_compact_900,cell_area_um2,10596.7
+mcs_compact_900,core_area_um2,39233.5
+mcs_compact_900,die_area_um2,42834.4
+mcs_compact_900,excepted_endpoints,316
+mcs_compact_900,exceptions,9
+mcs_compact_900,hold_slack_ns,0.014386
+mcs_compact_900,max_delays_ns,2.361
+mcs_compact_900,period_ns,1.111
+mcs_compact_900,power_mw,98.7374
+mcs_compact_900,setup_slack_ns,0.03624
+mcs_compact_900,synth_cells,59100
+mcs_compact_900,timed_endpoints,64361
+mcs_compact_900,wire_length_um,567521
 mcs_eco1,bench_cycles,5392
 mcs_eco1,bench_match_interval_cycles,8
 mcs_eco1,bench_match_latency_cycles,8
