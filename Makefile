@@ -346,39 +346,40 @@ released-defs-bad: build/mcs_compact/7_eco.def
 own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound eco1-equiv clock-reports \
     leakage release-1.0-rebuilt
 
-# every layout, the own checks of each, each set to its end whatever fails, then the sign-off runs one at a time
-# with nothing else running: a run of mcs_lp took up to 26.5 GB and its own checks 1.5 GB (run 022, measured by
-# scripts/peak_memory.py over the whole process tree), so two runs side by side can need 53 GB of the machine's
-# 47, and in run 019 three runs of two lanes were killed for memory. The checks that need sign-off's parasitics
-# or power come last.
+# every layout and its views in two lanes after the source copies, then the released DEFs' checksums, then the
+# sign-off runs one at a time in the background while the own checks of each layout run beside them. A run of
+# mcs_lp took up to 26.5 GB and its own checks 1.5 GB (run 022, measured by scripts/peak_memory.py over the whole
+# process tree), so one run with the own checks fits the machine's 47 GB, and two runs side by side do not: in
+# run 019 three runs of two lanes were killed for memory. The checks that need sign-off's parasitics or power
+# wait for their run.
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_PARALLEL := 1
-SIGNOFF_CONFIGS := mcs_compact mcs_lp mcs_spare mcs mcs_eco2 mcs_eco1 mcs_900
-OWN_CHECK_SETS := own-checks grade900-own-checks spare-own-checks lp-own-checks compact-own-checks
-AFTER_SIGNOFF_SETS := eco2-own-checks lp-ram-power lp-ram-power-bad compact-ram-power compact-ram-power-bad
-signoff: eco eco1 views grade900 grade900-views grade900-src spare-base spare-views eco2-layout eco2-views lp-layout lp-views \
-    compact-layout compact-views
+SIGNOFF_CONFIGS := mcs_compact_900 mcs_compact mcs_lp mcs_spare mcs mcs_eco2 mcs_eco1 mcs_900
+SIGNOFF_SOURCES := eco1-src eco2-src lp-src grade900-src compact900-src
+SIGNOFF_LANE_1 := eco eco1 views grade900 grade900-views spare-base spare-views eco2-layout eco2-views
+SIGNOFF_LANE_2 := lp-layout lp-views compact-layout compact-views compact900-layout compact900-views
+BEFORE_SIGNOFF_SETS := released-defs released-defs-bad
+OWN_CHECK_SETS := compact900-own-checks compact-own-checks lp-own-checks own-checks grade900-own-checks spare-own-checks
+AFTER_SIGNOFF_SETS := compact900-ram-power=mcs_compact_900 compact900-ram-power-bad=mcs_compact_900 \
+    compact-ram-power=mcs_compact compact-ram-power-bad=mcs_compact lp-ram-power=mcs_lp lp-ram-power-bad=mcs_lp \
+    eco2-own-checks=mcs_eco2
+signoff-layouts:
 	mkdir -p $(SIGNOFF_LOGS)
-	rm -f $(SIGNOFF_LOGS)/own_checks.txt
-	for set in $(OWN_CHECK_SETS); do \
-	    if $(MAKE) --no-print-directory -k $$set > $(SIGNOFF_LOGS)/$$set.log 2>&1; then result=pass; else result=FAIL; fi; \
-	    echo "$$set $$result" >> $(SIGNOFF_LOGS)/own_checks.txt; \
-	done
-	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I NAME \
-	    sh -c 'signoff run signoff/NAME.toml > $(SIGNOFF_LOGS)/NAME.log 2>&1' || true
-	for set in $(AFTER_SIGNOFF_SETS); do \
-	    if $(MAKE) --no-print-directory -k $$set > $(SIGNOFF_LOGS)/$$set.log 2>&1; then result=pass; else result=FAIL; fi; \
-	    echo "$$set $$result" >> $(SIGNOFF_LOGS)/own_checks.txt; \
-	done
-	for name in $(SIGNOFF_CONFIGS); do echo "$$name: $$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)"; done
-	cat $(SIGNOFF_LOGS)/own_checks.txt
-	for name in $(SIGNOFF_CONFIGS); do tail -n 1 $(SIGNOFF_LOGS)/$$name.log | grep -q '^SIGNOFF PASS' || exit 1; done
-	! grep -q FAIL $(SIGNOFF_LOGS)/own_checks.txt
+	$(MAKE) --no-print-directory $(SIGNOFF_SOURCES)
+	$(MAKE) --no-print-directory $(SIGNOFF_LANE_1) > $(SIGNOFF_LOGS)/lane_1.log 2>&1 & lane_1=$$!; \
+	    $(MAKE) --no-print-directory $(SIGNOFF_LANE_2) > $(SIGNOFF_LOGS)/lane_2.log 2>&1; status_2=$$?; \
+	    wait $$lane_1; status_1=$$?; echo "layout lanes: $$status_1 $$status_2"; \
+	    [ $$status_1 -eq 0 ] && [ $$status_2 -eq 0 ]
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory signoff-layouts
+	MAKE='$(MAKE)' bash scripts/release_signoff.sh $(SIGNOFF_LOGS) '$(BEFORE_SIGNOFF_SETS)' '$(SIGNOFF_CONFIGS)' \
+	    '$(OWN_CHECK_SETS)' '$(AFTER_SIGNOFF_SETS)'
 
 ci:
 	bash scripts/ci.sh
 
-.PHONY: four-state bench-bad-pointer scan-shift vt-mix outline abstract bumps clock-reports release-1.0-rebuilt own-checks signoff ci
+.PHONY: four-state bench-bad-pointer scan-shift vt-mix outline abstract bumps clock-reports release-1.0-rebuilt own-checks signoff \
+    signoff-layouts ci
 
 # the ECO copy with a counter read that clears to 0 and so loses the drops counted at its edge; the drops run of
 # the bench with the bound counter check must fail on it, at the assertion and at the pins
