@@ -3,7 +3,8 @@ Release history
 
 Antigorite-MCS keeps one pin map through every release, and one outline up to release 1.4. After release 1.0, a
 release changes a routed database by an ECO, lays the block out anew from synthesis on the 1.1 floorplan, or
-both, as release 1.3 does. Release 1.5 lays release 1.4's netlist out anew on a smaller L. Each release was built from a clean checkout by ``make signoff``, which rebuilds every earlier release as
+both, as release 1.3 does. Release 1.5 lays release 1.4's netlist out anew on a smaller L, and release 1.6 lays
+it out again there at 900 MHz. Each release was built from a clean checkout by ``make signoff``, which rebuilds every earlier release as
 well, and its release run on that build is recorded in the run named below.
 
 .. list-table::
@@ -15,6 +16,11 @@ well, and its release run on that build is recorded in the run named below.
      - Commit
      - Sign-off configuration
      - Release run
+   * - 1.6
+     - ``mcs_compact_900``, release 1.5 at 900 MHz
+     - in run 031
+     - ``signoff/mcs_compact_900.toml``
+     - run 031
    * - 1.5
      - ``mcs_compact``, release 1.4 on the compact L
      - 482af8a
@@ -45,6 +51,29 @@ well, and its release run on that build is recorded in the run named below.
      - a2ffc22
      - ``signoff/mcs.toml``
      - run 008
+
+Release 1.6: the 900 MHz grade on the compact L
+-----------------------------------------------
+
+Release 1.6 adds ``mcs_compact_900``, release 1.4's function at 900 MHz laid out anew on the compact L of release
+1.5 as its drop-in: the same die polygon, pins, abstract, M8 and M9 mesh, V7 and V8 arrays, bumps and macro
+placement, frozen against the routed ``mcs_compact``. ``REVISION`` stays 0x01. Its goal on power was fixed from
+the released 1.1 and 1.2 layouts before any power figure of the grade was read: 99.2 mW in the measuring phase
+at 1.111 ns (run 028). Release 1.5's layout timed at 1.111 ns failed 678 endpoints down to -84.6 ps in the flow's
+timing, all on logic depth in RVT (run 029). The first lever, LVT in synthesis and repair with recovery to RVT on
+the global routes, closed it: ``SIGNOFF PASS`` with +36.2 ps of setup at SS, +14.4 ps of hold at FF, 98.74 mW in
+the window, 88.8% RVT and 1,137 spares (run 030). The release run from a clean checkout of one commit is run 031.
+
+.. figure:: images/mcs_compact_900_routed.png
+   :alt: Routed layout of mcs_compact_900
+
+   The routed ``mcs_compact_900``, drawn by ``flow/picture.tcl`` at 0.409 um a pixel (``make compact900-pictures``).
+
+The grade's design description, bench patch, window, spare sites and make rules are in ``compact900/``, its
+settings in ``flow/settings_compact_900.tcl``. It reuses the 1.2 grade's constraints (``constraints/mcs_900_*.sdc``)
+with the base grade's shift constraints. Every released DEF from 1.0 to 1.5 is held by a committed checksum
+(``runs/released_defs.sha256``), which ``make signoff`` checks before any sign-off run, with a copy of the 1.5
+DEF that has one cell moved and must fail there alone.
 
 Release 1.5: the compact outline
 --------------------------------
@@ -318,6 +347,17 @@ Open items
 
 None of these is judged by the sign-off command.
 
+- The grade's goal on power is the 1% floor, 99.2 mW, since the 1.2 grade's repairs cost -0.33 mW against 9/8
+  of release 1.1's standard-cell power (run 028). The grade takes 98.74 mW, its standard cells 0.51 mW more than
+  9/8 of release 1.5's, with 6.7% more wire than 1.5, most of it in the queue managers, the grant matrix and the
+  drop FIFOs (run 030). The goal was fixed while the grade's first layout was built beside the power runs, and
+  before any power figure of the grade was read.
+- The bench runs the 1.111 ns clock at 1.112 ns, at its 1 ps resolution, for both 900 MHz grades, so the power
+  window holds the same 1,168 cycles in 0.09% more time. The compact grade's waits in ``cfg_clk`` cycles and the
+  checker's 14- and 40-cycle windows were not worked out against the clock ratio (Verification, section Bench of
+  the compact 900 MHz grade).
+- The copy of the 1.5 DEF with one cell moved runs in ``make signoff`` only, since CI builds no routed layout.
+
 - Release 1.5 takes 87.60 mW in the measuring phase against release 1.4's 87.34 mW, within its goal of 88.2 mW.
   The smaller L did not shorten the wires (532,002 um against 525,645 um), since the cells spread to the same
   placement density, and the clock tree took 0.22 mW more at a skew of 33 ps against 24 ps (run 026).
@@ -356,9 +396,11 @@ None of these is judged by the sign-off command.
   that binds.
 - The bench of the 900 MHz grade scales all three watchdogs, not only that of ``drops``, so the hang guard of
   the runs that end well inside their limit (``workload``, ``full``, ``random``) is 12.5% looser in cycles at
-  1.111 ns. No run shows what the model's counter-read window of 26 cycles rests on, and the bench's windows
-  after an abandoned access and after a core reset were not worked out against the clock ratio (Verification,
-  section Bench at the 900 MHz grade).
+  1.111 ns. A probe copy of the 1.1 model, not committed, found that no counter read needs the model's
+  counter-read window of 26 cycles at 1.25 or 1.111 ns, the widest surviving candidate using 15 of them
+  (Verification, section Bench of the compact 900 MHz grade). The bench's windows after an abandoned access and
+  after a core reset were not worked out against the clock ratio (Verification, section Bench at the 900 MHz
+  grade).
 - The RAM figures are estimates. The kit has the RAMs as typical Liberty and LEF only. Their timing at SS and FF
   rests on derates taken from the kit's flip-flops (plan, Derates of the RAMs), and power and static IR drop
   rest on their typical power and the specification's 3 and 4 mW per macro. The GDS holds the RAMs as empty

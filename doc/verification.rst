@@ -689,3 +689,45 @@ passes on the new copy, at RTL and on the final netlist, with coverage of 99.6% 
 Not checked for release 1.4: the assertions on a netlist, where the wrappers are flattened and the assertions are
 left out, and a gate held open in a cycle that no run reaches. Sign-off's power by instance stands in for the
 second on the workload (``make lp-ram-power``).
+
+Bench of the compact 900 MHz grade
+----------------------------------
+
+Release 1.6 has release 1.4's function at 1.111 ns, so its bench is the 1.4 bench with the 1.2 grade's rule for
+the watchdogs (``compact900/tb.patch``): each limit set in cycles of the 1.25 ns clock is scaled to the same time
+at the run's period, and a combined run such as ``control,input_disable`` sums the scaled limits of its tests.
+At 1.111 ns the limits are 13,502, 18,002 and 22,503 cycles, and 45,006 for the combined run. No check or
+stimulus changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Result
+   * - ``make compact900-bench``
+     - all 12 runs pass at 1.111 ns, ``drops`` in 20,520 of its 22,503 cycles
+   * - ``make compact900-bench-base``
+     - all 12 runs pass at 1.25 ns with the locked limits
+   * - ``make compact900-bench-locked``
+     - the locked 1.4 bench at 1.111 ns stops ``drops`` at its 20,000-cycle watchdog, and the 11 other runs pass
+   * - ``make compact900-bound``
+     - the bound counter check passes ``drops`` and ``reset_cfg``
+   * - ``make compact900-bad-clear``, ``compact900-bad-models``
+     - the clear that ignores the increment and both wrong counter models fail at their reads, as for the 1.2
+       grade
+   * - ``make compact900-power-window``, ``compact900-power-window-bad``
+     - the measuring phase at 1.111 ns (2,265.144 to 3,563.960 ns, 1,168 cycles) equals the committed window and
+       the configuration's, and a window that starts a cycle late fails
+
+Sign-off's function checks of ``signoff/mcs_compact_900.toml`` passed with coverage of 99.6% of lines and 99.5%
+of branches and 28 of 30 and 17 of 20 mutants caught, the figures of ``mcs_lp``. The model's counter-read window
+of 26 cycles is not scaled. A read clears its counter at one ``core_clk`` edge and the checker keeps a copy of the
+model for each edge at which the crossing may take it, so the window holds no time of the crossing. A probe copy
+of the model, not committed, found for every counter read of the drops and reset runs the smallest window that
+its check needed: none at any core period from 0.8 to 2.5 ns, and the widest surviving candidate used 15 cycles
+at 1.111 ns.
+
+Not checked at the compact 900 MHz grade: the bench runs its clock at 1.112 ns, since half of 1.111 ns rounds to
+0.556 ns at its 1 ps resolution, as for the 1.2 grade. The waits counted in ``cfg_clk`` cycles and the checker's
+14- and 40-cycle windows were not worked out against the clock ratio, and passed. Only seed 1 was run.

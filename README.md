@@ -6,62 +6,60 @@ one crossbar match per 8-cycle slot with three grant-accept iterations and fanou
 on ASAP7, RVT and LVT cells only, with 20 SRAM macros, on an L-shaped outline whose notch holds the shared-buffer
 manager. It comes in two speed grades of one function and one footprint, 800 MHz and 900 MHz.
 
-![Routed layout of mcs_compact](doc/images/mcs_compact_routed.png)
+![Routed layout of mcs_compact_900](doc/images/mcs_compact_900_routed.png)
 
-The picture is the routed layout of release 1.5 (`mcs_compact`), release 1.4's function on an L of 80% of 1.1's
-area. The [release history](doc/release_history.rst) describes every release with its pictures.
+The picture is the routed layout of release 1.6 (`mcs_compact_900`), release 1.4's function at 900 MHz on the
+compact L of release 1.5. The [release history](doc/release_history.rst) describes every release with its
+pictures.
 
 ## Targets
 
-Figures are sign-off's own unless the row names a project script. Those of release 1.5 (`mcs_compact`) come
-from its release run (run 027), which gave the figures of its recording run on the working build (run 026),
-those of release 1.4 (`mcs_lp`) from its release run
-(run 023), and those of the 900 MHz grade from run 016, else from run 015. Power is sign-off's at TT on the
-locked workload: 1.5 and 1.4 in the workload's measuring phase, which is their target, the grade over the whole
-run. Utilization is the floorplan check's, over the L's core, at the floorplan and on the routed layout.
+Figures are sign-off's own unless the row names a project script. Those of release 1.6 (`mcs_compact_900`) come
+from its recording run (run 030), those of release 1.5 (`mcs_compact`) from its release run (run 027), and those
+of the 1.2 grade (`mcs_900`) from run 016, else from run 015. Power is sign-off's at TT on the locked workload:
+1.6 and 1.5 in the workload's measuring phase, which is their target, the 1.2 grade over the whole run.
+Utilization is the floorplan check's, over the L's core, at the floorplan and on the routed layout.
 
-| Target (specification) | 1.5, 800 MHz (`mcs_compact`) | 1.4, 800 MHz (`mcs_lp`) | 900 MHz grade | State |
+| Target (specification) | 1.6, 900 MHz (`mcs_compact_900`) | 1.5, 800 MHz (`mcs_compact`) | 1.2, 900 MHz (`mcs_900`) | State |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, RAM derates of the plan | +70.1 ps (func), +1,037 ps (shift) | +70.7 ps, +1,027 ps | +39.2 ps at 1.111 ns, +1,014 ps | met (RAM paths estimates) |
-| Hold at SS and FF, both modes | +38.4 ps at SS, +14.1 ps at FF | +43.0 and +13.2 ps | +40.6 and +14.2 ps | met |
-| RAM gate enables at the gates' clock pins (plan, Release 1.4) | +157.5 ps setup at SS, +127.5 ps hold at FF | +124.5 and +132.1 ps | no RAM gates | met |
-| Port budgets, drivers and loads | shares of the period, `sdc` and `constrained` passed | the same | absolute, `sdc` and `constrained` passed | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, RAM derates of the plan | +36.2 ps at 1.111 ns (func), +1,034 ps (shift) | +70.1 ps at 1.25 ns, +1,037 ps | +39.2 ps at 1.111 ns, +1,014 ps | met (RAM paths estimates) |
+| Hold at SS and FF, both modes | +40.8 ps at SS, +14.4 ps at FF | +38.4 and +14.1 ps | +40.6 and +14.2 ps | met |
+| RAM gate enables at the gates' clock pins (plan, Release 1.4) | +103.1 ps setup at SS, +132.5 ps hold at FF | +157.5 and +127.5 ps | no RAM gates | met |
+| Port budgets, drivers and loads | absolute, `sdc` and `constrained` passed | shares of the period, passed | absolute, passed | met |
 | `scan_en` timed to every scan flip-flop and clock gate | shift mode at SS and FF | the same | the same | met |
 | No SLVT instance, clock tree, tie and filler cells included | 0 SLVT | 0 SLVT | 0 SLVT | met |
-| At least 30% RVT standard cells (`scripts/vt_mix.py`) | 96.1% of 69,467, spares included | 97.4% of 70,633 | 92.0% of 70,963 | met |
-| Static IR drop at most 3% | 1.29% VDD, 1.10% VSS (measuring phase) | 1.26% and 1.20% (measuring phase) | 1.89% VDD, 2.02% VSS | met (estimate) |
-| Power on the workload, typical corner | 87.6 mW in the measuring phase, goal 88.2 mW (1.4's 87.34 mW and 1%) | 87.3 mW, goal 96.6 mW | 133.7 mW | met (estimate) |
+| At least 30% RVT standard cells (`scripts/vt_mix.py`) | 88.8% of 72,500, spares included | 96.1% of 69,467 | 92.0% of 70,963 | met |
+| Static IR drop at most 3% | 1.46% VDD, 1.23% VSS (measuring phase) | 1.29% VDD, 1.10% VSS (measuring phase) | 1.89% VDD, 2.02% VSS | met (estimate) |
+| Power on the workload, typical corner | 98.7 mW in the measuring phase, goal 99.2 mW (plan, Release 1.6) | 87.6 mW, goal 88.2 mW | 133.7 mW | met (estimate) |
 | One match per 8 cycles, latency within 9 cycles | 8 and 8 cycles | 8 and 8 | 8 and 8 | met |
-| Outline | compact L, die area 42,834.4 um2 (80% of 1.1's) | L of the RTL freeze, 53,617.5 um2, frozen against 1.1 | the same as 1.4 | met |
-| Utilization of the L's core (`scripts/floorplan_check.py`) | 58.3% at the floorplan (58.3 +- 1), 62.6% routed | 46.0% (46 +- 1), 49.6% | 46.6%, 49.7% | met |
-| Pins and abstract | 1.1's names, layers, edges and order on the new edges, M8, V7, V8 and M9 as 1.1's (`scripts/abstract_compare.py --new-outline`) | equal to 1.1's | equal to 1.1's | met |
-| About 50,000 placed instances, 20 macros | 69,467 cells (1,116 spares, 20 RAM gates), 5,490 taps, 20 macros | 70,633 cells (1,158 spares), 6,110 taps | 70,963 cells | as near as the range allows |
-| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,237 flops with 108 spares (`scripts/scan_shift_check.py`) | 17 chains, 12,241 flops | 17 chains, 12,113 flops | met |
-| Clock tree | core_clk skew 33 ps, clock-pin slew 33 ps at TT | 24 and 33 ps | 29 and 33 ps | met |
+| Outline | compact L, 42,834.4 um2, frozen against 1.5 | compact L, 42,834.4 um2 (80% of 1.1's) | L of the RTL freeze, 53,617.5 um2, frozen against 1.1 | met |
+| Utilization of the L's core (`scripts/floorplan_check.py`) | 59.0% at the floorplan (58.3 +- 1), 63.7% routed | 58.3%, 62.6% | 46.6%, 49.7% | met |
+| Pins and abstract | equal to 1.5's (`scripts/abstract_compare.py`) | 1.1's names, layers, edges and order on the new edges (`--new-outline`) | equal to 1.1's | met |
+| About 50,000 placed instances, 20 macros | 72,500 cells (1,137 spares, 20 RAM gates), 5,490 taps, 20 macros | 69,467 cells (1,116 spares), 5,490 taps | 70,963 cells | as near as the range allows |
+| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,239 flops (`scripts/scan_shift_check.py`) | 17 chains, 12,237 flops | 17 chains, 12,113 flops | met |
+| Clock tree | core_clk skew 24 ps, clock-pin slew 25 ps at TT | 33 and 33 ps | 29 and 33 ps | met |
 | DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean | the same | the same | met |
 | Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 | the same | the same | met |
-| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | `build/mcs_compact/views/`, model within 2 ps (worst 0.7 ps), notch route clean | `build/mcs_lp/views/`, model within 2 ps | `build/mcs_900/views/` | met |
+| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | `build/mcs_compact_900/views/`, model within 2 ps, notch route clean | `build/mcs_compact/views/` | `build/mcs_900/views/` | met |
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
-**Status: release 1.5, signed off.** Release 1.5 is commit 482af8a. It adds `mcs_compact`, release 1.4's
-function laid out anew on an L of 80% of 1.1's area. From a clean checkout of that commit, one `make signoff`
-rebuilt releases 1.0 (its DEF matches the 1.0 checksum) to 1.4 byte for byte, laid out `mcs_compact` as in run
-026, ran every own check with no failure, gave `SIGNOFF PASS` on all seven configurations
-(`signoff/mcs_compact.toml` and `signoff/mcs.toml` 29 passed, the other five 30), and exited 0 (run 027). The
-release run of `signoff/mcs_compact.toml` on the same build passed with the lock and record. Later commits change
-documents only. Figures that rest on the RAMs' typical-only models are estimates.
+**Status: release 1.6 candidate, signed off on the working build.** `mcs_compact_900`, release 1.4's function
+at 900 MHz on the compact L, gave `SIGNOFF PASS` with the record on the working build at commit b49d11f (run
+030), with every own check passing. Release 1.5 (commit 482af8a, run 027) is the signed-off release before it.
+The release run of 1.6, one `make signoff` of all eight configurations from a clean checkout, is run 031.
+Figures that rest on the RAMs' typical-only models are estimates.
 
 ## Open items
 
 None of these is judged by the sign-off command. The main ones are these:
 
 - Sign-off ran no crosstalk, noise, dynamic IR drop or electromigration analysis, which the chip must run.
-- Releases 1.4 and 1.5 are judged on power in the measuring phase only, with no glitch power.
+- Releases 1.4 to 1.6 are judged on power in the measuring phase only, with no glitch power.
 - The RAM gates' assertions run on the RTL only.
 - The timing views are pessimistic at the outputs and carry the clock port's wire only as a lumped load.
 - Sign-off's RTL check rests a few compare points on random cycles, where the project's own proofs stand in.
-- Release 1.3's spare set holds one cluster in the control core's corner tile.
+- The bench runs the grades' 1.111 ns clock at 1.112 ns, at its 1 ps resolution.
 - Release 1.5 gives back 0.26 mW of power against 1.4, since its wire length did not fall with the area.
 
 The full list gives each item with its reason under
@@ -71,11 +69,11 @@ The full list gives each item with its reason under
 
 The flow is driven by make. Each stage saves its database under `build/mcs/` and restarts from the stage before
 it. CI runs `.ci/run`, which calls the test command `make ci`. The release history gives the targets of
-releases 1.2 to 1.5 in full.
+releases 1.2 to 1.6 in full.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: RTL checks, bench and mutants of both grades, of ECO 2 and of release 1.4, the flow of both grades, of `mcs_spare`, `mcs_lp` and `mcs_compact` through placement, the compact spare sites, equivalence, early sign-off and the project's own checks with their bad inputs |
+| `make ci` | the test command, in five lanes side by side: RTL checks, bench and mutants of every function, the flow of both grades, of `mcs_spare`, `mcs_lp`, `mcs_compact` and `mcs_compact_900` through placement, both compact spare sites, equivalence, early sign-off and the project's own checks with their bad inputs |
 | `make synth` | synthesized netlist |
 | `make floorplan` | the frozen L, macros, taps and scan swap, power grid, pins |
 | `make place` | global placement with scan stitching, detailed placement, placed timing and picture |
@@ -83,9 +81,10 @@ releases 1.2 to 1.5 in full.
 | `make eco1` | the ECO 1 copy and its reference netlist in `build/eco1/`, the ECO stage on the 1.0 database (`build/mcs/8_eco1.odb`), its GDS and timing reports |
 | `make views` | the hand-off views of the ECO layout in `build/mcs/views/`, listed in the integration notes under Views, and with `RELEASE_STAGE=7_eco` those of 1.0 |
 | `make own-checks` | Vt mix, floorplan and outline, abstract, timing views against the block, parent routing to the notch pins, scan shift, four-state reset, the bound counter check, the ECO's equivalence proof, clock reports, and the 1.0 checksum |
-| `make grade900`, `spare-base`, `eco2-layout`, `lp-layout`, `compact-layout` | the 900 MHz grade, the two layouts of release 1.3, `mcs_lp` and `mcs_compact`, each with a views and an own-checks target (`grade900-views`, `spare-own-checks` and the like) |
+| `make grade900`, `spare-base`, `eco2-layout`, `lp-layout`, `compact-layout`, `compact900-layout` | the 1.2 grade, the two layouts of release 1.3, `mcs_lp`, `mcs_compact` and `mcs_compact_900`, each with a views and an own-checks target (`grade900-views`, `compact900-own-checks` and the like) |
+| `make compact900-worklist`, `compact-wire-classes`, `compact-clock-latency` | release 1.5's routed database timed at 1.111 ns by path class, routed wire of 1.4 and 1.5 by net class, and both trees' clock arrivals by sink group |
 | `make compact-bare-congestion`, `compact-congestion` | the compact L's placement without and with spares globally routed on a copy, demand per track and overflow by region against release 1.4's placement, and a map, in `build/congestion/` |
-| `make signoff` | everything above from a clean checkout, the project's own checks, and the sign-off command on `mcs_compact` (1.5), `mcs_lp` (1.4), `mcs_spare` and `mcs_eco2` (1.3), `mcs` (1.0), `mcs_eco1` (1.1) and `mcs_900` (900 MHz grade), one run at a time, in about three and a half hours |
+| `make signoff` | every layout from a clean checkout, the released DEFs against `runs/released_defs.sha256`, and the sign-off command on `mcs_compact_900` (1.6), `mcs_compact` (1.5), `mcs_lp` (1.4), `mcs_spare` and `mcs_eco2` (1.3), `mcs` (1.0), `mcs_eco1` (1.1) and `mcs_900` (1.2), one run at a time while the project's own checks run beside them |
 | `make pictures`, `make bumps`, `make leakage` | the routed picture and the new cells of ECO 1, the IR feed points of `signoff/mcs.bumps.toml` from the final layout, and the leakage at the typical and slow corners |
 | `make model-check` | a parent of one Liberty view timed at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
 | `make notch-route` | a parent with a flop on each of the 320 `deq_` pins routed through the abstract LEF, in `build/notch_route/`, failing on a pin without access, global overflow, a router marker or an open |
@@ -95,7 +94,8 @@ releases 1.2 to 1.5 in full.
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
 KLayout's Python module for the GDS merge, SymbiYosys with Yosys and Yices for the refill hold proof, and the
 installed sign-off command `signoff`, which reads a configuration `signoff/NAME.toml` for each layout and the locked limits
-`signoff/mcs.limits.toml`, `signoff/mcs_900.limits.toml` or `signoff/mcs_compact.limits.toml`. Only its `SIGNOFF PASS` verdict counts as signed off.
+`signoff/mcs.limits.toml`, `signoff/mcs_900.limits.toml`, `signoff/mcs_compact.limits.toml` or
+`signoff/mcs_compact_900.limits.toml`. Only its `SIGNOFF PASS` verdict counts as signed off.
 
 ## Contents
 
@@ -115,6 +115,7 @@ installed sign-off command `signoff`, which reads a configuration `signoff/NAME.
 | `spare/` | release 1.3's spare sites and reach, and the make rules of its layouts, spare report and mask compare |
 | `lp/` | release 1.4's RTL patch, design description, spare sites and reach, power window and make rules |
 | `compact/` | release 1.5's spare sites and reach and its make rules |
+| `compact900/` | release 1.6's design description, bench patch, power window, spare sites and reach and its make rules |
 | `doc/` | plan, interface specification, integration notes, design review, verification notes and [release history](doc/release_history.rst) |
 | `runs/` | [table](runs/index.rst) and records of the runs |
 | `tools/` | the tools' make include and scripts, their versions and which tool runs each step (see `tools/README.rst`) |
