@@ -731,3 +731,51 @@ at 1.111 ns.
 Not checked at the compact 900 MHz grade: the bench runs its clock at 1.112 ns, since half of 1.111 ns rounds to
 0.556 ns at its 1 ps resolution, as for the 1.2 grade. The waits counted in ``cfg_clk`` cycles and the checker's
 14- and 40-cycle windows were not worked out against the clock ratio, and passed. Only seed 1 was run.
+
+Continuous integration
+----------------------
+
+``make ci`` builds the source copies one after another, since their rules remove and remake each copy, and then
+runs five lanes side by side. Each lane pins its count of cores for layout (``THREADS``) and sign-off (``-j``),
+and the counts add up to the machine's 15. A failing step never stops another, and the last lines give each
+lane's steps and time. The placed DEFs and the compact spare sites came out byte for byte alike at 2, 3, 4 and
+8 threads, so a lane's count does not change what it checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 66
+
+   * - Lane
+     - Cores
+     - Time (s)
+     - Steps
+   * - ``mcs``
+     - 3
+     - 900
+     - 1.0 flow and placement, both equivalence proofs, early sign-off, floorplan, Vt and four-state checks, the
+       bad inputs of the own checks, 1.0's function
+   * - ``grade900``
+     - 4
+     - 1,024
+     - ECO 1's bad copies, the 1.2 grade's bench stop, placement, early sign-off and checks, the functions of 1.2
+       and 1.1
+   * - ``spare``
+     - 2
+     - 1,139
+     - release 1.3's base placement, early sign-off, checks and spare report, ECO 2's bad copy, the mask
+       compare's cases, ECO 2's function
+   * - ``lp``
+     - 3
+     - 1,247
+     - release 1.4's scope, window, placement and bad copies, release 1.5's spare sites, placement, early
+       sign-off, checks and bad floorplan, 1.4's function
+   * - ``compact900``
+     - 3
+     - 900
+     - release 1.6's bench stop, window, spare sites, placement, early sign-off, checks, spare report, bad copies
+       and function
+
+The compact abstract's bad cases run last, since they read the layouts of two lanes. On a clean clone of commit
+be7d426 with an empty home and nothing else running on the machine, ``.ci/run`` passed all 75 steps in 1,259 s
+(21.0 min), at a peak of 12.2 GB over the whole process tree (``scripts/peak_memory.py``). The copy of the 1.5
+DEF with one cell moved needs a routed layout, so it runs in ``make signoff`` and not in CI.
