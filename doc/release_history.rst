@@ -18,7 +18,7 @@ well, and its release run on that build is recorded in the run named below.
      - Release run
    * - 1.6
      - ``mcs_compact_900``, release 1.5 at 900 MHz
-     - in run 031
+     - d974e91
      - ``signoff/mcs_compact_900.toml``
      - run 031
    * - 1.5
@@ -62,7 +62,10 @@ the released 1.1 and 1.2 layouts before any power figure of the grade was read: 
 at 1.111 ns (run 028). Release 1.5's layout timed at 1.111 ns failed 678 endpoints down to -84.6 ps in the flow's
 timing, all on logic depth in RVT (run 029). The first lever, LVT in synthesis and repair with recovery to RVT on
 the global routes, closed it: ``SIGNOFF PASS`` with +36.2 ps of setup at SS, +14.4 ps of hold at FF, 98.74 mW in
-the window, 88.8% RVT and 1,137 spares (run 030). The release run from a clean checkout of one commit is run 031.
+the window, 88.8% RVT and 1,137 spares (run 030). From a clean checkout of commit d974e91, one ``make signoff`` found every earlier DEF equal to its
+committed checksum, rebuilt the grade byte for byte, passed every own check and gave ``SIGNOFF PASS`` on all
+eight configurations in 185.4 minutes, and the release run of ``signoff/mcs_compact_900.toml`` passed with
+the lock and record (run 031).
 
 .. figure:: images/mcs_compact_900_routed.png
    :alt: Routed layout of mcs_compact_900
@@ -71,9 +74,9 @@ the window, 88.8% RVT and 1,137 spares (run 030). The release run from a clean c
 
 The grade's design description, bench patch, window, spare sites and make rules are in ``compact900/``, its
 settings in ``flow/settings_compact_900.tcl``. It reuses the 1.2 grade's constraints (``constraints/mcs_900_*.sdc``)
-with the base grade's shift constraints. Every released DEF from 1.0 to 1.5 is held by a committed checksum
-(``runs/released_defs.sha256``), which ``make signoff`` checks before any sign-off run, with a copy of the 1.5
-DEF that has one cell moved and must fail there alone.
+with the base grade's shift constraints. Every released DEF is held by a committed checksum (``runs/released_defs.sha256``),
+which ``make signoff`` checks before any sign-off run, with a copy of the 1.5 DEF that has one cell moved and
+must fail there alone. The release run checked those of 1.0 to 1.5, and the 1.6 DEF's was added after it.
 
 Release 1.5: the compact outline
 --------------------------------

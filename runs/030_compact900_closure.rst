@@ -152,7 +152,7 @@ Own checks
 
 ``make compact900-own-checks`` passed: spare sites regenerated equal to ``compact900/spare_clusters.txt``, Vt mix
 (88.8% RVT, no SLVT), the floorplan check at the compact outline (59.0% at the floorplan within 58.3 +- 1, 17
-chains of 12,239 flops), the abstract check, the model check within 2 ps, the notch route on the grade's
+chains of 12,239 flops), the abstract check, the model check within 2 ps (worst 0.8 ps), the notch route on the grade's
 abstract (320 pins, clean), scan shift through the 17 chains, the four-state check, the clock reports, the
 abstract compared exactly with ``mcs_compact``'s (982 pins and 47 supply shapes equal), the spare report with
 its bad cases (1,137 spares, 1.57% of the cells) and the hazard tables. Leakage against 1.5:

@@ -300,9 +300,19 @@ page give the paths, causes and fixes.
      - 0
      - 72,500
      - 10,597
+   * - 031
+     - d974e91, release 1.6, clean build, ``mcs_compact_900``
+     - GDS, ECO, views, sign-off and release pass
+     - +36.2
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 72,500
+     - 10,597
 
-Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026, 027 and 030 give sign-off's own figures on the extracted layout. Rows 013 to 016
-and 029 and 030 are at the 900 MHz grades' ``core_clk`` of 1.111 ns, and rows 013, 014 and 029 give the flow's own timing of the
+Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026, 027, 030 and 031 give sign-off's own figures on the extracted layout. Rows 013 to 016
+and 029 to 031 are at the 900 MHz grades' ``core_clk`` of 1.111 ns, and rows 013, 014 and 029 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
 
@@ -347,3 +357,4 @@ Records
    028_compact900_power_basis
    029_compact900_worklist
    030_compact900_closure
+   031_release_1_6

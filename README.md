@@ -15,7 +15,7 @@ pictures.
 ## Targets
 
 Figures are sign-off's own unless the row names a project script. Those of release 1.6 (`mcs_compact_900`) come
-from its recording run (run 030), those of release 1.5 (`mcs_compact`) from its release run (run 027), and those
+from its release run (run 031), which gave the figures of its recording run (run 030), those of release 1.5 (`mcs_compact`) from its release run (run 027), and those
 of the 1.2 grade (`mcs_900`) from run 016, else from run 015. Power is sign-off's at TT on the locked workload:
 1.6 and 1.5 in the workload's measuring phase, which is their target, the 1.2 grade over the whole run.
 Utilization is the floorplan check's, over the L's core, at the floorplan and on the routed layout.
@@ -40,15 +40,17 @@ Utilization is the floorplan check's, over the L's core, at the floorplan and on
 | Clock tree | core_clk skew 24 ps, clock-pin slew 25 ps at TT | 33 and 33 ps | 29 and 33 ps | met |
 | DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean | the same | the same | met |
 | Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 | the same | the same | met |
-| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | `build/mcs_compact_900/views/`, model within 2 ps, notch route clean | `build/mcs_compact/views/` | `build/mcs_900/views/` | met |
+| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | `build/mcs_compact_900/views/`, model within 2 ps (worst 0.8 ps), notch route clean | `build/mcs_compact/views/` | `build/mcs_900/views/` | met |
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
-**Status: release 1.6 candidate, signed off on the working build.** `mcs_compact_900`, release 1.4's function
-at 900 MHz on the compact L, gave `SIGNOFF PASS` with the record on the working build at commit b49d11f (run
-030), with every own check passing. Release 1.5 (commit 482af8a, run 027) is the signed-off release before it.
-The release run of 1.6, one `make signoff` of all eight configurations from a clean checkout, is run 031.
-Figures that rest on the RAMs' typical-only models are estimates.
+**Status: release 1.6, signed off.** Release 1.6 is commit d974e91. It adds `mcs_compact_900`, release 1.4's
+function at 900 MHz on the compact L of release 1.5, as its drop-in. From a clean checkout of that commit, one
+`make signoff` found every earlier DEF equal to its committed checksum, rebuilt the grade byte for byte as in run
+030, ran every own check with no failure, gave `SIGNOFF PASS` on all eight configurations and exited 0 after
+185.4 minutes (run 031). The release run of `signoff/mcs_compact_900.toml` on the same build passed with the lock
+and record. Later commits change documents and add the 1.6 DEF's checksum. Figures that rest on the RAMs'
+typical-only models are estimates.
 
 ## Open items
 
