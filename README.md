@@ -4,7 +4,8 @@ Antigorite-MCS is the 16-port multicast crossbar scheduler of one switching pipe
 16 inputs in per-input fanout-class queues, looks up each cell's fanout bitmap in a 1,024-group table, and makes
 one crossbar match per 8-cycle slot with three grant-accept iterations and fanout splitting. It is one flat block
 on ASAP7, RVT and LVT cells only, with 20 SRAM macros, on an L-shaped outline whose notch holds the shared-buffer
-manager. It comes in two speed grades of one function and one footprint, 800 MHz and 900 MHz.
+manager. It comes in two speed grades, 800 MHz and 900 MHz, on two footprints, the L of the RTL freeze and a compact
+L of 80% of its area.
 
 ![Routed layout of mcs_compact_900](doc/images/mcs_compact_900_routed.png)
 
