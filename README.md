@@ -64,6 +64,7 @@ None of these is judged by the sign-off command. The main ones are these:
 - Sign-off's RTL check rests a few compare points on random cycles, where the project's own proofs stand in.
 - The bench runs the grades' 1.111 ns clock at 1.112 ns, at its 1 ps resolution.
 - Release 1.5 gives back 0.26 mW of power against 1.4, since its wire length did not fall with the area.
+- Release 1.6 meets its power goal, the floor of 99.2 mW, by 0.46 mW, with 6.7% more wire than release 1.5.
 
 The full list gives each item with its reason under
 [Release history, Open items](doc/release_history.rst#open-items).
