@@ -777,5 +777,8 @@ lane's steps and time. The placed DEFs and the compact spare sites came out byte
 
 The compact abstract's bad cases run last, since they read the layouts of two lanes. On a clean clone of commit
 be7d426 with an empty home and nothing else running on the machine, ``.ci/run`` passed all 75 steps in 1,259 s
-(21.0 min), at a peak of 12.2 GB over the whole process tree (``scripts/peak_memory.py``). The copy of the 1.5
-DEF with one cell moved needs a routed layout, so it runs in ``make signoff`` and not in CI.
+(21.0 min), at a peak of 12.2 GB over the whole process tree (``scripts/peak_memory.py``). The 62 steps of release
+1.5's serial CI (commit fca5c8e), timed the same way alone, took 1,872 s (31.2 min) at a peak of 15.7 GB. Its ten
+sign-off steps failed the lock there, because the lock now also holds the compact 900 MHz limits that the commit
+lacks, and ran their other checks. The copy of the 1.5 DEF with one cell moved needs a routed layout, so it runs
+in ``make signoff`` and not in CI.
