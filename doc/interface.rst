@@ -545,3 +545,94 @@ now stops the inputs whose bits it sets there, and they stay stopped until it wr
 is reset. The ports, the slot timing,
 matching, the notices and every other register are unchanged. The 900 MHz grade keeps the function of release
 1.2, without ``INPUT_DISABLE`` and with ``REVISION`` reading 0.
+
+The 4,096-group derivative
+--------------------------
+
+Release 1.7 is ``mcs_4k``, a derivative with release 1.4's function and a group table of 4,096 groups, for
+chips that need more multicast groups per pipe than the block's 1,024. It takes the 800 MHz grade's place in
+the pipe. Everything on this page holds for it except what this section changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.4
+     - ``mcs_4k``
+   * - ``arr_group``
+     - 16 x 10, groups 0 to 1023
+     - 16 x 12, groups 0 to 4095. Field ``i`` is ``arr_group[12*i +: 12]``.
+   * - ``GROUP_TABLE[w]``
+     - 0x000 to 0x1FF, w = 0 to 511
+     - 0x800 + w for w = 0 to 2047. Bits 15:0 hold group ``2w`` and bits 31:16 group ``2w+1``. 0x000 to
+       0x1FF still reach words 0 to 511 (groups 0 to 1023), so software written for the base works on the
+       first 1,024 groups.
+   * - ``CONFIG``
+     - 0x00000103
+     - 0x000C0103. Bits 19:16 ``GROUP_BITS``, the width of a group ID (12). The base reads 0 there.
+   * - Longest group table access
+     - two slots more than a register access
+     - a read as in the base, a write three slots more than a register access
+
+The registers at 0x400 to 0x407 do not move, and every other port, the slot timing, matching and the notices
+are unchanged. Addresses 0x200 to 0x3FF and 0x408 to 0x7FF are not listed.
+
+Group table. Each copy holds the whole table in one 256-word macro of 256 bits. Group ``g`` is in word
+``g[11:4]``, bits ``16*g[3:0]`` to ``16*g[3:0]+15``, so ``GROUP_TABLE[w]`` is the 32 bits from bit
+``32*w[2:0]`` of word ``w[10:3]``. A lookup of input ``i`` in cycle ``k`` reads the word of its group from copy
+``i / 8``, and the bitmap is selected by ``g[3:0]`` and registered at the end of cycle ``k+1``, as in the base.
+
+Table read. Only copy 0 is read. The read takes the first cycle, from the first cycle in which the access is
+pending, whose lookup in copy 0 is not wanted (no lookup of inputs 0 to 7 is due in it). After a wait of 8
+cycles it takes the next cycle regardless, and that cycle's lookup waits one slot.
+
+Table write. The macro has no write mask, so a write is a read-modify-write in both copies:
+
+1. Each copy reads the word by the read rule above, applied to its own inputs. The two reads are independent
+   and may fall in different cycles.
+2. The read data arrives in the cycle after the read and is held in the copy's merge register at the end of
+   that cycle. The 32 bits of ``GROUP_TABLE[w]`` are replaced by the written data on their way to the macro.
+3. The write is looked for from the second cycle after the later of the two reads. Both copies write in one
+   common cycle, the first in which neither copy has a lookup due. After a wait of 8 cycles both take the
+   next cycle regardless, and the lookups of both copies in that cycle wait one slot.
+
+A lookup made in or before the write's cycle reads the old bitmap of the word's groups, and one made after
+it reads the new one. Both copies therefore change at the same edge, and the other 14 groups of the word keep
+their bitmaps. ``ctl_ack`` rises after the write. Only the control port writes the table and its accesses are
+made one at a time, so no other write reaches the word between its read and its write.
+
+Counted in ``core_clk`` cycles from the first cycle ``p`` in which the access is pending, the reads fall in
+cycles ``p`` to ``p+8`` and the write in ``p+2`` to ``p+18``. ``p`` is the third cycle after the one in which the
+core side takes the request. Without lookups (``ARRIVAL_ENABLE`` low, or no input holding a descriptor) both reads are made
+in ``p`` and the write in ``p+2``.
+
+Resets during a table write. The outcome depends on where the reset falls. A reset "in cycle ``t``" is
+sampled low at the edge that ends cycle ``t``. A core reset in the write's cycle stops the write in both
+copies, because the macros are held idle while ``core_rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Reset falls
+     - ``core_rst_n`` alone
+     - ``cfg_rst_n`` alone
+     - both together
+   * - before the core side takes the request
+     - The host's request is taken after the reset and the word is written in both copies.
+     - The request is forgotten unless the host holds ``ctl_req`` as ``cfg_rst_n`` rises. The table is
+       unchanged in both copies.
+     - The table is unchanged in both copies.
+   * - from the take to the write's cycle, that cycle included
+     - No copy is written. The access is performed again after the reset and writes both copies.
+     - The write completes in both copies and its acknowledge is discarded.
+     - No copy is written, and the access is not performed again.
+   * - after the write's cycle
+     - Both copies are written. The access may be performed again with the same address and data.
+     - Both copies are written and the acknowledge is discarded.
+     - Both copies are written and the acknowledge is discarded.
+
+The two copies therefore never differ. A lookup or a control access may follow in the first cycle in which
+the reset has ended, with the base's rules. The core side takes no request in the first 8 cycles after a
+core reset.
