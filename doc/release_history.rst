@@ -72,6 +72,13 @@ the lock and record (run 031).
 
    The routed ``mcs_compact_900``, drawn by ``flow/picture.tcl`` at 0.409 um a pixel (``make compact900-pictures``).
 
+.. figure:: images/mcs_compact_900_units.png
+   :alt: Placed layout of mcs_compact_900 with the standard cells coloured by unit
+
+   The placed ``mcs_compact_900`` with its standard cells coloured by unit (``make compact900-unit-picture``). A
+   combinational cell takes the unit of most of the cells that it drives, and repair buffers and spares have
+   colours of their own.
+
 The grade's design description, bench patch, window, spare sites and make rules are in ``compact900/``, its
 settings in ``flow/settings_compact_900.tcl``. It reuses the 1.2 grade's constraints (``constraints/mcs_900_*.sdc``)
 with the base grade's shift constraints. Every released DEF is held by a committed checksum (``runs/released_defs.sha256``),
@@ -356,9 +363,15 @@ None of these is judged by the sign-off command.
   drop FIFOs (run 030). The goal was fixed while the grade's first layout was built beside the power runs, and
   before any power figure of the grade was read.
 - The bench runs the 1.111 ns clock at 1.112 ns, at its 1 ps resolution, for both 900 MHz grades, so the power
-  window holds the same 1,168 cycles in 0.09% more time. The compact grade's waits in ``cfg_clk`` cycles and the
-  checker's 14- and 40-cycle windows were not worked out against the clock ratio (Verification, section Bench of
-  the compact 900 MHz grade).
+  window holds the same 1,168 cycles in 0.09% more time.
+- The checker's windows of 14 core cycles after an abandoned access and 40 after the acknowledge of an access
+  that a core reset crossed are too loose. No run of the 1.6 bench needs either: with each set to 0 the runs
+  with resets passed at 1.111 and at 1.25 ns, and the core took an abandoned access at most 1 cycle after the
+  abandon. The checker would accept a core that performed an abandoned access up to 14 cycles late, or an
+  acknowledged one again up to 40 cycles after its acknowledge. At 1.111 ns both windows hold 11% less time
+  than at 1.25 ns. The waits counted in ``cfg_clk`` cycles admit 12.5% more core cycles at 1.111 ns, and the longest acknowledge
+  seen keeps 3 ``cfg_clk`` cycles of the register bound and 5 of the table bound (Verification, section Clock
+  ratio at 1.111 ns). The 1.6 patch is locked, so neither window is changed.
 - The copy of the 1.5 DEF with one cell moved runs in ``make signoff`` only, since CI builds no routed layout.
 
 - Release 1.5 takes 87.60 mW in the measuring phase against release 1.4's 87.34 mW, within its goal of 88.2 mW.

@@ -728,9 +728,83 @@ of the model, not committed, found for every counter read of the drops and reset
 its check needed: none at any core period from 0.8 to 2.5 ns, and the widest surviving candidate used 15 cycles
 at 1.111 ns.
 
+Clock ratio at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's ``cfg_clk`` has a period of 5.006 ns at both core periods, so a ``cfg_clk`` cycle holds 4.50
+``core_clk`` cycles at the bench's 1.112 ns and 4.00 at 1.25 ns. A wait counted in ``cfg_clk`` cycles keeps its
+time and admits 12.5% more core cycles at 1.111 ns, so it is looser on whatever the core side takes. The
+checker's windows count ``core_clk`` cycles, because its ``now`` advances once in each core cycle, so they hold
+11% less time and fewer ``cfg_clk`` cycles at 1.111 ns and are tighter on whatever the control port takes. The
+1.6 patch changes none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 14 26
+
+   * - Wait in ``cfg_clk`` cycles
+     - What it bounds
+     - Longest seen, 1.25 / 1.111 ns
+     - At 1.111 ns
+   * - ``ctl_ack`` within 8 cycles of ``ctl_req``, register addresses
+     - the whole handshake, two synchronizers and the core's access
+     - 5 / 5
+     - looser, 36 core cycles against 32
+   * - ``ctl_ack`` within 12 cycles, group table addresses
+     - the same with the table's read or read-modify-write
+     - 8 / 7
+     - looser, 54 core cycles against 48
+   * - 8 more cycles when a cfg reset fell in the wait
+     - the held request, taken again once the core's old acknowledge has fallen
+     - not measured apart
+     - looser
+   * - ``ctl_ack`` low within 8 cycles of ``ctl_req`` falling
+     - the port's own fall of ``ctl_ack``, two ``cfg_clk`` edges
+     - not measured
+     - unchanged, no core cycle in it
+   * - no ``ctl_ack`` after 2,000 cycles
+     - a hung handshake
+     - not reached
+     - looser, 9,000 core cycles against 8,000
+   * - ``wait_cfg_edges`` before a reset in ``reset_core``, ``reset_cfg``, ``reset_both`` and the counter reads
+       cut by a cfg reset (0 to 8 edges)
+     - where in an access the reset falls. The ``reset_cfg`` sweep of 0 to 8 edges reaches past the
+       acknowledge at both periods.
+     -
+     - the same ``cfg_clk`` phases, the core side in steps of 4.5 core cycles against 4
+
+The longest waits for ``ctl_ack`` are those that ``control,input_disable`` prints, from ``make compact900-bench``
+and ``make compact900-bench-base``. The two windows of the checker (``mcs_checker`` in the bench package):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Window
+     - What it bounds
+     - At 1.111 ns
+   * - 14 core cycles after the host abandons an access at a cfg reset
+     - how late a model may still perform the abandoned access. The core side can take it only while its request
+       is still in the core's synchronizer, about 2.25 core cycles (half a ``cfg_clk`` cycle) for the reset to act
+       and 2 more for the request to fall, against 2 and 2 at 1.25 ns.
+     - tighter, 15.6 ns (3.1 ``cfg_clk`` cycles) against 17.5 ns (3.5), and too loose at both periods
+   * - 40 core cycles after the acknowledge of an access during which a core reset fell
+     - how late a model may perform again an access that the reset let be performed again. The core side takes
+       no request for 8 core cycles after the reset, and its request falls 2 core cycles after the port raises
+       ``ctl_ack``, which comes 2 ``cfg_clk`` cycles (9.0 core cycles against 8.0) after the core's acknowledge.
+     - tighter, 44.4 ns (8.9 ``cfg_clk`` cycles) against 50 ns (10), and too loose at both periods
+
+A probe copy of the testbench, not committed, printed every ``take`` of the core side that came while the host
+was not waiting for an acknowledge. In ``reset_cfg`` and ``reset_both`` the core took an abandoned access 0 or 1
+core cycle after the abandon (7 takes at 1.111 ns, 9 at 1.25 ns), and no run took an access after its
+acknowledge. Probe copies of the bench package with either window set to 0 passed ``reset_cfg``, ``reset_both``,
+``reset_core``, ``control,input_disable`` and ``random`` at both periods. The runs therefore need neither
+window, and the checker would accept a core that performed an abandoned access up to 14 cycles late, or an
+acknowledged one again up to 40 cycles after its acknowledge. Both are open items of release 1.6.
+
 Not checked at the compact 900 MHz grade: the bench runs its clock at 1.112 ns, since half of 1.111 ns rounds to
-0.556 ns at its 1 ps resolution, as for the 1.2 grade. The waits counted in ``cfg_clk`` cycles and the checker's
-14- and 40-cycle windows were not worked out against the clock ratio, and passed. Only seed 1 was run.
+0.556 ns at its 1 ps resolution, as for the 1.2 grade. The waits of the bench were not changed to find their own
+limits, except the two windows above. Only seed 1 was run.
 
 Continuous integration
 ----------------------

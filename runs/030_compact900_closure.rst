@@ -112,6 +112,104 @@ where the repairs added 3,033 cells. The tree has 1,083 nets against 862 and a s
 registers at SS (``make compact900-clock-latency``), against 32.6 ps on 1.5, with the RAM clock pins 26 ps
 before the registers' mean.
 
+Worst paths at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact900-worst-paths`` read the three worst setup paths at SS and the worst hold path at FF of the
+functional mode from sign-off's own timing reports of the ``--record`` run above
+(``build/signoff/mcs_compact_900/timing/func``). That run's ``report.json`` has ``release`` false and its
+``record`` check wrote the 16 figures of ``runs/signoff.csv``, and its slacks are those of the table above.
+Stages count the cell arcs from the start point's clock pin to the end point, the launching register's own arc
+included, and the Vt mix counts the same cells. The class is that of ``scripts/worklist.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 30 33 14 6 8 8
+
+   * - Check
+     - Start point
+     - End point
+     - Class
+     - Stages
+     - RVT / LVT
+     - Slack (ps)
+   * - Setup SS
+     - ``g_input[3].u_queue_manager.entry_descriptor[26]``
+     - ``g_input[3].u_queue_manager.u_drop_fifo.count[2]``, D
+     - drop FIFO
+     - 19
+     - 10 / 9
+     - +36.2
+   * - Setup SS
+     - ``g_input[4].u_queue_manager.landing_data[15]``
+     - ``g_input[4].u_queue_manager.g_queue[1].u_state.space``, D
+     - queue and request state
+     - 20
+     - 11 / 9
+     - +44.0
+   * - Setup SS
+     - ``g_input[3].u_queue_manager.landing_data[0]``
+     - ``g_input[3].u_queue_manager.g_queue[1].u_state.space``, D
+     - queue and request state
+     - 19
+     - 13 / 6
+     - +47.9
+   * - Hold FF
+     - ``g_input[7].u_queue_manager.entry_descriptor[3]``
+     - ``g_input[6].u_queue_manager.g_queue[0].u_state.next_descriptor[1]``, SI
+     - queue and request state
+     - 1
+     - 1 / 0
+     - +14.4
+
+All four lie in the queue managers. The worst setup path leaves its start register through three hold buffers
+(``hold9147`` to ``hold9149``), which take 138.1 ps of its arrival at SS::
+
+    Startpoint: g_input[3].u_queue_manager.entry_descriptor[26]$_DFF_P_
+    Endpoint: g_input[3].u_queue_manager.u_drop_fifo.count[2]$_SDFF_PP0_
+         5    3.5615    0.0525    0.1141    0.3914 v g_input[3].u_queue_manager.entry_descriptor[26]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+         1    0.5594    0.0156    0.0549    0.4463 v hold9147/Y (BUFx4_ASAP7_75t_R)
+         1    0.7233    0.0153    0.0412    0.4875 v hold9148/Y (BUFx4_ASAP7_75t_R)
+         1    1.1760    0.0163    0.0420    0.5295 v hold9149/Y (BUFx4_ASAP7_75t_R)
+        ...
+                        0.0153    0.0000    1.2601 ^ g_input[3].u_queue_manager.u_drop_fifo.count[2]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+        ...
+                                            0.0362   slack (MET)
+
+The two other setup paths end at queue 1's ``space`` flag of inputs 4 and 3, from the landing registers::
+
+    Startpoint: g_input[4].u_queue_manager.landing_data[15]$_DFF_P_
+    Endpoint: g_input[4].u_queue_manager.g_queue[1].u_state.space$_SDFF_PP1_
+         2    1.5257    0.0411    0.0940    0.3635 v g_input[4].u_queue_manager.landing_data[15]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+        ...
+         1    0.5235    0.0130    0.0139    1.2707 v _104906_/Y (NAND2x1_ASAP7_75t_R)
+        ...
+                                            0.0440   slack (MET)
+
+    Startpoint: g_input[3].u_queue_manager.landing_data[0]$_DFF_P_
+    Endpoint: g_input[3].u_queue_manager.g_queue[1].u_state.space$_SDFF_PP1_
+         8    5.0879    0.0913    0.1206    0.3843 ^ g_input[3].u_queue_manager.landing_data[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+        ...
+         1    0.5272    0.0221    0.0144    1.2676 ^ remap13911/Y (OAI21x1_ASAP7_75t_R)
+        ...
+                                            0.0479   slack (MET)
+
+The worst hold path is a scan link, timed in the functional mode. Input 7's register drives the scan input of
+input 6's register with no cell between them::
+
+    Startpoint: g_input[7].u_queue_manager.entry_descriptor[3]$_DFF_P_
+    Endpoint: g_input[6].u_queue_manager.g_queue[0].u_state.next_descriptor[1]$_DFFE_PP_
+         2    2.0782    0.0213    0.0398    0.1747 v g_input[7].u_queue_manager.entry_descriptor[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+                        0.0214    0.0004    0.1751 v g_input[6].u_queue_manager.g_queue[0].u_state.next_descriptor[1]$_DFFE_PP_/SI (SDFHx2_ASAP7_75t_R)
+        ...
+                                            0.0144   slack (MET)
+
+The report gives four decimals, and its second hold path, the scan link from input 7's
+``entry_descriptor[31]`` to input 6's queue 1 ``next_descriptor[16]``, also reads +14.4 ps. ``report.json`` names
+the first at 14.386 ps. ``make worst-paths-bad`` cuts a copy of the setup report inside its last path, and the script
+fails on it (``the path from line 580 ends before its slack``). The script also fails on a line it cannot read,
+on a report with no path of the type asked and on fewer paths than asked.
+
 RAM gates at the grade's clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

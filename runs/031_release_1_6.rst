@@ -50,6 +50,8 @@ runs took 19 to 26 minutes each:
 
 ``mcs_compact_900`` passed its ``record`` check (18 of 18 figures within 2% of run 030's), and its figures equal
 run 030's: setup +36.2 ps at SS, hold +14.4 ps at FF, 98.74 mW in the measuring phase, 567,521 um of wire.
+The three worst setup paths at SS and the worst hold path at FF are listed from the timing report of run 030's
+sign-off, whose slacks these equal (run 030, section Worst paths at sign-off).
 
 The checks that need a sign-off run passed as soon as their run was done (``compact900-ram-power`` and its
 held-open copy, ``compact-ram-power``, ``lp-ram-power`` and theirs, and ``eco2-own-checks``), and ``make
