@@ -23,6 +23,11 @@ if {[llength $clock_gates]} {
 }
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+if {[info exists ::env(EXTRA_SDC_FILES)]} {
+    foreach file $::env(EXTRA_SDC_FILES) {
+        read_sdc -read_dir /opt/signoff $file
+    }
+}
 
 synthesize -stages [file join [file dirname $::env(SYNTH_NETLIST)] synth_stages]
 
