@@ -463,3 +463,4 @@ include lp/scope.mk
 include compact/compact.mk
 include compact900/compact900.mk
 include compact900/bench.mk
+include table4k/table4k.mk

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 read_spef $::env(SPEF_FILE)
 
 set clock_name core_clk

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 set out $::env(OUTPUT_DIR)
 
 # congestion of a placement, which is not kept: the edges still short of tracks after the first round of

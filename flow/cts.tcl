@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] util.tcl]
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 set reports $::env(REPORTS_DIR)
 
 set_wire_rc -clock -layers $clock_wire_layers
@@ -14,6 +15,7 @@ report_cts -out_file $reports/cts.txt
 # port budgets count from the tree's mean arrival once it stands
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 estimate_parasitics -placement
 write_timing_summary $reports/cts_before_repair.txt cts
 

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] util.tcl]
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 
 # each switching port meets a buffer of its own, which later repairs keep
 keep_port_buffers

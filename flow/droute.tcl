@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] util.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 set reports $::env(REPORTS_DIR)
 
 # a route that does not close within the limit stops with its violations left, and the check below fails it

@@ -12,6 +12,7 @@ proc read_parasitics {} {
 read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 read_parasitics
 write_timing_summary $reports/eco_before.txt eco
 

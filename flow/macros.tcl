@@ -23,10 +23,14 @@ foreach inst [$block getInsts] {
         dict set queue_rams $input $inst
     } elseif {$master eq "fakeram7_256x32" && [regexp {^g_copy\\?\[(\d)\\?\]\.u_classifier\.u_table_(\d)\.u_macro$} $name -> copy half]} {
         dict set table_rams [expr {2 * $copy + $half}] $inst
+    } elseif {[info exists table_master] && $master eq $table_master \
+                  && [regexp {^g_copy\\?\[(\d)\\?\]\.u_classifier\.u_table\.u_macro$} $name -> copy]} {
+        dict set table_rams $copy $inst
     }
 }
-if {[dict size $queue_rams] != 16 || [dict size $table_rams] != 4} {
-    error "found [dict size $queue_rams] queue RAMs and [dict size $table_rams] group tables, expected 16 and 4"
+set table_count [expr {[info exists table_master] ? 2 : 4}]
+if {[dict size $queue_rams] != 16 || [dict size $table_rams] != $table_count} {
+    error "found [dict size $queue_rams] queue RAMs and [dict size $table_rams] group tables, expected 16 and $table_count"
 }
 
 # a pair stands back to back: the first, on the grid, has its pins to the west (R0), the second abuts it
@@ -117,12 +121,28 @@ set south_y [expr {$grid_y * ceil($core_bottom / $grid_y)}]
 spread_pairs $pairs [expr {$half_width + $pin_keepout}] [expr {$east_x - $macro_channel}] $south_y $grid_x $macro_channel
 
 # group tables: both copies side by side at the west, just under mid-height, clear of the arr_ pins
-set table_y [snap [expr {$half_height - $ram_height}] $grid_y]
-set pairs [list [list [dict get $table_rams 0] [dict get $table_rams 1]] [list [dict get $table_rams 2] [dict get $table_rams 3]]]
-set x [expr {$core_left + $pin_keepout}]
-foreach pair $pairs {
-    set x [snap $x $grid_x]
-    set x [expr {$x + [place_pair {*}$pair $x $table_y] + $macro_channel}]
+if {$table_count == 4} {
+    set table_y [snap [expr {$half_height - $ram_height}] $grid_y]
+    set pairs [list [list [dict get $table_rams 0] [dict get $table_rams 1]] [list [dict get $table_rams 2] [dict get $table_rams 3]]]
+    set x [expr {$core_left + $pin_keepout}]
+    foreach pair $pairs {
+        set x [snap $x $grid_x]
+        set x [expr {$x + [place_pair {*}$pair $x $table_y] + $macro_channel}]
+    }
+}
+
+# whole tables: one pair back to back on the south edge's keep-out, in the only column that holds their 84 um
+# between it and the north row's halo; the settings name the copy that faces the west edge (R0), and the other
+# faces the matching core (MY)
+if {$table_count == 2} {
+    set table_x [snap [expr {$core_left + $pin_keepout}] $grid_x]
+    set table_y [expr {$grid_y * ceil($pin_keepout / $grid_y - 1e-6)}]
+    set table_height [expr {[[[dict get $table_rams 0] getMaster] getHeight] / double($dbu)}]
+    set north_y [snap [expr {$core_top - $ram_height}] $grid_y]
+    if {$table_y + $table_height + 2 * $macro_halo + $macro_channel > $north_y} {
+        error [format "table macros from y = %.2f um reach the north row's halo at %.2f um" $table_y [expr {$north_y - $macro_halo}]]
+    }
+    place_pair [dict get $table_rams $table_west_copy] [dict get $table_rams [expr {1 - $table_west_copy}]] $table_x $table_y
 }
 
 foreach inst [concat [dict values $queue_rams] [dict values $table_rams]] {

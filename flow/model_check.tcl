@@ -20,6 +20,7 @@ if {$side eq "block"} {
     read_spef $::env(SPEF_FILE)
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
+    read_extra_sdc
     read_spef $::env(SPEF_FILE)
 
     # the register whose clock the port budgets count from, early and late

@@ -142,7 +142,9 @@ proc place_row {ports layer_name edge position side stretches} {
                 [lindex $placed 0] [lindex $placed end] $pitch [expr {round($pitch * $dbu / [$layer getPitch])}]]
 }
 
-set arrival_fields {arr_valid 1 arr_ready 1 arr_pointer 17 arr_group 10}
+# width of each input's group field, from the ports
+set group_bits [expr {[llength [lsearch -all -glob [lmap term [$block getBTerms] { $term getName }] {arr_group\[*}]] / 16}]
+set arrival_fields [list arr_valid 1 arr_ready 1 arr_pointer 17 arr_group $group_bits]
 set dequeue_fields {deq_valid 1 deq_last 1 deq_error 1 deq_pointer 17}
 
 # west edge: arrivals, input 0 at the top; 0 to 7 beside the northwest arm, 8 to 15 beside the southwest quadrant

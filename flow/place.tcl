@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 
 global_placement -timing_driven -routability_driven -density $placement_density
 

@@ -106,8 +106,14 @@ foreach inst [$block getInsts] {
         [expr {$bottom / double($dbu)}] [expr {(abs($left + $width / 2 - $pin_x) + abs($bottom + $row_height / 2 - $pin_y)) / double($dbu)}]]
     incr gates
 }
-if {$gates != 20} {
-    error "ram gates: $gates gates placed, expected 20"
+set macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macros
+    }
+}
+if {$gates != $macros} {
+    error "ram gates: $gates gates placed, expected one for each of the $macros macros"
 }
 
 write_db $::env(OUTPUT_DB)

@@ -5,9 +5,11 @@ source [file join [file dirname [info script]] util.tcl]
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
+    read_extra_sdc
     read_spef $::env(SPEF_FILE)
 } else {
     read_sdc $::env(SDC_FILE)
+    read_extra_sdc
     estimate_parasitics -placement
 }
 

@@ -7,6 +7,7 @@ set stem [file rootname $output]
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 read_spef $::env(SPEF_FILE)
 
 write_timing_summary $output $::env(MODE)

@@ -4,6 +4,16 @@ if {[info exists ::env(LAYOUT_PROCS)]} {
     source $::env(LAYOUT_PROCS)
 }
 
+# constraints of a layout's own, read after the mode's file wherever a script reads that
+proc read_extra_sdc {} {
+    if {![info exists ::env(EXTRA_SDC_FILES)]} {
+        return
+    }
+    foreach file $::env(EXTRA_SDC_FILES) {
+        uplevel 1 [list read_sdc $file]
+    }
+}
+
 set timing_corners $::env(TIMING_CORNERS)
 if {[llength $timing_corners] > 1} {
     define_corners {*}$timing_corners

@@ -7,6 +7,7 @@ proc read_constraints {} {
     read_spef $::env(SPEF_FILE)
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
+    read_extra_sdc
     read_spef $::env(SPEF_FILE)
 }
 

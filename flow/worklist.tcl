@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] util.tcl]
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_extra_sdc
 read_spef $::env(SPEF_FILE)
 write_timing_summary $::env(OUTPUT_REPORT) worklist
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format json \

@@ -321,12 +321,12 @@ def gap(a, b):
     return max(dx, dy) if dx == 0 or dy == 0 else (dx * dx + dy * dy) ** 0.5
 
 
-def port_index(name):
+def port_index(name, group_bits=10):
     match = re.fullmatch(r"(arr|deq)_(valid|ready|last|error|pointer|group)\[(\d+)\]", name)
     if not match:
         return None
     bit = int(match.group(3))
-    return bit // {"pointer": 17, "group": 10}.get(match.group(2), 1)
+    return bit // {"pointer": 17, "group": group_bits}.get(match.group(2), 1)
 
 
 def read_settings(path):
@@ -402,7 +402,8 @@ def main():
                 raise ParseError("FLOW_HOME is not set and no --lef is given")
             kit = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
             lef_files = [kit / "asap7_tech_1x_201209.lef", kit / "asap7sc7p5t_28_R_1x_220121a.lef",
-                         kit / "asap7sc7p5t_28_L_1x_220121a.lef", kit / "fakeram7_256x34.lef", kit / "fakeram7_256x32.lef"]
+                         kit / "asap7sc7p5t_28_L_1x_220121a.lef", kit / "fakeram7_256x34.lef", kit / "fakeram7_256x32.lef",
+                         kit / "fakeram7_256x256.lef"]
         for path in lef_files:
             lef.read(path)
         if not lef.routing_layers or not lef.sites:
@@ -522,6 +523,9 @@ def main():
         supply_misses = []
         layer_misses = []
         order = lef.routing_layers
+        # group bits of an input from the ports: 10, or 12 in the 4,096-group derivative
+        group_ports = sum(1 for name in design.pins if name.startswith("arr_group["))
+        group_bits = group_ports // 16 if group_ports and group_ports % 16 == 0 else 10
         for name, pin in design.pins.items():
             placed = [port for port in pin["ports"] if port["location"] and port["rect"]]
             if not placed:
@@ -552,7 +556,7 @@ def main():
                 side_misses.append(f"{name} is on no die edge")
                 continue
             edge_layers[found].add(port["layer"])
-            index = port_index(name)
+            index = port_index(name, group_bits)
             if name.startswith("arr_"):
                 middle = (rect[1] + rect[3]) / 2
                 if found != "west":

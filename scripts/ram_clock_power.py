@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 ENERGY_PJ = 2.69
-RAM_CELLS = ("fakeram7_256x32", "fakeram7_256x34")
+RAM_CELLS = ("fakeram7_256x32", "fakeram7_256x34", "fakeram7_256x256")
 
 
 def fail(message):
@@ -14,7 +14,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_window(path):
+def read_window(path, rams):
     window = None
     edges = None
     accesses = {}
@@ -34,12 +34,12 @@ def read_window(path):
             accesses[fields[0]] = int(fields[1])
         else:
             fail(f"{path}: cannot read the line '{line}'")
-    if window is None or edges is None or len(accesses) != 20:
-        fail(f"{path}: needs the window, the clock edges and 20 RAMs")
+    if window is None or edges is None or len(accesses) != rams:
+        fail(f"{path}: needs the window, the clock edges and {rams} RAMs")
     return window, edges, accesses
 
 
-def read_instances(path):
+def read_instances(path, rams):
     power = {}
     try:
         with open(path, newline="") as stream:
@@ -53,8 +53,8 @@ def read_instances(path):
                 power[name] = float(row["internal_w"]) * 1e3
         except (KeyError, TypeError, ValueError):
             fail(f"{path}: cannot read the row {row}")
-    if len(power) != 20:
-        fail(f"{path}: {len(power)} RAM instances, not 20")
+    if len(power) != rams:
+        fail(f"{path}: {len(power)} RAM instances, not {rams}")
     return power
 
 
@@ -63,11 +63,12 @@ def main():
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--window", required=True, help="lp/power_window.txt")
     parser.add_argument("--gated", action="store_true", help="the RAM clocks are gated: one edge per access")
+    parser.add_argument("--rams", type=int, default=20, help="RAMs of the layout, 18 in the 4,096-group derivative")
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest excess over the edges' energy, percent")
     arguments = parser.parse_args()
 
-    (start, end), cycles, accesses = read_window(arguments.window)
-    power = read_instances(arguments.instances)
+    (start, end), cycles, accesses = read_window(arguments.window, arguments.rams)
+    power = read_instances(arguments.instances, arguments.rams)
     if set(power) != set(accesses):
         fail(f"the RAMs differ: {sorted(set(power) ^ set(accesses))}")
     span = end - start

@@ -195,7 +195,8 @@ def main():
         platform = Path(flow_home or "") / "platforms" / "asap7"
         cells = Path(arguments.cells) if arguments.cells else platform / "verilog" / "stdcell"
         macros = [Path(path) for path in arguments.macro_model] if arguments.macro_model else \
-            [platform / "verilog" / "fakeram7_256x34.v", platform / "verilog" / "fakeram7_256x32.v"]
+            [platform / "verilog" / "fakeram7_256x34.v", platform / "verilog" / "fakeram7_256x32.v",
+             platform / "verilog" / "fakeram7_256x256.v"]
         for path in [Path(arguments.netlist), Path(arguments.chains)] + macros:
             if not path.is_file():
                 raise CheckError(f"{path}: no such file")

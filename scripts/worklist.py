@@ -22,7 +22,7 @@ CLASSES = [
      'scan ports: LVT buffering at the pins'),
     ('ports', lambda s, e: '/' not in s and '.' not in s or '/' not in e and '.' not in e,
      'port paths: LVT on the first and last stage, registers beside their pins, clock skew toward the port'),
-    ('RAM gate enable', lambda s, e: re.search(r'\.(u_ram|u_table_\d)\.u_clock_gate\.', e) is not None,
+    ('RAM gate enable', lambda s, e: re.search(r'\.(u_ram|u_table(_\d)?)\.u_clock_gate\.', e) is not None,
      'enable of a RAM clock gate at the gate: LVT on the enable cone, the gate clock never earlier than the tree'),
     ('RAM address', lambda s, e: re.search(RAM + r'(addr_in|ce_in|we_in|wd_in|w_mask_in)', e) is not None,
      'registered refill data to the RAM address: LVT on the cone, the landing registers beside their RAM, '

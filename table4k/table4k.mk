@@ -1,0 +1,78 @@
+# release 1.7: release 1.4's function with a 4,096-group table, each copy in one 256x256 macro, in build folders
+# of its own; the sources are the locked 1.4 copy with the derivative's model, RTL and bench patches
+T4_DIR := build/table4k
+T4_SRC := $(T4_DIR)/src
+T4_BENCH_PATCHES := $(wildcard table4k/model.patch table4k/tb.patch)
+T4_DESIGN := table4k/design.json
+T4_CONFIG := signoff/mcs_4k.toml
+
+# the RTL and the model and bench are copied apart, so that a bench change leaves the RTL's files and the
+# layout built from them as they are
+$(T4_SRC)/rtl_applied: $(LP_SRC)/applied table4k/rtl.patch
+	rm -rf $(T4_SRC)/rtl $@
+	mkdir -p $(T4_SRC)
+	cp -r $(LP_SRC)/rtl $(T4_SRC)/
+	patch -s -p1 -d $(T4_SRC) < table4k/rtl.patch
+	touch $@
+$(T4_SRC)/bench_applied: $(LP_SRC)/applied $(T4_BENCH_PATCHES)
+	rm -rf $(T4_SRC)/model $(T4_SRC)/tb $@
+	mkdir -p $(T4_SRC)
+	cp -r $(LP_SRC)/model $(LP_SRC)/tb $(T4_SRC)/
+	for patch in $(T4_BENCH_PATCHES); do patch -s -p1 -d $(T4_SRC) < $$patch || exit 1; done
+	touch $@
+$(T4_SRC)/applied: $(T4_SRC)/rtl_applied $(T4_SRC)/bench_applied
+	touch $@
+table4k-src: $(T4_SRC)/applied
+.PHONY: table4k-src
+
+# the layout on the L of the RTL freeze with the derivative's own settings, the table macros' derates read
+# after each mode's constraints and no spares yet; build folder and stages as mcs_lp's
+T4_LAYOUT := build/mcs_4k
+T4_STAGE := 7_eco
+T4_SETTINGS := flow/settings_4k.tcl
+T4_EXTRA_SDC := constraints/mcs_4k_tables.sdc
+T4_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(T4_DESIGN))
+T4_MACROS := fakeram7_256x34 fakeram7_256x256
+T4_GDS_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach master,$(T4_MACROS),$(PLATFORM_DIR)/lef/$(master).lef)
+T4_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(T4_LAYOUT) REPORTS_DIR=$(T4_LAYOUT)/reports LOGS_DIR=$(T4_LAYOUT)/logs \
+    VIEWS_DIR=$(T4_LAYOUT)/views OWN_DIR=$(T4_LAYOUT)/own RTL_FILES='$(T4_RTL_FILES)' GRADE_SETTINGS=$(T4_SETTINGS) \
+    GRADE_SETTINGS_SOURCES=flow/settings_lp.tcl EXTRA_SDC_FILES=$(T4_EXTRA_SDC) GDS_LEF_FILES='$(T4_GDS_LEF_FILES)' \
+    PLACE_INPUT_STAGE=2_7_ram_gates RAM_GATES_INPUT_STAGE=2_5_pins RELEASE_STAGE=$(T4_STAGE) RELEASE_DESIGN=$(T4_DESIGN) \
+    RELEASE_CONFIG=$(T4_CONFIG) OUTLINE_SETTINGS='flow/settings.tcl $(T4_SETTINGS)' NOTCH_DIR=$(T4_LAYOUT)/notch_route \
+    MODEL_CHECK_DIR=$(T4_LAYOUT)/model_check LEAKAGE_DIR=$(T4_LAYOUT)/reports
+table4k-synth: $(T4_SRC)/applied
+	$(T4_MAKE) synth
+table4k-place: $(T4_SRC)/applied
+	$(T4_MAKE) place
+table4k-cts: $(T4_SRC)/applied
+	$(T4_MAKE) cts
+table4k-route: $(T4_SRC)/applied
+	$(T4_MAKE) route
+table4k-layout: $(T4_SRC)/applied
+	$(T4_MAKE) $(T4_LAYOUT)/$(T4_STAGE).odb $(T4_LAYOUT)/$(T4_STAGE).gds eco-reports
+.PHONY: table4k-synth table4k-place table4k-cts table4k-route table4k-layout
+
+# the floorplan check on the derivative's floorplan and placement, at its own utilization
+table4k-outline: $(T4_SRC)/applied
+	$(T4_MAKE) outline FINAL_STAGE=3_2_detail
+.PHONY: table4k-outline
+
+# congestion of the placement by region against release 1.4's, from a global route of a copy of the placed
+# database, and the map of M2 to M4
+T4_CONGESTION_LEFS := $(foreach master,$(T4_MACROS),--lef $(PLATFORM_DIR)/lef/$(master).lef)
+$(CONGESTION_DIR)/mcs_4k/guides.txt: $(T4_LAYOUT)/3_2_detail.odb flow/congestion.tcl $(FLOW_COMMON) flow/settings_lp.tcl $(T4_SETTINGS) \
+        $(T4_EXTRA_SDC)
+	rm -rf $(CONGESTION_DIR)/mcs_4k
+	mkdir -p $(CONGESTION_DIR)/mcs_4k
+	GRADE_SETTINGS=$(T4_SETTINGS) EXTRA_SDC_FILES=$(T4_EXTRA_SDC) INPUT_DB=$(T4_LAYOUT)/3_2_detail.odb \
+	    OUTPUT_DIR=$(CONGESTION_DIR)/mcs_4k SDC_FILE=$(SDC_FILE) TIMING_CORNERS=slow REPORTS_DIR=$(CONGESTION_DIR)/mcs_4k \
+	    $(RUN_LAYOUT) -log $(CONGESTION_DIR)/mcs_4k/congestion.log flow/congestion.tcl > /dev/null
+table4k-congestion: $(CONGESTION_DIR)/mcs_4k/guides.txt $(CONGESTION_DIR)/lp/guides.txt scripts/congestion_regions.py
+	python3 scripts/congestion_regions.py --def $(T4_LAYOUT)/3_2_detail.def --guides $(CONGESTION_DIR)/mcs_4k/guides.txt \
+	    --overflow $(CONGESTION_DIR)/mcs_4k/first_round.rpt --against $(LP_LAYOUT)/3_2_detail.def $(CONGESTION_DIR)/lp/guides.txt \
+	    'release 1.4' --tech $(TECH_LEF) $(CONGESTION_LEFS) $(T4_CONGESTION_LEFS) --label mcs_4k \
+	    --image $(CONGESTION_DIR)/mcs_4k/map.png > $(CONGESTION_DIR)/mcs_4k/regions.txt; \
+	    status=$$?; cat $(CONGESTION_DIR)/mcs_4k/regions.txt; exit $$status
+.PHONY: table4k-congestion
