@@ -583,9 +583,13 @@ Group table. Each copy holds the whole table in one 256-word macro of 256 bits. 
 ``32*w[2:0]`` of word ``w[10:3]``. A lookup of input ``i`` in cycle ``k`` reads the word of its group from copy
 ``i / 8``, and the bitmap is selected by ``g[3:0]`` and registered at the end of cycle ``k+1``, as in the base.
 
+A lookup is due in cycle ``k`` of a copy when the input register of the copy's input ``k`` is full and its
+classified register is empty. The rules below replace the rule of group table against lookup under
+`Registers`_, since a copy has one macro and every lookup of the copy reads it.
+
 Table read. Only copy 0 is read. The read takes the first cycle, from the first cycle in which the access is
-pending, whose lookup in copy 0 is not wanted (no lookup of inputs 0 to 7 is due in it). After a wait of 8
-cycles it takes the next cycle regardless, and that cycle's lookup waits one slot.
+pending, in which no lookup of copy 0 is due. After a wait of 8 cycles it takes the next cycle regardless, and
+that cycle's lookup waits one slot.
 
 Table write. The macro has no write mask, so a write is a read-modify-write in both copies:
 
@@ -597,8 +601,8 @@ Table write. The macro has no write mask, so a write is a read-modify-write in b
    common cycle, the first in which neither copy has a lookup due. After a wait of 8 cycles both take the
    next cycle regardless, and the lookups of both copies in that cycle wait one slot.
 
-A lookup made in or before the write's cycle reads the old bitmap of the word's groups, and one made after
-it reads the new one. Both copies therefore change at the same edge, and the other 14 groups of the word keep
+No lookup is made in the write's cycle. A lookup made before it reads the old bitmap of the word's groups,
+and one made after it reads the new one. Both copies therefore change at the same edge, and the other 14 groups of the word keep
 their bitmaps. ``ctl_ack`` rises after the write. Only the control port writes the table and its accesses are
 made one at a time, so no other write reaches the word between its read and its write.
 
