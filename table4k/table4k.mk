@@ -133,3 +133,13 @@ table4k-power-window: $(T4_SRC)/applied tests/power_window_4k.sv scripts/power_w
 	    --output build/power_window/table4k.txt --config $(T4_CONFIG) --rule 'make table4k-power-window'
 	diff build/power_window/table4k.txt table4k/power_window.txt
 .PHONY: table4k-power-window
+
+# the base's probe, which counts the 256x32 wrappers, must fail on the derivative's 18 RAMs
+table4k-power-window-bad: $(T4_SRC)/applied tests/power_window.sv scripts/power_window.py
+	mkdir -p build/power_window
+	python3 scripts/power_window.py --design $(T4_DESIGN) --probe tests/power_window.sv --rams 18 \
+	    $(foreach model,$(T4_POWER_WINDOW_MODELS),--model $(model)) --work build/power_window/table4k_bad \
+	    --output build/power_window/table4k_bad.txt > build/power_window/table4k_bad.log; \
+	    status=$$?; tail -n 1 build/power_window/table4k_bad.log; \
+	    [ $$status -eq 1 ] && grep -q '^power window FAILED: the run counted 16 RAMs, not 18' build/power_window/table4k_bad.log
+.PHONY: table4k-power-window-bad
