@@ -1055,3 +1055,123 @@ that costs least:
 4. RTL, as above.
 
 The first lever closed the flow's timing (run 030), so the others were not taken.
+
+Release 1.7: the 4,096-group derivative
+---------------------------------------
+
+Chips of the next family need 4,096 multicast groups per pipe, four times the block's table. Release 1.7
+(``mcs_4k``) is release 1.4's function at 800 MHz with each copy of the group table in one
+``fakeram7_256x256`` in place of two ``fakeram7_256x32``, on the L of the RTL freeze. Releases 1.0 to 1.6 stay
+as released. The interface specification gives the derivative's ports, registers and table access in its
+section The 4,096-group derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Layout
+     - Content
+     - Sign-off configuration and start
+   * - ``mcs_4k``
+     - the 1.4 copy with the derivative's RTL, model and bench patches (``table4k/``), on the L with its own
+       settings (``flow/settings_4k.tcl``, ``table4k/table4k.mk``)
+     - ``signoff/mcs_4k.toml``, the locked 4k limits, the base bumps, the derivative's window, frozen against
+       the routed ``mcs_lp``
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram7_256x34``
+     - 16
+     - 8.93 x 42.0
+     - descriptor RAM of each input, as before
+   * - ``fakeram7_256x256``
+     - 2
+     - 33.25 x 84.0
+     - one table copy each, 256 words of 16 groups
+
+Group ``g`` is in word ``g[11:4]``, bits ``16*g[3:0]`` to ``16*g[3:0]+15``. The macro has all 523 signal pins on
+one 84 um edge on M4 and no write mask. Its Liberty view is typical only, like the other fakerams, so the RAM
+derates of this plan apply to it unchanged. The locked constraints name only the base's macros, so
+``constraints/mcs_4k_tables.sdc`` gives the new macro the same four derates and is read after the locked file
+in every mode and stage. Two of the new macros take 4,181.5 um2 more than the four they replace.
+
+The project's own simulation model (``models/fakeram7_256x256.sv``) replaces the word on a write and returns
+the old word, as the other two models do.
+
+Table access
+~~~~~~~~~~~~
+
+A table write is a read-modify-write, because the macro has no write mask. Each copy reads the word into a
+256-bit merge register of its own, and the word goes back with the 32 written bits replaced by a 2:1 select per
+bit on the way to ``wd_in``. The write is looked for from the second cycle after the later of the two reads,
+since the read data lands in the cycle after the read and the merge register holds it only at the end of that
+cycle (review item T2). Both copies write in one common cycle, so a reset stops both writes or neither and the
+copies never differ (T3). A unit between the two classifiers makes that choice from each copy's merge-ready flag
+and its lookup of the cycle.
+
+The longest write takes 18 cycles from the first pending cycle, against 8 for a read, so a table write takes at
+most three slots more than a register access and a read two, as the interface specification states.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the L of the RTL freeze, its die polygon (53,617.5 um2 bounding), supply pins, M8 and M9
+mesh and bumps, so that it takes the 800 MHz grade's place in the pipe. Every pin outside ``arr_`` keeps its
+place, and each input's ``arr_`` pins stay together on the west edge in 1.4's order, the two new group bits
+after the others. The derivative's floorplan count is 21,147.6 um2 (cells after the scan swap, taps and macros),
+58.5% of the core, and its floorplan check holds it to that within one point. The 46% of the base fixed the
+outline at the RTL freeze, and the derivative keeps the outline, so the check cannot hold it to 46%
+(review item T4). ``flow/settings_4k.tcl`` names the 256x256 wherever macros are found by master, for the
+libraries, halos and RAM straps.
+
+The table macros cannot stand beside their own inputs' pins. At 84 um tall, the west column between the south
+edge's pin keep-out (17.28 um) and the north row's halo (133.92 um) holds one of them, the north row cannot
+move east far enough to free the column, and the southeast arm's core is 82.89 um tall (T1). Both copies
+therefore stand back to back in the west column's lower half, from x 21.60 to 88.10 um and y 17.28 to 101.28
+um. Copy 0 faces the west edge, below the northwest arm that its lookups feed. Copy 1 faces the elbow and the
+southeast arm that its lookups feed, so it leaves its arrival pins, and its lookup reaches the macro 58.5 ps
+later than copy 0's at placement, on paths with over 600 ps of slack (run 032). The descriptor RAMs keep their
+places. Each table macro's M4 supply pins get M5 straps at 2.16 um, as the other RAMs do.
+
+Power
+~~~~~
+
+For static drop each ``fakeram7_256x256`` counts 32 mW, the specification's 4 mW for a ``fakeram7_256x32``
+scaled by the columns read per access (256 against 32), which is also their area ratio of 7.96. This is an
+estimate, as every RAM figure here. The macros' load rises from 64 to 112 mW, most of the rise in the west arm,
+and the lower grid is strengthened there if the drop map shows it. Power on the workload has no goal in the
+derivative and is reported against release 1.4's in the same window.
+
+Budget
+~~~~~~
+
+Release 1.4 signed off at +70.7 ps at SS (run 023). Two classes are new or changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - 1.4 on this L
+     - Expected
+     - Placed (run 032)
+   * - read data through the 16:1 select to the classified register
+     - +270.5 ps (flow, run 022)
+     - over +150 ps
+     - +318.6 ps
+   * - merge register through the 2:1 select to ``wd_in``, in the macro-input class
+     - +56.9 ps for the class (run 022)
+     - the tighter of the two
+     - +880.8 ps, class +302.2 ps
+
+The 16:1 select adds two levels of 2:1 selection to the base's macro and half selects. The single-cycle grant
+stays the expected critical path.

@@ -310,6 +310,16 @@ page give the paths, causes and fixes.
      - 0
      - 72,500
      - 10,597
+   * - 032
+     - eb2579f and 4192956, ``mcs_4k`` without spares
+     - detailed placement, global route of a copy
+     - +87.3
+     - 0
+     - not run
+     - 0
+     - not run
+     - 64,657
+     - 9,858.6
 
 Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026, 027, 030 and 031 give sign-off's own figures on the extracted layout. Rows 013 to 016
 and 029 to 031 are at the 900 MHz grades' ``core_clk`` of 1.111 ns, and rows 013, 014 and 029 give the flow's own timing of the
@@ -358,3 +368,4 @@ Records
    029_compact900_worklist
    030_compact900_closure
    031_release_1_6
+   032_table4k_floorplan
