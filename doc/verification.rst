@@ -806,6 +806,88 @@ Not checked at the compact 900 MHz grade: the bench runs its clock at 1.112 ns, 
 0.556 ns at its 1 ps resolution, as for the 1.2 grade. The waits of the bench were not changed to find their own
 limits, except the two windows above. Only seed 1 was run.
 
+Bench of the 4,096-group derivative
+-----------------------------------
+
+The derivative's bench is the 1.4 bench with the derivative's model and bench patches (``table4k/model.patch``
+and ``table4k/tb.patch``), run at a ``core_clk`` of 1.25 ns against the bench's ``cfg_clk`` of 5.006 ns. The
+two windows of its checker are derived below instead of copied from the 1.4 bench.
+
+Checker windows
+~~~~~~~~~~~~~~~
+
+Each window gives the last step of the checker at which a timing candidate may begin an access, counted in
+``now`` from the step at which the window opens. The step that runs at a falling ``core_clk`` edge models the
+rising edge half a cycle later. The bounds follow from these rules of the interface specification:
+
+* A reset acts at the first edge of its own clock at which it is sampled low, so the port drops its request to
+  the core side at the first rising ``cfg_clk`` edge after the host drives ``cfg_rst_n`` low.
+* The core side sees that request through a two-flop synchronizer, so it can still take the request at the
+  core edge at which the synchronizer's output falls. That edge is at most 2 core cycles (2.5 ns) after the
+  request falls, for every phase of the two clocks. A fall just before an edge that the first flop misses adds
+  only the flop's sampling window, which changes no count below.
+* A table access is pending from the third cycle after the take, so a candidate begins it at the second edge
+  after the take. A register access begins at the first, so the table access sets both bounds.
+* A request is pending until the port raises ``ctl_ack``, and the port drops its request to the core side at
+  that edge. The core side can repeat an access after a core reset only while that request is still up. The
+  8-cycle settle after the reset only delays such a take, so it does not widen the bound.
+
+The host gives up an access at a falling ``cfg_clk`` edge, where the checker opens the abandon window, and it
+sees ``ctl_ack`` at a falling edge, where the window after the acknowledge opens at the next core step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 9 60
+
+   * - Window
+     - Old
+     - Bound
+     - Reasoning
+   * - after the host abandons an access at a cfg reset
+     - 14
+     - 5
+     - The reset acts 2.503 ns after the abandon, the core side may take the request up to 2.5 ns later, and
+       the candidate begins a table access 2.5 ns after that, 7.503 ns (6.0 cycles) in all. With the abandon
+       anywhere within its core cycle, the last step that models an edge in that time is the fifth.
+   * - after the acknowledge of an access during which a core reset fell
+     - 40
+     - 1
+     - The request falls with the rise of ``ctl_ack``, 2.503 ns before the host sees it. The last take is
+       then 0.003 ns before the acknowledge and the last begin 2.497 ns after it, so the step after the one
+       that opens the window is the last.
+
+Both bounds hold only for these two periods, since each adds a time in ``cfg_clk`` to times in ``core_clk``.
+A probe copy of the testbench, not committed, printed each take of the core side in ``reset_cfg,table_reset_cfg``
+and ``reset_core,table_reset_core``. In the derivative's RTL an abandoned access was taken at most 1 cycle after
+the abandon, and no access was taken after its acknowledge, so the bounds hold with a margin on this RTL.
+
+``make table4k-bench`` passes all 12 runs with the new windows. ``reset_core,table_reset_core`` ends in 24,631
+cycles instead of 25,007, because the bench's settle between steps of a test waits for every window to close.
+``make table4k-bad-cases`` fails each of its six planted faults at its own message.
+``make table4k-window-cases`` applies two faults that only the windows catch, and needs each run to fail with
+the new windows and to pass with the windows of release 1.6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Planted fault
+     - Run
+     - With the new windows, and with 14 and 40
+   * - ``table4k_request_seen_late``. The core side sees the request 8 core cycles late, so it takes an
+       abandoned access up to 9 cycles after the abandon.
+     - ``reset_cfg,table_reset_cfg``
+     - fails at cycle 11,959 with ``read of 404 returned 00000018, expected 00000022..00000024``, and passes
+   * - ``table4k_request_kept_after_ack``. The port keeps its request to the core side 2 ``cfg_clk`` cycles
+       after it raises ``ctl_ack``, so after a core reset the core side takes an access again up to 8 cycles
+       after its acknowledge.
+     - ``reset_core,table_reset_core``
+     - fails at cycle 9,174 with ``arr_ready expected 0000 seen ffff``, and passes
+
+A late take is caught only when it leaves a trace that the runs observe. With the request seen 6 cycles late
+instead of 8, the core side still took abandoned accesses 6 and 7 cycles after the abandon, beyond the bound,
+and the run passed, since none of those accesses changed what the bench compares.
+
 Continuous integration
 ----------------------
 

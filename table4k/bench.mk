@@ -61,4 +61,27 @@ table4k-bad-cases: $(T4_SRC)/applied
 	$(call t4_bad_case,table4k_reset_write_lands_copy1,table_reset_both,xbar_valid expected [0-9a-f]* seen)
 	$(call t4_bad_case,table4k_retry_acked_unwritten,table_reset_core,xbar_valid expected [0-9a-f]* seen)
 
-.PHONY: table4k-bench table4k-bench-locked table4k-bad-cases
+# window faults CASE TEST MESSAGE: a copy of the derivative's RTL with tests/cases/CASE.patch, on which TEST must
+# fail with MESSAGE, and pass with the bench package's two windows widened to release 1.6's 14 and 40 cycles
+T4_WINDOW_DIR := $(T4_BENCH_DIR)/window
+define t4_window_case
+	rm -rf $(T4_WINDOW_DIR)/$(1)
+	mkdir -p $(T4_WINDOW_DIR)/$(1)/wide
+	cp -r $(T4_SRC)/rtl $(T4_WINDOW_DIR)/$(1)/
+	patch -s -p1 -d $(T4_WINDOW_DIR)/$(1) < tests/cases/$(1).patch
+	sed -e 's/ABANDON_WINDOW = 5;/ABANDON_WINDOW = 14;/' -e 's/REPEAT_WINDOW = 1;/REPEAT_WINDOW = 40;/' \
+	    $(T4_SRC)/tb/mcs_bench_pkg.sv > $(T4_WINDOW_DIR)/$(1)/wide/mcs_bench_pkg.sv
+	[ $$(grep -c -e 'ABANDON_WINDOW = 14;' -e 'REPEAT_WINDOW = 40;' $(T4_WINDOW_DIR)/$(1)/wide/mcs_bench_pkg.sv) -eq 2 ]
+	python3 scripts/four_state_check.py --design $(T4_DESIGN) --config $(T4_CONFIG) --rtl $(T4_WINDOW_DIR)/$(1)/rtl \
+	    --tests $(2) --work $(T4_WINDOW_DIR)/$(1)/run > $(T4_WINDOW_DIR)/$(1).txt; status=$$?; cat $(T4_WINDOW_DIR)/$(1).txt; \
+	    [ $$status -eq 1 ] && grep -q '^four-state check FAILED: $(2): ERROR $(2): .*$(3)' $(T4_WINDOW_DIR)/$(1).txt
+	python3 scripts/four_state_check.py --design $(T4_DESIGN) --config $(T4_CONFIG) --rtl $(T4_WINDOW_DIR)/$(1)/rtl \
+	    --bench-file $(T4_WINDOW_DIR)/$(1)/wide/mcs_bench_pkg.sv --tests $(2) --work $(T4_WINDOW_DIR)/$(1)/wide/run \
+	    > $(T4_WINDOW_DIR)/$(1)/wide.txt; status=$$?; cat $(T4_WINDOW_DIR)/$(1)/wide.txt; \
+	    [ $$status -eq 0 ] && grep -q '^four-state check passed' $(T4_WINDOW_DIR)/$(1)/wide.txt
+endef
+table4k-window-cases: $(T4_SRC)/applied
+	$(call t4_window_case,table4k_request_seen_late,reset_cfg$(comma)table_reset_cfg,read of 40[45] returned [0-9a-f]*$(comma) expected)
+	$(call t4_window_case,table4k_request_kept_after_ack,reset_core$(comma)table_reset_core,arr_ready expected 0000 seen ffff)
+
+.PHONY: table4k-bench table4k-bench-locked table4k-bad-cases table4k-window-cases
