@@ -13,8 +13,12 @@ RUN_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
 LAYOUT_PROCS = tools/layout.tcl
 export LAYOUT_PROCS
 
-# in CI a name in the constraints that matches nothing stops the run
-CHECK_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit --no-guess
+# in CI a name in the constraints that matches nothing stops the run. A layout that loads RAM views by Liberty
+# alone, only so that the locked constraints' names match (CHECK_LIBERTY_ONLY), lets the tool's error on that
+# many cells without a LEF master pass: they are barred from use and have no instance
+CHECK_LIBERTY_ONLY ?=
+CHECK_LAYOUT = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit --no-guess \
+    $(if $(CHECK_LIBERTY_ONLY),--allow 'ORD-2056:The following $(words $(CHECK_LIBERTY_ONLY)) liberty cell(s) do not have LEF masters')
 CHECK_SCRIPT = tools/check.tcl
 
 # read-back of the views' SDC under the same stops, ended on the clocks alone
