@@ -27,10 +27,25 @@ proc worst {pins property} {
     return [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
 }
 
+# the RAM gates by name, since a repair may give another clock gate their cell; one for each macro
+set gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    if {[string match *.u_clock_gate.u_cell [string map {\\ {}} [get_full_name $cell]]]} {
+        lappend gates $cell
+    }
+}
+set macro_count 0
+foreach master $macro_masters {
+    incr macro_count [llength [get_cells -hierarchical -filter "ref_name == $master"]]
+}
+if {[llength $gates] != $macro_count} {
+    error "ram timing: [llength $gates] RAM gates for $macro_count macros"
+}
+
 # each RAM: its gate's enable at the gate's clock pin, the macro's inputs and its read data, setup and hold
 set report [open $::env(OUTPUT_REPORT) w]
 puts $report [format "%-44s %7s %8s %8s %8s %8s %8s %8s" ram buffers enable_s enable_h inputs_s inputs_h rdata_s rdata_h]
-foreach gate [get_cells -hierarchical -filter "ref_name == $ram_gate_cell"] {
+foreach gate $gates {
     set name [string map {\\ {} .u_clock_gate.u_cell {}} [get_full_name $gate]]
     set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
     # the tree may buffer the gate's one-sink net: follow it to the macro

@@ -4,10 +4,9 @@ source [file join [file dirname [info script]] settings_lp.tcl]
 
 # macros: the descriptor RAMs and the two table macros, by master for the libraries, the halos and the RAM straps
 set macro_masters {fakeram7_256x34 fakeram7_256x256}
+# the 256x32's Liberty stays loaded without an instance, since the locked clocks file names that master
 foreach corner [dict keys $liberty_files] {
-    dict set liberty_files $corner [lmap file [dict get $liberty_files $corner] {
-        string map {fakeram7_256x32 fakeram7_256x256} $file
-    }]
+    dict lappend liberty_files $corner $platform_dir/lib/NLDM/fakeram7_256x256.lib
 }
 set lef_files [lmap file $lef_files { string map {fakeram7_256x32 fakeram7_256x256} $file }]
 set table_master fakeram7_256x256
@@ -22,3 +21,15 @@ set table_west_copy 0
 # two table macros 4,181.5 um2 over the four they replace) fills 58.5% of that core, and the check holds the
 # layout to it within one point
 set target_utilization 0.585
+
+# spares: 1.4's rule, sites from the derivative's own placement without spares, the set sized on release 1.4's
+# routed count of logic cells (70,633, run 023), since a placement has fewer cells than the routed layout
+set spare_basis_cells 70633
+set spare_sites_source "the derivative's placement without spares"
+
+# power grid: the static drop peaks over the table pair (13.6 mV on VDD, 7.8 mV elsewhere), since sign-off feeds
+# each macro's 32 mW into its M4 pins near the macro's middle and M6 carries it from there to the mesh. RAM
+# straps at half the pitch and M6 straps at the widest width that the layer takes lower it; neither layer is
+# part of the frozen mesh
+set macro_strap_pitch 1.08
+set upper_strap_width 0.544

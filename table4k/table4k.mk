@@ -78,9 +78,10 @@ table4k-layout: $(T4_SRC)/applied
 	$(T4_MAKE) $(T4_LAYOUT)/$(T4_STAGE).odb $(T4_LAYOUT)/$(T4_STAGE).gds eco-reports
 .PHONY: table4k-synth table4k-place table4k-cts table4k-route table4k-layout
 
-# constraints in both modes, endpoints, macros and supplies on the placed database, as for the base
+# constraints in both modes, endpoints, macros and supplies on the placed database, as for the base; the
+# 256x32 is loaded by its Liberty alone
 table4k-ci-flow: $(T4_SRC)/applied
-	$(T4_MAKE) ci-flow
+	$(T4_MAKE) ci-flow CHECK_LIBERTY_ONLY=fakeram7_256x32
 .PHONY: table4k-ci-flow
 
 # the three hazards of the RAM gates on the placed and the routed layout, each corner in a session of its own;
@@ -143,3 +144,12 @@ table4k-power-window-bad: $(T4_SRC)/applied tests/power_window.sv scripts/power_
 	    status=$$?; tail -n 1 build/power_window/table4k_bad.log; \
 	    [ $$status -eq 1 ] && grep -q '^power window FAILED: the run counted 16 RAMs, not 18' build/power_window/table4k_bad.log
 .PHONY: table4k-power-window-bad
+
+# equivalence of the derivative's RTL copy with its placed netlist (scan stitched), and with the last netlist,
+# the one that the routed layout's repairs wrote, without fill and taps
+table4k-equiv: $(T4_SRC)/applied
+	$(T4_MAKE) equiv
+table4k-equiv-final: $(T4_SRC)/applied
+	$(T4_MAKE) equiv EQUIV_DB=$(T4_LAYOUT)/$(T4_STAGE).v EQUIV_NETLIST_VERILOG=$(T4_LAYOUT)/$(T4_STAGE).v \
+	    EQUIV_DIR=$(T4_LAYOUT)/equiv_final EQUIV_LOGS=$(T4_LAYOUT)/logs_equiv_final
+.PHONY: table4k-equiv table4k-equiv-final
