@@ -27,9 +27,8 @@ set target_utilization 0.585
 set spare_basis_cells 70633
 set spare_sites_source "the derivative's placement without spares"
 
-# power grid: the static drop peaks over the table pair (13.6 mV on VDD, 7.8 mV elsewhere), since sign-off feeds
-# each macro's 32 mW into its M4 pins near the macro's middle and M6 carries it from there to the mesh. RAM
-# straps at half the pitch and M6 straps at the widest width that the layer takes lower it; neither layer is
-# part of the frozen mesh
+# power grid: the static drop peaks over the table pair, since sign-off feeds each macro's 32 mW into its M4
+# pins near the macro's middle and M6 carries it from there to the mesh. RAM straps at half the pitch lower it.
+# M6 keeps the base width: a wider M6 lowered the drop further, but it moved the M5 stripes' ends at the notch
+# floor, and with them 133 deq_ pins off 1.4's places
 set macro_strap_pitch 1.08
-set upper_strap_width 0.544
