@@ -92,6 +92,31 @@ def interface_ports(path):
     return ports
 
 
+def stated_fields(path, ports):
+    # every field width that a row of the interface gives a port, a derivative's change table included
+    fields = {name: set() for name, port in ports.items() if port["field"] > 1}
+    for table in list_tables(path):
+        for row in table:
+            name = row[0].strip("`") if row else None
+            if name in fields:
+                for cell in row[1:]:
+                    for count, field in re.findall(r"\b(\d+) x (\d+)\b", cell):
+                        fields[name].add((int(count), int(field)))
+    return fields
+
+
+def fit_fields(ports, fields, pin_names):
+    # a port whose pins in the abstract fill a width that the interface states for it elsewhere takes that width
+    fitted = []
+    for name, stated in sorted(fields.items()):
+        count = sum(1 for pin_name in pin_names if re.fullmatch(rf"{re.escape(name)}\[\d+\]", pin_name))
+        widths = {field for inputs, field in stated if inputs * field == count}
+        if ports[name]["field"] not in widths and len(widths) == 1:
+            ports[name]["field"] = widths.pop()
+            fitted.append(f"{name} {count // ports[name]['field']} x {ports[name]['field']}")
+    return fitted
+
+
 def lef_tokens(path):
     text = re.sub(r"#[^\n]*", " ", read_text(path))
     return re.findall(r'"[^"]*"|;|[^\s;]+', text)
@@ -375,6 +400,7 @@ def main():
         rules = plan_rules(arguments.plan)
         ports = interface_ports(arguments.interface)
         name, macro = read_lef(arguments.lef)
+        fitted = fit_fields(ports, stated_fields(arguments.interface, ports), macro["pins"])
 
         # outline
         overlap = [values for layer, kind, values in macro["obstructions"] if layer == "OVERLAP" and kind == "POLYGON"]
@@ -553,7 +579,8 @@ def main():
                 side_misses.append(f"{pin_name} on the {found or 'no'} edge, not {wanted}")
         judge("pin sides", side_misses + ([] if signal_pins else ["no signal pin"]),
               f"{len(signal_pins)} signal pins on the plan's edges, on "
-              + ", ".join(f"{layer} ({count})" for layer, count in sorted(pin_layers.items())))
+              + ", ".join(f"{layer} ({count})" for layer, count in sorted(pin_layers.items()))
+              + (f"; fields as the interface states for this pin count: {', '.join(fitted)}" if fitted else ""))
 
         # signal pins as in the layout
         if def_pins is not None:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter
@@ -1020,6 +1021,9 @@ def main():
                              "edge and order along the edge, and its supply straps by width and pitch")
     parser.add_argument("--def-reference", help="final DEF of the base, for the M8 straps and V7 and V8 arrays")
     parser.add_argument("--def", dest="def_file", help="final DEF of the grade, with --def-reference")
+    parser.add_argument("--except", dest="excepted", metavar="PATTERN",
+                        help="leave the signal pins whose names match this shell pattern out of the comparison "
+                             "on both sides, e.g. 'arr_*'")
     arguments = parser.parse_args()
     if (arguments.def_reference or arguments.def_file) and not arguments.new_outline:
         parser.error("--def-reference and --def go with --new-outline")
@@ -1029,6 +1033,7 @@ def main():
     try:
         base, base_notes = Reader(arguments.base).library(arguments.macro)
         grade, grade_notes = Reader(arguments.grade).library(arguments.macro)
+        left_out = leave_out(arguments.excepted, base, grade) if arguments.excepted else None
         if arguments.new_outline:
             layouts = None
             if arguments.def_file:
@@ -1041,6 +1046,9 @@ def main():
     for path, notes in ((arguments.base, base_notes), (arguments.grade, grade_notes)):
         for note in notes:
             print(f"note: {path}: {note}")
+    if left_out:
+        print(f"left out: {counted(left_out[0], 'signal pin')} matching '{arguments.excepted}' in the base, "
+              f"{left_out[1]} in the grade")
     if arguments.new_outline:
         return outline_report(items, layouts is not None)
     faults, differences, equal_pins, equal_supply_shapes = compare(base, grade)
@@ -1051,8 +1059,25 @@ def main():
     if faults:
         return 1
     print(f"abstract compare: pins {equal_pins} equal, supply shapes {equal_supply_shapes} equal, "
-          f"{len(differences)} other differences")
+          f"{len(differences)} other differences"
+          + (f", {left_out[0]} and {left_out[1]} pins matching '{arguments.excepted}' left out" if left_out else ""))
     return 0
+
+
+def leave_out(pattern, base, grade):
+    # a supply pin is never left out, and a pattern that matches nothing is taken for a mistake
+    counts = []
+    for abstract in (base, grade):
+        matched = [name for name, pin in abstract.pins.items() if fnmatch.fnmatchcase(name, pattern)]
+        supplies = [name for name in matched if abstract.pins[name].kind() == "supply"]
+        if supplies:
+            raise LefError(f"{abstract.path}: --except '{pattern}' matches supply pin {supplies[0]}")
+        for name in matched:
+            del abstract.pins[name]
+        counts.append(len(matched))
+    if not any(counts):
+        raise LefError(f"--except '{pattern}' matches no pin in either abstract")
+    return counts
 
 
 if __name__ == "__main__":

@@ -153,3 +153,97 @@ table4k-equiv-final: $(T4_SRC)/applied
 	$(T4_MAKE) equiv EQUIV_DB=$(T4_LAYOUT)/$(T4_STAGE).v EQUIV_NETLIST_VERILOG=$(T4_LAYOUT)/$(T4_STAGE).v \
 	    EQUIV_DIR=$(T4_LAYOUT)/equiv_final EQUIV_LOGS=$(T4_LAYOUT)/logs_equiv_final
 .PHONY: table4k-equiv table4k-equiv-final
+
+# views and own checks as those of mcs_lp, with the abstract held to 1.4's outside the arr_ pins and the
+# leakage against release 1.4's; the views' constraints are read back with the 256x32 loaded by its Liberty alone
+table4k-views: $(T4_SRC)/applied
+	$(T4_MAKE) views $(T4_LAYOUT)/$(T4_STAGE).png CHECK_LIBERTY_ONLY=fakeram7_256x32
+.PHONY: table4k-views
+table4k-own-checks: table4k-layout-checks table4k-abstract-check-bad table4k-abstract-compare table4k-abstract-compare-bad \
+    table4k-leakage-table table4k-spare-report table4k-ram-timing table4k-equiv-final
+table4k-layout-checks: $(T4_SRC)/applied
+	$(T4_MAKE) $(LAYOUT_OWN_CHECKS)
+table4k-leakage-table: $(LP_SRC)/applied $(T4_SRC)/applied
+	$(LP_MAKE) leakage
+	$(T4_MAKE) leakage
+	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_lp/$(corner)=$(LP_LAYOUT)/reports/leakage_$(corner).txt) \
+	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_4k/$(corner)=$(T4_LAYOUT)/reports/leakage_$(corner).txt)
+table4k-spare-report: $(T4_SRC)/applied
+	$(T4_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused
+.PHONY: table4k-own-checks table4k-layout-checks table4k-leakage-table table4k-spare-report
+table4k-views table4k-layout-checks table4k-leakage-table table4k-abstract-compare table4k-abstract-compare-bad \
+    table4k-abstract-check-bad: THREADS := 4
+
+# every pin outside arr_, whose group field is two bits wider, and every supply shape held to 1.4's abstract; the
+# arr_ pins' edge and arm are the floorplan check's
+LP_ABSTRACT := $(LP_LAYOUT)/views/$(DESIGN_TOP).lef
+T4_ABSTRACT := $(T4_LAYOUT)/views/$(DESIGN_TOP).lef
+table4k-abstract-compare: $(LP_SRC)/applied $(T4_SRC)/applied
+	$(LP_MAKE) $(LP_ABSTRACT)
+	$(T4_MAKE) $(T4_ABSTRACT)
+	python3 scripts/abstract_compare.py $(LP_ABSTRACT) $(T4_ABSTRACT) --except 'arr_*'
+
+# without the exception the 32 new group pins must fail the compare, and with it a copy of the derivative's
+# abstract with deq_pointer[0] one M4 track up its edge must fail on that pin alone
+T4_ABSTRACT_BAD := $(T4_DIR)/abstract_bad
+table4k-abstract-compare-bad: $(LP_SRC)/applied $(T4_SRC)/applied
+	$(LP_MAKE) $(LP_ABSTRACT)
+	$(T4_MAKE) $(T4_ABSTRACT)
+	mkdir -p $(T4_ABSTRACT_BAD)
+	python3 scripts/abstract_compare.py $(LP_ABSTRACT) $(T4_ABSTRACT) > $(T4_ABSTRACT_BAD)/whole.txt; status=$$?; \
+	    grep 'arr_group\[[0-9]*\] added in the grade' $(T4_ABSTRACT_BAD)/whole.txt | tail -n 1; \
+	    [ $$status -eq 1 ] && \
+	    [ $$(grep -c '^abstract compare FAILED: signal pin arr_group\[1[6-9][0-9]\] added in the grade$$' $(T4_ABSTRACT_BAD)/whole.txt) -eq 32 ]
+	awk '$$1 == "PIN" && $$2 == "deq_pointer[0]" { inside = 1 } \
+	    inside && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); moved++ } \
+	    $$1 == "END" && $$2 == "deq_pointer[0]" { inside = 0 } { print } END { exit moved != 1 }' \
+	    $(T4_ABSTRACT) > $(T4_ABSTRACT_BAD)/deq_moved.lef
+	python3 scripts/abstract_compare.py $(LP_ABSTRACT) $(T4_ABSTRACT) --except 'arr_*' > $(T4_ABSTRACT_BAD)/as_built.txt; \
+	    [ $$? -le 1 ] && ! grep -q 'pin deq_pointer\[0\]:' $(T4_ABSTRACT_BAD)/as_built.txt
+	python3 scripts/abstract_compare.py $(LP_ABSTRACT) $(T4_ABSTRACT_BAD)/deq_moved.lef --except 'arr_*' \
+	    > $(T4_ABSTRACT_BAD)/deq_moved.txt; status=$$?; grep 'pin deq_pointer\[0\]:' $(T4_ABSTRACT_BAD)/deq_moved.txt; \
+	    [ $$status -eq 1 ] && grep -q '^abstract compare FAILED: signal pin deq_pointer\[0\]: 1 of the base.s 1 M4 shape missing' \
+	        $(T4_ABSTRACT_BAD)/deq_moved.txt && \
+	    [ $$(grep -c FAILED $(T4_ABSTRACT_BAD)/deq_moved.txt) -eq $$(($$(grep -c FAILED $(T4_ABSTRACT_BAD)/as_built.txt) + 1)) ]
+.PHONY: table4k-abstract-compare table4k-abstract-compare-bad
+
+# the abstract check takes the field width that the interface states for the derivative's 192 arr_group pins; a
+# copy without arr_group[191], which no stated width fits, and one with that pin on the south edge must fail
+table4k-abstract-check-bad: $(T4_SRC)/applied
+	$(T4_MAKE) $(T4_ABSTRACT)
+	mkdir -p $(T4_ABSTRACT_BAD)
+	awk '$$1 == "PIN" && $$2 == "arr_group[191]" { skip = 1; cut++ } !skip { print } \
+	    $$1 == "END" && $$2 == "arr_group[191]" { skip = 0 } END { exit cut != 1 }' $(T4_ABSTRACT) > $(T4_ABSTRACT_BAD)/group_short.lef
+	python3 scripts/abstract_check.py $(T4_ABSTRACT_BAD)/group_short.lef --tech $(TECH_LEF) > $(T4_ABSTRACT_BAD)/group_short.txt; \
+	    status=$$?; grep '^pin sides' $(T4_ABSTRACT_BAD)/group_short.txt; \
+	    [ $$status -eq 1 ] && grep -q '^pin sides  *MISS  arr_group\[160\]: the plan gives no side; .*; 31 in all$$' \
+	        $(T4_ABSTRACT_BAD)/group_short.txt
+	awk '$$1 == "PIN" && $$2 == "arr_group[191]" { inside = 1 } inside && $$1 == "LAYER" { $$2 = "M5" } \
+	    inside && $$1 == "RECT" { $$2 = "10.000"; $$3 = "0"; $$4 = "10.024"; $$5 = "0.240"; moved++ } \
+	    $$1 == "END" && $$2 == "arr_group[191]" { inside = 0 } { print } END { exit moved != 1 }' \
+	    $(T4_ABSTRACT) > $(T4_ABSTRACT_BAD)/group_south.lef
+	python3 scripts/abstract_check.py $(T4_ABSTRACT_BAD)/group_south.lef --tech $(TECH_LEF) > $(T4_ABSTRACT_BAD)/group_south.txt; \
+	    status=$$?; grep '^pin sides' $(T4_ABSTRACT_BAD)/group_south.txt; \
+	    [ $$status -eq 1 ] && grep -q '^pin sides  *MISS  arr_group\[191\] on the south edge, not west$$' $(T4_ABSTRACT_BAD)/group_south.txt
+.PHONY: table4k-abstract-check-bad
+
+# each RAM's clock-pin power from sign-off's power by instance against 2.69 pJ for each access counted in the
+# derivative's window, the two table macros on every edge; the run of mcs_4k must have been made first. A copy
+# with one gate's RAM held open must fail: 1,168 edges in 1,460 ns
+T4_POWER_DIR := $(T4_LAYOUT)/ram_power
+T4_SIGNOFF_INSTANCES := build/signoff/mcs_4k/power/instances.tsv
+T4_HELD_OPEN_W := 0.002152
+T4_HELD_OPEN_MW := 2\.152
+table4k-ram-power: table4k/power_window.txt scripts/ram_clock_power.py
+	mkdir -p $(T4_POWER_DIR)
+	python3 scripts/ram_clock_power.py $(T4_SIGNOFF_INSTANCES) --window table4k/power_window.txt --gated --rams 18 \
+	    > $(T4_POWER_DIR)/table.txt; status=$$?; cat $(T4_POWER_DIR)/table.txt; exit $$status
+table4k-ram-power-bad: table4k/power_window.txt scripts/ram_clock_power.py
+	mkdir -p $(T4_POWER_DIR)
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 ~ /g_input\[5\]\.u_queue_manager\.u_ram\.u_macro$$/ { $$3 = $(T4_HELD_OPEN_W); held++ } { print } \
+	    END { exit held != 1 }' $(T4_SIGNOFF_INSTANCES) > $(T4_POWER_DIR)/held_open.tsv
+	python3 scripts/ram_clock_power.py $(T4_POWER_DIR)/held_open.tsv --window table4k/power_window.txt --gated --rams 18 \
+	    > $(T4_POWER_DIR)/held_open.txt; status=$$?; cat $(T4_POWER_DIR)/held_open.txt; \
+	    [ $$status -eq 1 ] && [ $$(grep -c '^ram clock power FAILED' $(T4_POWER_DIR)/held_open.txt) -eq 1 ] && \
+	    grep -q '^ram clock power FAILED: g_input\[5\]\.u_queue_manager\.u_ram $(T4_HELD_OPEN_MW) mW against' $(T4_POWER_DIR)/held_open.txt
+.PHONY: table4k-ram-power table4k-ram-power-bad
