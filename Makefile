@@ -346,20 +346,25 @@ released-defs-bad: build/mcs_compact/7_eco.def
 own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound eco1-equiv clock-reports \
     leakage release-1.0-rebuilt
 
-# every layout and its views in two lanes after the source copies, then the released DEFs' checksums, then the
-# sign-off runs one at a time in the background while the own checks of each layout run beside them. A run of
-# mcs_lp took up to 26.5 GB and its own checks 1.5 GB (run 022, measured by scripts/peak_memory.py over the whole
-# process tree), so one run with the own checks fits the machine's 47 GB, and two runs side by side do not: in
-# run 019 three runs of two lanes were killed for memory. The checks that need sign-off's parasitics or power
-# wait for their run.
+# the derivative's layout and views first, then its sign-off in the background while every other layout and its
+# views are built in two lanes, the released DEFs' checksums are checked and the other sign-off runs follow one at
+# a time, with the own checks of each layout beside them. A run of mcs_lp took up to 26.5 GB and its own checks
+# 1.5 GB (run 022, measured by scripts/peak_memory.py over the whole process tree), and a layout stage under 2 GB
+# (run 033), so one run with the layout lanes or the own checks fits the machine's 47 GB, and two runs side by side
+# do not: in run 019 three runs of two lanes were killed for memory. The checks that need sign-off's parasitics or
+# power wait for their run.
 SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_FIRST_CONFIGS := mcs_4k
+SIGNOFF_FIRST_LAYOUTS := table4k-layout table4k-views
 SIGNOFF_CONFIGS := mcs_compact_900 mcs_compact mcs_lp mcs_spare mcs mcs_eco2 mcs_eco1 mcs_900
-SIGNOFF_SOURCES := eco1-src eco2-src lp-src grade900-src compact900-src
+SIGNOFF_SOURCES := eco1-src eco2-src lp-src grade900-src compact900-src table4k-src
 SIGNOFF_LANE_1 := eco eco1 views grade900 grade900-views spare-base spare-views eco2-layout eco2-views
 SIGNOFF_LANE_2 := lp-layout lp-views compact-layout compact-views compact900-layout compact900-views
 BEFORE_SIGNOFF_SETS := released-defs released-defs-bad
-OWN_CHECK_SETS := compact900-own-checks compact-own-checks lp-own-checks own-checks grade900-own-checks spare-own-checks
-AFTER_SIGNOFF_SETS := compact900-ram-power=mcs_compact_900 compact900-ram-power-bad=mcs_compact_900 \
+OWN_CHECK_SETS := table4k-own-checks compact900-own-checks compact-own-checks lp-own-checks own-checks \
+    grade900-own-checks spare-own-checks
+AFTER_SIGNOFF_SETS := table4k-ram-power=mcs_4k table4k-ram-power-bad=mcs_4k \
+    compact900-ram-power=mcs_compact_900 compact900-ram-power-bad=mcs_compact_900 \
     compact-ram-power=mcs_compact compact-ram-power-bad=mcs_compact lp-ram-power=mcs_lp lp-ram-power-bad=mcs_lp \
     eco2-own-checks=mcs_eco2
 signoff-layouts:
@@ -371,9 +376,10 @@ signoff-layouts:
 	    [ $$status_1 -eq 0 ] && [ $$status_2 -eq 0 ]
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory $(SIGNOFF_SOURCES)
+	$(MAKE) --no-print-directory $(SIGNOFF_FIRST_LAYOUTS) > $(SIGNOFF_LOGS)/first_layouts.log 2>&1
 	MAKE='$(MAKE)' bash scripts/release_signoff.sh $(SIGNOFF_LOGS) '$(BEFORE_SIGNOFF_SETS)' '$(SIGNOFF_CONFIGS)' \
-	    '$(OWN_CHECK_SETS)' '$(AFTER_SIGNOFF_SETS)'
+	    '$(OWN_CHECK_SETS)' '$(AFTER_SIGNOFF_SETS)' '$(SIGNOFF_FIRST_CONFIGS)' signoff-layouts
 
 ci:
 	bash scripts/ci.sh

@@ -73,6 +73,7 @@ step eco2_sources make eco2-src
 step lp_sources make lp-src
 step grade900_sources make grade900-src
 step compact900_sources make compact900-src
+step table4k_sources make table4k-src
 echo $((SECONDS - ci_start)) > "$results/sources.seconds"
 
 # the base layout, both equivalence checks, which also read its synthesis, and the project's own checks on their
@@ -117,8 +118,6 @@ grade900_lane() {
     step eco1_bad_models make eco1-bad-models THREADS=$cores
     step grade900_bench_locked make grade900-bench-locked THREADS=$cores
     step grade900_place make grade900-place THREADS=$cores
-    step grade900_early signoff_partial "$out/grade900_early.txt" signoff/mcs_900.toml --early build/mcs_900/3_2_detail.def \
-        -j $cores --out "$out/signoff_grade900_early"
     step grade900_placed python3 scripts/floorplan_check.py build/mcs_900/3_2_detail.def --settings flow/settings.tcl \
         --stage placed --chains build/mcs_900/reports/scan_chains.txt
     step grade900_vt_mix python3 scripts/vt_mix.py build/mcs_900/3_2_detail.def
@@ -132,8 +131,6 @@ grade900_lane() {
 # release 1.3: the placement of the base layers with their spare cells, and the function of ECO 2
 spare_lane() {
     step spare_place make spare-place THREADS=$cores
-    step spare_early signoff_partial "$out/spare_early.txt" signoff/mcs_spare.toml --early build/mcs_spare/3_2_detail.def \
-        -j $cores --out "$out/signoff_spare_early"
     step spare_placed python3 scripts/floorplan_check.py build/mcs_spare/3_2_detail.def --settings flow/settings.tcl \
         --stage placed --chains build/mcs_spare/reports/scan_chains.txt
     step spare_vt_mix python3 scripts/vt_mix.py build/mcs_spare/3_2_detail.def
@@ -164,8 +161,6 @@ lp_lane() {
     local compact_settings=(--settings flow/settings.tcl --settings flow/settings_compact.tcl)
     step compact_spare_sites make compact-spare-sites THREADS=$cores
     step compact_place make compact-place THREADS=$cores
-    step compact_early signoff_partial "$out/compact_early.txt" signoff/mcs_compact.toml \
-        --early build/mcs_compact/3_2_detail.def -j $cores --out "$out/signoff_compact_early"
     step compact_floorplan python3 scripts/floorplan_check.py build/mcs_compact/2_5_pins.def "${compact_settings[@]}" \
         --stage floorplan
     step compact_placed python3 scripts/floorplan_check.py build/mcs_compact/3_2_detail.def "${compact_settings[@]}" \
@@ -186,8 +181,6 @@ compact900_lane() {
     step compact900_power_window make compact900-power-window THREADS=$cores
     step compact900_spare_sites make compact900-spare-sites THREADS=$cores
     step compact900_place make compact900-place THREADS=$cores
-    step compact900_early signoff_partial "$out/compact900_early.txt" signoff/mcs_compact_900.toml \
-        --early build/mcs_compact_900/3_2_detail.def -j $cores --out "$out/signoff_compact900_early"
     step compact900_floorplan python3 scripts/floorplan_check.py build/mcs_compact_900/2_5_pins.def \
         "${compact_settings[@]}" --stage floorplan
     step compact900_placed python3 scripts/floorplan_check.py build/mcs_compact_900/3_2_detail.def \
@@ -200,13 +193,36 @@ compact900_lane() {
         --only lock,design,bench,coverage,mutants -j $cores --out "$out/signoff_compact900_function"
 }
 
-# the lanes' cores add up to the machine's 15, the lane with two function runs taking the most. A function run
-# took 5.1 GB at -j 3 and an early run 2.3 GB, so five lanes at once need about 26 GB of the 47.
+# release 1.7: the 4,096-group derivative's bench records and planted faults, its window, constraints, spare sites,
+# placement with spares, early sign-off, floorplan checks and the equivalence of its placed netlist, and its
+# function last
+table4k_lane() {
+    step table4k_bench_locked make table4k-bench-locked THREADS=$cores
+    step table4k_bad_cases make table4k-bad-cases THREADS=$cores
+    step table4k_window_cases make table4k-window-cases THREADS=$cores
+    step table4k_power_window make table4k-power-window THREADS=$cores
+    step table4k_power_window_bad make table4k-power-window-bad THREADS=$cores
+    step table4k_spare_sites make table4k-spare-sites THREADS=$cores
+    step table4k_place make table4k-place THREADS=$cores
+    step table4k_ci_flow make table4k-ci-flow THREADS=$cores
+    step table4k_early signoff_partial "$out/table4k_early.txt" signoff/mcs_4k.toml --early build/mcs_4k/3_2_detail.def \
+        -j $cores --out "$out/signoff_table4k_early"
+    step table4k_outline make table4k-outline THREADS=$cores
+    step table4k_vt_mix python3 scripts/vt_mix.py build/mcs_4k/3_2_detail.def
+    step table4k_equivalence make table4k-equiv THREADS=$cores
+    step table4k_function signoff_partial "$out/table4k_function.txt" signoff/mcs_4k.toml \
+        --only lock,design,bench,coverage,mutants -j $cores --out "$out/signoff_table4k_function"
+}
+
+# the lanes' cores add up to the machine's 15. A function run took 5.1 GB at -j 3 and an early run 2.3 GB, so six
+# lanes at once need about 30 GB of the 47. The early runs of mcs_900, mcs_spare, mcs_compact and mcs_compact_900
+# are left to make signoff, whose whole run of each judges every check of an early run on the routed layout
 start_lane mcs 3 mcs_lane
-start_lane grade900 4 grade900_lane
+start_lane grade900 3 grade900_lane
 start_lane spare 2 spare_lane
-start_lane lp 3 lp_lane
-start_lane compact900 3 compact900_lane
+start_lane lp 2 lp_lane
+start_lane compact900 2 compact900_lane
+start_lane table4k 3 table4k_lane
 wait
 
 # steps that read the layouts of more than one lane

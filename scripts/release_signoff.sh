@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# usage: release_signoff.sh LOGS "BEFORE_SETS" "CONFIGS" "OWN_CHECK_SETS" "SET=CONFIG ..."
+# usage: release_signoff.sh LOGS "BEFORE_SETS" "CONFIGS" "OWN_CHECK_SETS" "SET=CONFIG ..." ["FIRST_CONFIGS" "LAYOUTS"]
 #
-# The sets of BEFORE_SETS run first, alone. Sign-off then runs one configuration at a time in the background, in the order given, while the own checks of the
-# layouts run beside it. A set that reads a sign-off run's parasitics or power waits for that run. Every set
-# runs to its end whatever fails; the results go to LOGS/own_checks.txt and the verdicts to LOGS/NAME.log.
+# Sign-off runs one configuration at a time in the background: FIRST_CONFIGS at once, on layouts already built,
+# while the targets LAYOUTS build the rest, and CONFIGS in the order given once LAYOUTS and then BEFORE_SETS have
+# run. The own checks of the layouts run beside the queue after that. A set that reads a sign-off run's
+# parasitics or power waits for that run. Every set runs to its end whatever fails; the results go to
+# LOGS/own_checks.txt and the verdicts to LOGS/NAME.log.
 set -u
 
 logs=$1
@@ -11,6 +13,8 @@ before_sets=$2
 configs=$3
 own_sets=$4
 after_sets=$5
+first_configs=${6:-}
+layouts=${7:-}
 make_command=${MAKE:-make}
 
 mkdir -p "$logs"
@@ -27,19 +31,38 @@ run_set() {
     echo "$set $result $((SECONDS - start)) s" >> "$logs/own_checks.txt"
 }
 
-for set in $before_sets; do
-    run_set "$set"
-done
-
 # sign-off queue
+signoff_one() {
+    local name=$1
+    local start=$SECONDS
+    signoff run "signoff/$name.toml" > "$logs/$name.log" 2>&1
+    echo "$((SECONDS - start))" > "$logs/$name.done"
+}
 (
+    for name in $first_configs; do
+        signoff_one "$name"
+    done
+    while [ ! -e "$logs/layouts.done" ]; do
+        sleep 20
+    done
     for name in $configs; do
-        start=$SECONDS
-        signoff run "signoff/$name.toml" > "$logs/$name.log" 2>&1
-        echo "$((SECONDS - start))" > "$logs/$name.done"
+        signoff_one "$name"
     done
 ) &
 queue=$!
+
+if [ -n "$layouts" ]; then
+    start=$SECONDS
+    if $make_command --no-print-directory $layouts > "$logs/layouts.log" 2>&1; then
+        echo "layouts pass $((SECONDS - start)) s" >> "$logs/own_checks.txt"
+    else
+        echo "layouts FAIL $((SECONDS - start)) s" >> "$logs/own_checks.txt"
+    fi
+fi
+for set in $before_sets; do
+    run_set "$set"
+done
+touch "$logs/layouts.done"
 
 for set in $own_sets; do
     run_set "$set"
@@ -49,7 +72,7 @@ done
 for pair in $after_sets; do
     set=${pair%%=*}
     name=${pair#*=}
-    case " $configs " in
+    case " $first_configs $configs " in
         *" $name "*) ;;
         *) echo "$set FAIL 0 s (no sign-off run of $name is queued)" >> "$logs/own_checks.txt"; continue ;;
     esac
@@ -68,7 +91,7 @@ done
 wait "$queue"
 
 status=0
-for name in $configs; do
+for name in $first_configs $configs; do
     verdict=$(tail -n 1 "$logs/$name.log" 2> /dev/null)
     echo "$name: ${verdict:-no verdict} ($(cat "$logs/$name.done" 2> /dev/null || echo '?') s)"
     case $verdict in
