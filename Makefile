@@ -363,7 +363,8 @@ SIGNOFF_LANE_2 := lp-layout lp-views compact-layout compact-views compact900-lay
 BEFORE_SIGNOFF_SETS := released-defs released-defs-bad
 OWN_CHECK_SETS := table4k-own-checks compact900-own-checks compact-own-checks lp-own-checks own-checks \
     grade900-own-checks spare-own-checks
-AFTER_SIGNOFF_SETS := table4k-ram-power=mcs_4k table4k-ram-power-bad=mcs_4k \
+AFTER_SIGNOFF_SETS := table4k-ram-power=mcs_4k table4k-ram-power-bad=mcs_4k table4k-worst-paths=mcs_4k \
+    table4k-drop-map-bad=mcs_4k \
     compact900-ram-power=mcs_compact_900 compact900-ram-power-bad=mcs_compact_900 \
     compact-ram-power=mcs_compact compact-ram-power-bad=mcs_compact lp-ram-power=mcs_lp lp-ram-power-bad=mcs_lp \
     eco2-own-checks=mcs_eco2

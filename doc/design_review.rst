@@ -532,6 +532,61 @@ the run records of the 1.2 grade and of releases 1.4 and 1.5. It found no seriou
        run 028): the allowance is -0.33 mW, so the goal is 99.2 mW, and sign-off's ``power_mw`` goal on the
        grade (run 030).
 
+Review of the 4,096-group derivative
+------------------------------------
+
+The plan of release 1.7 was reviewed against the requirements, the whole plan, the locked limits of the
+derivative beside the base grade's, the records of releases 1.4 and 1.5 and the kit's views of the new macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan put each 84 um table macro beside its own inputs' arrival pins. The west column between the
+       south pin keep-out (17.28 um) and the north row's halo (133.92 um) holds one macro, the north row cannot
+       shift east to free it, and the southeast arm's core is 82.89 um tall.
+     - serious
+     - Both copies stand side by side in the west arm's lower half, pin edges toward their classifiers, with
+       pin channels. The plan says which copy leaves its arrival pins and what its lookup path costs.
+     - The first placement and global route (run 032): copy 1 leaves its pins, and its lookup reaches the macro
+       58.5 ps later than copy 0's with over 600 ps of slack, the demand per track by region, the congestion map
+       and the placed picture by unit.
+   * - T2
+     - The write was to take the first free cycle after the read. With the inputs idle, a read in cycle 3
+       lands in cycle 4 and enters the merge register only at its end, so a write in cycle 4 stores the merge
+       register's previous word, and 14 groups of the word take another word's bitmaps on every set-up write.
+     - serious
+     - The write is looked for from the second cycle after the later of the two reads, and the longest table
+       access is restated from that rule.
+     - ``table_quiet`` (writes with ``ARRIVAL_ENABLE`` low, every word read back and every group looked up in
+       both copies), which fails on the planted write in the cycle after the later read
+       (``tests/cases/table4k_write_after_read.patch``).
+   * - T3
+     - With copy 0 idle and copy 1 at full load, copy 0 writes early and copy 1 after its forced read and
+       write. Both resets together between the two writes drop the request on both sides, and the copies then
+       give inputs 0 to 7 the new bitmap and inputs 8 to 15 the old one until software rewrites the word.
+     - serious
+     - Both copies write in one common cycle, so a reset stops both writes or neither. The interface
+       specification gives the outcome of each reset and of both together in each cycle.
+     - ``table_reset_core``, ``table_reset_cfg`` and ``table_reset_both`` (a reset in every core cycle of a
+       read-modify-write, cells of inputs k and k+8 compared afterwards, and an access right after each reset),
+       which fail on a copy whose copy 1 lands a write in reset
+       (``tests/cases/table4k_reset_write_lands_copy1.patch``).
+   * - T4
+     - The derivative reused the base settings, whose floorplan check holds utilization to 46% +- 1 and whose
+       macro list, by which halos and RAM straps find macros, lacks the 256x256.
+     - minor
+     - The derivative has its own settings with its measured utilization and the reason, and names the new
+       macro wherever macros are found by master.
+     - The floorplan check at 58.5% on the derivative's placement, which fails with the base settings (run
+       032), and sign-off's supply connection check on the routed layout (run 033).
+
 Not reviewed
 ------------
 

@@ -439,6 +439,52 @@ The parent times ``core_clk`` at 1.111 ns with the 1.2 grade's port and reset bu
      - 1.46% VDD, 1.23% VSS
 
 
+Release 1.7: the 4,096-group derivative
+---------------------------------------
+
+``mcs_4k`` takes the 800 MHz grade's place in the pipe for chips that need 4,096 multicast groups. Its outline,
+supply pins, M8 and M9 mesh and bumps (``signoff/mcs.bumps.toml``) are those of ``mcs_lp``, and sign-off's
+``[frozen]`` table holds the outline and the layers M8, V8 and M9 to the routed ``mcs_lp``. Every pin outside
+``arr_`` keeps its name, shape, layer and place, and the abstract comparison finds the 518 such pins and the 53
+supply shapes equal to 1.4's (``make table4k-abstract-compare``). Software sees release 1.4's function with a
+larger table, described in the interface specification under The 4,096-group derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.4
+     - ``mcs_4k``
+   * - ``arr_group``
+     - 16 x 10, 160 pins
+     - 16 x 12, 192 pins. Each input's pins stay together on the west edge in 1.4's order, with group bits 10
+       and 11 after bit 9, over 1.4's spans at a pitch of 0.334 um, so every ``arr_`` pin moves along the edge.
+       The chip's wires to the ``arr_`` pins must follow the new abstract.
+   * - ``CONFIG``
+     - 0x00000103
+     - 0x000C0103, ``GROUP_BITS`` 12 in bits 19:16, by which software tells the two apart
+   * - Group table
+     - ``GROUP_TABLE[w]`` at 0x000 + w, w = 0 to 511
+     - at 0x800 + w, w = 0 to 2047. 0x000 to 0x1FF still reach words 0 to 511, the first 1,024 groups, so base
+       software runs unchanged on them.
+   * - Table write
+     - at most two slots more than a register access
+     - at most three slots more, a read-modify-write in both copies
+   * - Macros
+     - 16 ``fakeram7_256x34``, 4 ``fakeram7_256x32``
+     - 16 ``fakeram7_256x34``, 2 ``fakeram7_256x256``, whose layout the chip must merge as for the others
+   * - Views
+     - ``build/mcs_lp/views/``
+     - ``build/mcs_4k/views/`` (``make table4k-layout table4k-views``)
+
+The alias window at 0x000 to 0x1FF and the table at 0x800 to 0x9FF address the same words. A write through one
+is seen through the other, and software that uses both must treat them as one table. Addresses 0x200 to 0x3FF
+and 0x408 to 0x7FF are not listed, and read 0.
+
+The static drop counts 32 mW for each table macro, an estimate scaled from the specification's 4 mW for a
+256x32 by the columns read per access.
+
 Drop counters
 -------------
 

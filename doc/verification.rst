@@ -813,6 +813,95 @@ The derivative's bench is the 1.4 bench with the derivative's model and bench pa
 and ``table4k/tb.patch``), run at a ``core_clk`` of 1.25 ns against the bench's ``cfg_clk`` of 5.006 ns. The
 two windows of its checker are derived below instead of copied from the 1.4 bench.
 
+Every run of the 1.4 bench is kept. Their table word ``w`` lands on word ``(1229 w + 389) mod 2048``, so their
+groups spread over all 4,096 IDs and all 16 places in a macro word. ``CONFIG`` is expected at 0x000C0103, and
+0x800, 0xC00 and 0xFFF left the list of addresses not listed, since they are table words now. The bound on
+``ctl_ack`` is 12 ``cfg_clk`` cycles for a table read and 14 for a table write. The model keeps up to 256 timing
+candidates, and a cell may carry up to four bitmaps, because back-to-back writes to one group broke the 1.4
+limits of 128 and two. The new runs ride on the 1.4 runs' entries, since sign-off takes 12 at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives and checks
+   * - ``table_traffic``
+     - 96 table writes at changing load. It must reach writes starting in all 8 slot cycles, forced reads in
+       each copy, reads of the two copies in different cycles, forced and waited writes, lookups of the word just
+       before and after its write, and 14 distinct write positions.
+   * - ``table_pair``
+     - both groups of one word written by back-to-back accesses, then the neighbouring word
+   * - ``table_quiet``
+     - ``ARRIVAL_ENABLE`` low, 256 words (32 macro words) written, read back, and every group looked up in both
+       copies (review item T2)
+   * - ``table_alias``
+     - 64 words written through 0x000 + w and read through 0x800 + w and the reverse. 0xA00 + w and 0x200 + w
+       must stay apart.
+   * - ``table_reset_core``, ``table_reset_cfg``, ``table_reset_both``
+     - 48 rounds each, one reset in each core cycle from ``ctl_req`` to past the acknowledge. Cells of inputs
+       ``k`` and ``k+8`` in the same cycle must agree, the word must read old or new (new after a core reset
+       alone), and a control access and a lookup follow right after each reset (T3).
+
+All 12 runs pass, and sign-off's bench check ran all 16 runs with the bound counter check (run 033). The
+workload prints a match interval of 8 cycles and a latency of 8. Coverage is 99.66% of lines and 99.53% of
+branches, and the bench catches 28 of 30 mutants over all modules and 17 of 20 in control logic (run 033). The
+five survivors are those of release 1.4 listed under Survivors, three clock gate enables and two shown unable to
+change an output. Every mutant drawn in the table, commit and control code was caught.
+
+Each planted fault fails the run meant to catch it (``make table4k-bad-cases``, ``make table4k-window-cases``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Fault (``tests/cases/``)
+     - Run
+     - Message
+   * - the write in the cycle after the later read (T2), ``table4k_write_after_read``
+     - ``table_quiet``
+     - read of 828 returned 00800040, expected 08000010
+   * - a forced write that leaves copy 1 unchanged, ``table4k_forced_write_one_copy``
+     - ``table_traffic``
+     - drop notice on input 9 with none due
+   * - the merge register kept for the same macro word, ``table4k_merge_kept_same_macro``
+     - ``table_pair``
+     - unknown control output
+   * - 0x200 to 0x3FF decoded as table, ``table4k_alias_decode_wide``
+     - ``table_alias``
+     - read of 203 returned ffffffff, expected 00000000
+   * - copy 1's macro not held idle in reset, ``table4k_reset_write_lands_copy1``
+     - ``table_reset_both``
+     - xbar_valid expected 2400 seen 6400
+   * - a write cut by a core reset acknowledged unperformed, ``table4k_retry_acked_unwritten``
+     - ``table_reset_core``
+     - xbar_valid expected 4000 seen 0400
+   * - the request seen 8 core cycles late, ``table4k_request_seen_late``
+     - ``table_reset_cfg``
+     - read of 404 returned 00000018, expected 00000022..00000024
+   * - the request kept 2 ``cfg_clk`` cycles after the acknowledge, ``table4k_request_kept_after_ack``
+     - ``table_reset_core``
+     - arr_ready expected 0000 seen ffff
+
+The locked 1.4 bench cannot drive the derivative's 192-bit ``arr_group``. Neither simulator stops at
+elaboration, and Verilator warns only of the width. The run fails at cycle 1,966 with ``unknown control output``,
+and ``make table4k-bench-locked`` checks that message. The bench was not changed to get round it.
+
+Weaknesses of the derivative's bench:
+
+* The pair check of ``table_reset_*`` has never failed first, because the model finds a copy mismatch at the
+  crossbar before it.
+* No planted fault was caught in the cfg reset rounds of ``table_reset_cfg``. An acknowledge that ignores a busy
+  table and a start cancelled by a falling request both passed, since a 4-cycle cfg reset cannot reach them.
+* The merge register fault shows at the pins as unknown values, because lanes never written are restored, and
+  not as a wrong bitmap.
+* ``table_quiet`` covers 256 of the 2,048 words and ``table_alias`` 64 of 512, to keep the runs short.
+* The model lets a cut access be taken again after both resets, and does not hold the core side off for 8
+  cycles after a core reset.
+* A late take is caught only where it changes a compared output: with the request seen 6 cycles late, takes 6
+  and 7 cycles after an abandon passed.
+* Only seed 1 was run.
+
 Checker windows
 ~~~~~~~~~~~~~~~
 

@@ -320,8 +320,18 @@ page give the paths, causes and fixes.
      - not run
      - 64,657
      - 9,858.6
+   * - 033
+     - cf0ed39, ``mcs_4k``
+     - GDS, ECO, views, sign-off pass with record
+     - +66.1
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 74,951
+     - 10,907
 
-Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026, 027, 030 and 031 give sign-off's own figures on the extracted layout. Rows 013 to 016
+Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026, 027, 030 and 031 give sign-off's own figures on the extracted layout, and so does row 033. Rows 013 to 016
 and 029 to 031 are at the 900 MHz grades' ``core_clk`` of 1.111 ns, and rows 013, 014 and 029 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.
@@ -369,3 +379,4 @@ Records
    030_compact900_closure
    031_release_1_6
    032_table4k_floorplan
+   033_table4k_closure

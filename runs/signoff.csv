@@ -15,6 +15,22 @@ mcs,setup_slack_ns,0.050959
 mcs,synth_cells,57130
 mcs,timed_endpoints,63891
 mcs,wire_length_um,518730
+mcs_4k,bench_cycles,5592
+mcs_4k,bench_match_interval_cycles,8
+mcs_4k,bench_match_latency_cycles,8
+mcs_4k,cell_area_um2,10907.3
+mcs_4k,core_area_um2,49579.9
+mcs_4k,die_area_um2,53617.5
+mcs_4k,excepted_endpoints,316
+mcs_4k,exceptions,5
+mcs_4k,hold_slack_ns,0.013998
+mcs_4k,max_delays_ns,1.25
+mcs_4k,period_ns,1.25
+mcs_4k,power_mw,135.686
+mcs_4k,setup_slack_ns,0.066057
+mcs_4k,synth_cells,59230
+mcs_4k,timed_endpoints,67875
+mcs_4k,wire_length_um,620989
 mcs_900,bench_cycles,5633
 mcs_900,bench_match_interval_cycles,8
 mcs_900,bench_match_latency_cycles,8
