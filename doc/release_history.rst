@@ -52,6 +52,26 @@ well, and its release run on that build is recorded in the run named below.
      - ``signoff/mcs.toml``
      - run 008
 
+Release 1.7: the 4,096-group derivative (not yet released)
+----------------------------------------------------------
+
+Release 1.7 is ``mcs_4k``, release 1.4's function at 800 MHz with a table of 4,096 groups, each copy in one
+``fakeram7_256x256``, on the L of the RTL freeze in the 800 MHz grade's place. Its ``arr_group`` is 16 x 12 bits,
+``GROUP_TABLE`` moves to 0x800 + w with the base's window kept at 0x000 to 0x1FF, and ``CONFIG`` reads
+``GROUP_BITS`` 12. A table write is a read-modify-write that writes both copies in one cycle. The table pair stands
+back to back in the west column, copy 1 facing the elbow, at a cost of 58.5 ps on its lookup at placement (run
+032). The layout passed sign-off with record: +66.1 ps of setup at SS, +14.0 ps of hold at FF, 1.79% of static
+drop on ``VDD`` with 32 mW a table macro, and 135.69 mW in the measuring phase against 1.4's 87.34 mW, 48 mW of the
+rise being the stated RAM power (run 033). Its release run has not been made.
+
+.. figure:: images/mcs_4k_units.png
+   :alt: Placed layout of mcs_4k with the standard cells coloured by unit
+
+   The placed ``mcs_4k`` with its standard cells coloured by unit (``make table4k-unit-picture``).
+
+The derivative's patches, design description, window, spare sites and make rules are in ``table4k/``, its
+settings in ``flow/settings_4k.tcl``, and the RAM derates of its new macro in ``constraints/mcs_4k_tables.sdc``.
+
 Release 1.6: the 900 MHz grade on the compact L
 -----------------------------------------------
 
@@ -357,6 +377,19 @@ Open items
 
 None of these is judged by the sign-off command.
 
+- Release 1.7 (``mcs_4k``) passed sign-off with record (run 033), but its release run, one ``make signoff`` of
+  nine configurations from a clean checkout followed by the ``--release`` run of ``signoff/mcs_4k.toml``, has not
+  been made, and its DEF has no checksum in ``runs/released_defs.sha256``.
+- ``mcs_4k``'s placement with spares read -92.4 ps at SS, 7.4% of the period, where its placement without spares
+  read +100.9 ps: input 2's request registers were split between the strip above the table pair and the elbow.
+  The tree stage's repair recovered it, and sign-off reads +66.1 ps (run 033).
+- Both table macros of ``mcs_4k`` are enabled in every cycle of the workload's measuring phase, since a lookup is
+  due in every cycle at full load, so their RAM gates save nothing there. The stated 32 mW a macro for static
+  drop is the plan's estimate.
+- The derivative's bench has the weaknesses listed under Verification, section Bench of the 4,096-group
+  derivative. The floorplan check holds each ``arr_`` pin to its edge and arm but not the order of the pins along
+  the edge.
+
 - The grade's goal on power is the 1% floor, 99.2 mW, since the 1.2 grade's repairs cost -0.33 mW against 9/8
   of release 1.1's standard-cell power (run 028). The grade takes 98.74 mW, its standard cells 0.51 mW more than
   9/8 of release 1.5's, with 6.7% more wire than 1.5, most of it in the queue managers, the grant matrix and the
@@ -369,9 +402,10 @@ None of these is judged by the sign-off command.
   with resets passed at 1.111 and at 1.25 ns, and the core took an abandoned access at most 1 cycle after the
   abandon. The checker would accept a core that performed an abandoned access up to 14 cycles late, or an
   acknowledged one again up to 40 cycles after its acknowledge. At 1.111 ns both windows hold 11% less time
-  than at 1.25 ns. The waits counted in ``cfg_clk`` cycles admit 12.5% more core cycles at 1.111 ns, and the longest acknowledge
-  seen keeps 3 ``cfg_clk`` cycles of the register bound and 5 of the table bound (Verification, section Clock
-  ratio at 1.111 ns). The 1.6 patch is locked, so neither window is changed.
+  than at 1.25 ns. The waits counted in ``cfg_clk`` cycles admit 12.5% more core cycles at 1.111 ns, and the
+  longest acknowledge seen keeps 3 ``cfg_clk`` cycles of the register bound and 5 of the table bound
+  (Verification, section Clock ratio at 1.111 ns). The 1.6 patch is locked, so neither window is changed. The derivative's bench sets them
+  to 5 and 1 from the handshake's bounds (Verification, section Bench of the 4,096-group derivative).
 - The copy of the 1.5 DEF with one cell moved runs in ``make signoff`` only, since CI builds no routed layout.
 
 - Release 1.5 takes 87.60 mW in the measuring phase against release 1.4's 87.34 mW, within its goal of 88.2 mW.

@@ -5,7 +5,8 @@ Antigorite-MCS is the 16-port multicast crossbar scheduler of one switching pipe
 one crossbar match per 8-cycle slot with three grant-accept iterations and fanout splitting. It is one flat block
 on ASAP7, RVT and LVT cells only, with 20 SRAM macros, on an L-shaped outline whose notch holds the shared-buffer
 manager. It comes in two speed grades, 800 MHz and 900 MHz, on two footprints, the L of the RTL freeze and a compact
-L of 80% of its area.
+L of 80% of its area. A derivative, `mcs_4k`, holds 4,096 groups in two 256x256 table macros on the L of the RTL
+freeze at 800 MHz.
 
 ![Routed layout of mcs_compact_900](doc/images/mcs_compact_900_routed.png)
 
@@ -15,37 +16,43 @@ pictures.
 
 ## Targets
 
-Figures are sign-off's own unless the row names a project script. Those of release 1.6 (`mcs_compact_900`) come
+Figures are sign-off's own unless the row names a project script or the flow. Those of `mcs_4k` come from its
+recording run (run 033) on commit cf0ed39's layout. Those of release 1.6 (`mcs_compact_900`) come
 from its release run (run 031), which gave the figures of its recording run (run 030), those of release 1.5 (`mcs_compact`) from its release run (run 027), and those
 of the 1.2 grade (`mcs_900`) from run 016, else from run 015. Power is sign-off's at TT on the locked workload:
 1.6 and 1.5 in the workload's measuring phase, which is their target, the 1.2 grade over the whole run.
 Utilization is the floorplan check's, over the L's core, at the floorplan and on the routed layout.
 
-| Target (specification) | 1.6, 900 MHz (`mcs_compact_900`) | 1.5, 800 MHz (`mcs_compact`) | 1.2, 900 MHz (`mcs_900`) | State |
-|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, RAM derates of the plan | +36.2 ps at 1.111 ns (func), +1,034 ps (shift) | +70.1 ps at 1.25 ns, +1,037 ps | +39.2 ps at 1.111 ns, +1,014 ps | met (RAM paths estimates) |
-| Hold at SS and FF, both modes | +40.8 ps at SS, +14.4 ps at FF | +38.4 and +14.1 ps | +40.6 and +14.2 ps | met |
-| RAM gate enables at the gates' clock pins (plan, Release 1.4) | +103.1 ps setup at SS, +132.5 ps hold at FF | +157.5 and +127.5 ps | no RAM gates | met |
-| Port budgets, drivers and loads | absolute, `sdc` and `constrained` passed | shares of the period, passed | absolute, passed | met |
-| `scan_en` timed to every scan flip-flop and clock gate | shift mode at SS and FF | the same | the same | met |
-| No SLVT instance, clock tree, tie and filler cells included | 0 SLVT | 0 SLVT | 0 SLVT | met |
-| At least 30% RVT standard cells (`scripts/vt_mix.py`) | 88.8% of 72,500, spares included | 96.1% of 69,467 | 92.0% of 70,963 | met |
-| Static IR drop at most 3% | 1.46% VDD, 1.23% VSS (measuring phase) | 1.29% VDD, 1.10% VSS (measuring phase) | 1.89% VDD, 2.02% VSS | met (estimate) |
-| Power on the workload, typical corner | 98.7 mW in the measuring phase, goal 99.2 mW (plan, Release 1.6) | 87.6 mW, goal 88.2 mW | 133.7 mW | met (estimate) |
-| One match per 8 cycles, latency within 9 cycles | 8 and 8 cycles | 8 and 8 | 8 and 8 | met |
-| Outline | compact L, 42,834.4 um2, frozen against 1.5 | compact L, 42,834.4 um2 (80% of 1.1's) | L of the RTL freeze, 53,617.5 um2, frozen against 1.1 | met |
-| Utilization of the L's core (`scripts/floorplan_check.py`) | 59.0% at the floorplan (58.3 +- 1), 63.7% routed | 58.3%, 62.6% | 46.6%, 49.7% | met |
-| Pins and abstract | equal to 1.5's (`scripts/abstract_compare.py`) | 1.1's names, layers, edges and order on the new edges (`--new-outline`) | equal to 1.1's | met |
-| About 50,000 placed instances, 20 macros | 72,500 cells (1,137 spares, 20 RAM gates), 5,490 taps, 20 macros | 69,467 cells (1,116 spares), 5,490 taps | 70,963 cells | as near as the range allows |
-| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,239 flops (`scripts/scan_shift_check.py`) | 17 chains, 12,237 flops | 17 chains, 12,113 flops | met |
-| Clock tree | core_clk skew 24 ps, clock-pin slew 25 ps at TT | 33 and 33 ps | 29 and 33 ps | met |
-| DRC, LVS, routing on M1 to M7, supplies on M9 | 0 violations beyond the kit's stock markers, LVS clean | the same | the same | met |
-| Coverage and mutants | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 | the same | the same | met |
-| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | `build/mcs_compact_900/views/`, model within 2 ps (worst 0.8 ps), notch route clean | `build/mcs_compact/views/` | `build/mcs_900/views/` | met |
+| Target (specification) | 1.7, 4,096 groups, 800 MHz (`mcs_4k`) | 1.6, 900 MHz (`mcs_compact_900`) | 1.5, 800 MHz (`mcs_compact`) | 1.2, 900 MHz (`mcs_900`) | State |
+|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, RAM derates of the plan | +66.1 ps at 1.25 ns, +1,047 ps | +36.2 ps at 1.111 ns (func), +1,034 ps (shift) | +70.1 ps at 1.25 ns, +1,037 ps | +39.2 ps at 1.111 ns, +1,014 ps | met (RAM paths estimates) |
+| Hold at SS and FF, both modes | +32.9 and +14.0 ps | +40.8 ps at SS, +14.4 ps at FF | +38.4 and +14.1 ps | +40.6 and +14.2 ps | met |
+| RAM gate enables at the gates' clock pins (plan, Release 1.4) | +163.3 ps setup at SS, +132.4 ps hold at FF (flow) | +103.1 ps setup at SS, +132.5 ps hold at FF | +157.5 and +127.5 ps | no RAM gates | met |
+| Port budgets, drivers and loads | shares of the period, passed | absolute, `sdc` and `constrained` passed | shares of the period, passed | absolute, passed | met |
+| `scan_en` timed to every scan flip-flop and clock gate | the same | shift mode at SS and FF | the same | the same | met |
+| No SLVT instance, clock tree, tie and filler cells included | 0 SLVT | 0 SLVT | 0 SLVT | 0 SLVT | met |
+| At least 30% RVT standard cells (`scripts/vt_mix.py`) | 94.3% of 74,951 | 88.8% of 72,500, spares included | 96.1% of 69,467 | 92.0% of 70,963 | met |
+| Static IR drop at most 3% | 1.79% VDD, 1.33% VSS, 32 mW a table macro | 1.46% VDD, 1.23% VSS (measuring phase) | 1.29% VDD, 1.10% VSS (measuring phase) | 1.89% VDD, 2.02% VSS | met (estimate) |
+| Power on the workload, typical corner | 135.7 mW in the measuring phase, no goal (1.4: 87.3 mW) | 98.7 mW in the measuring phase, goal 99.2 mW (plan, Release 1.6) | 87.6 mW, goal 88.2 mW | 133.7 mW | met (estimate) |
+| One match per 8 cycles, latency within 9 cycles | 8 and 8 | 8 and 8 cycles | 8 and 8 | 8 and 8 | met |
+| Outline | L of the RTL freeze, frozen against 1.4 | compact L, 42,834.4 um2, frozen against 1.5 | compact L, 42,834.4 um2 (80% of 1.1's) | L of the RTL freeze, 53,617.5 um2, frozen against 1.1 | met |
+| Utilization of the L's core (`scripts/floorplan_check.py`) | 58.5% at the floorplan (58.5 +- 1), 62.6% routed | 59.0% at the floorplan (58.3 +- 1), 63.7% routed | 58.3%, 62.6% | 46.6%, 49.7% | met |
+| Pins and abstract | pins outside `arr_` and supplies equal to 1.4's, `arr_group` 16 x 12 | equal to 1.5's (`scripts/abstract_compare.py`) | 1.1's names, layers, edges and order on the new edges (`--new-outline`) | equal to 1.1's | met |
+| About 50,000 placed instances, 20 macros | 74,951 cells (1,158 spares, 18 RAM gates), 18 macros | 72,500 cells (1,137 spares, 20 RAM gates), 5,490 taps, 20 macros | 69,467 cells (1,116 spares), 5,490 taps | 70,963 cells | as near as the range allows |
+| Scan: 16 chains on core_clk, one on cfg_clk | 17 chains, 12,797 flops | 17 chains, 12,239 flops (`scripts/scan_shift_check.py`) | 17 chains, 12,237 flops | 17 chains, 12,113 flops | met |
+| Clock tree | skew 29 ps, clock-pin slew 35 ps | core_clk skew 24 ps, clock-pin slew 25 ps at TT | 33 and 33 ps | 29 and 33 ps | met |
+| DRC, LVS, routing on M1 to M7, supplies on M9 | the same | 0 violations beyond the kit's stock markers, LVS clean | the same | the same | met |
+| Coverage and mutants | 99.7% lines, 99.5% branches; 28 of 30 and 17 of 20 | 99.6% lines, 99.5% branches; 28 of 30 and 17 of 20 | the same | the same | met |
+| Hand-off views, checked (`make abstract`, `make model-check`, `make notch-route`) | `build/mcs_4k/views/`, model within 2 ps, notch route clean | `build/mcs_compact_900/views/`, model within 2 ps (worst 0.8 ps), notch route clean | `build/mcs_compact/views/` | `build/mcs_900/views/` | met |
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
-**Status: release 1.6, signed off.** Release 1.6 is commit d974e91. It adds `mcs_compact_900`, release 1.4's
+**Status: `mcs_4k` signed off, release 1.7 not yet run.** The derivative `mcs_4k` passed sign-off with record
+on the layout of commit cf0ed39 (`SIGNOFF PASS`, 29 passed, run 033), with every own check of `mcs_lp`. Its
+release run, one `make signoff` of nine configurations from a clean checkout with the derivative's `--release`
+run, has not been made, so release 1.7 is open.
+
+**Release 1.6, signed off.** Release 1.6 is commit d974e91. It adds `mcs_compact_900`, release 1.4's
 function at 900 MHz on the compact L of release 1.5, as its drop-in. From a clean checkout of that commit, one
 `make signoff` found every earlier DEF equal to its committed checksum, rebuilt the grade byte for byte as in run
 030, ran every own check with no failure, gave `SIGNOFF PASS` on all eight configurations and exited 0 after
@@ -65,6 +72,10 @@ None of these is judged by the sign-off command. The main ones are these:
 - The bench runs the grades' 1.111 ns clock at 1.112 ns, at its 1 ps resolution.
 - Release 1.5 gives back 0.26 mW of power against 1.4, since its wire length did not fall with the area.
 - Release 1.6 meets its power goal, the floor of 99.2 mW, by 0.46 mW, with 6.7% more wire than release 1.5.
+- Release 1.6's bench checker keeps windows of 14 and 40 cycles that are too loose; the derivative's bench sets
+  them to 5 and 1.
+- `mcs_4k`'s placement with spares read -92.4 ps at SS, 7.4% of the period, before the tree stage repaired it.
+- Release 1.7's release run has not been made.
 
 The full list gives each item with its reason under
 [Release history, Open items](doc/release_history.rst#open-items).
@@ -77,7 +88,7 @@ releases 1.2 to 1.6 in full.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, in five lanes side by side: RTL checks, bench and mutants of every function, the flow of both grades, of `mcs_spare`, `mcs_lp`, `mcs_compact` and `mcs_compact_900` through placement, both compact spare sites, equivalence, early sign-off and the project's own checks with their bad inputs |
+| `make ci` | the test command, in six lanes side by side: RTL checks, bench and mutants of every function, the flow of both grades, of `mcs_spare`, `mcs_lp`, `mcs_compact`, `mcs_compact_900` and `mcs_4k` through placement, both compact spare sites, equivalence, early sign-off and the project's own checks with their bad inputs |
 | `make synth` | synthesized netlist |
 | `make floorplan` | the frozen L, macros, taps and scan swap, power grid, pins |
 | `make place` | global placement with scan stitching, detailed placement, placed timing and picture |
@@ -88,7 +99,8 @@ releases 1.2 to 1.6 in full.
 | `make grade900`, `spare-base`, `eco2-layout`, `lp-layout`, `compact-layout`, `compact900-layout` | the 1.2 grade, the two layouts of release 1.3, `mcs_lp`, `mcs_compact` and `mcs_compact_900`, each with a views and an own-checks target (`grade900-views`, `compact900-own-checks` and the like) |
 | `make compact900-worklist`, `compact-wire-classes`, `compact-clock-latency` | release 1.5's routed database timed at 1.111 ns by path class, routed wire of 1.4 and 1.5 by net class, and both trees' clock arrivals by sink group |
 | `make compact-bare-congestion`, `compact-congestion` | the compact L's placement without and with spares globally routed on a copy, demand per track and overflow by region against release 1.4's placement, and a map, in `build/congestion/` |
-| `make signoff` | every layout from a clean checkout, the released DEFs against `runs/released_defs.sha256`, and the sign-off command on `mcs_compact_900` (1.6), `mcs_compact` (1.5), `mcs_lp` (1.4), `mcs_spare` and `mcs_eco2` (1.3), `mcs` (1.0), `mcs_eco1` (1.1) and `mcs_900` (1.2), one run at a time while the project's own checks run beside them |
+| `make table4k-layout`, `table4k-views`, `table4k-own-checks` | the 4,096-group derivative `mcs_4k` in `build/mcs_4k/`, its views and the own checks of `mcs_lp`, with its bench, faults and window in `table4k/` |
+| `make signoff` | every layout from a clean checkout, the released DEFs against `runs/released_defs.sha256`, and the sign-off command on `mcs_4k` (first, while the others are built), `mcs_compact_900` (1.6), `mcs_compact` (1.5), `mcs_lp` (1.4), `mcs_spare` and `mcs_eco2` (1.3), `mcs` (1.0), `mcs_eco1` (1.1) and `mcs_900` (1.2), one run at a time while the project's own checks run beside them |
 | `make pictures`, `make bumps`, `make leakage` | the routed picture and the new cells of ECO 1, the IR feed points of `signoff/mcs.bumps.toml` from the final layout, and the leakage at the typical and slow corners |
 | `make model-check` | a parent of one Liberty view timed at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
 | `make notch-route` | a parent with a flop on each of the 320 `deq_` pins routed through the abstract LEF, in `build/notch_route/`, failing on a pin without access, global overflow, a router marker or an open |
@@ -98,8 +110,8 @@ releases 1.2 to 1.6 in full.
 The project needs the tools of `tools/README.rst` (synthesis, layout, simulation and equivalence), Python 3,
 KLayout's Python module for the GDS merge, SymbiYosys with Yosys and Yices for the refill hold proof, and the
 installed sign-off command `signoff`, which reads a configuration `signoff/NAME.toml` for each layout and the locked limits
-`signoff/mcs.limits.toml`, `signoff/mcs_900.limits.toml`, `signoff/mcs_compact.limits.toml` or
-`signoff/mcs_compact_900.limits.toml`. Only its `SIGNOFF PASS` verdict counts as signed off.
+`signoff/mcs.limits.toml`, `signoff/mcs_900.limits.toml`, `signoff/mcs_compact.limits.toml`,
+`signoff/mcs_compact_900.limits.toml` or `signoff/mcs_4k.limits.toml`. Only its `SIGNOFF PASS` verdict counts as signed off.
 
 ## Contents
 
@@ -120,6 +132,7 @@ installed sign-off command `signoff`, which reads a configuration `signoff/NAME.
 | `lp/` | release 1.4's RTL patch, design description, spare sites and reach, power window and make rules |
 | `compact/` | release 1.5's spare sites and reach and its make rules |
 | `compact900/` | release 1.6's design description, bench patch, power window, spare sites and reach and its make rules |
+| `table4k/` | the 4,096-group derivative's model, RTL and bench patches, design description, power window, spare sites and reach, and its make rules |
 | `doc/` | plan, interface specification, integration notes, design review, verification notes and [release history](doc/release_history.rst) |
 | `runs/` | [table](runs/index.rst) and records of the runs |
 | `tools/` | the tools' make include and scripts, their versions and which tool runs each step (see `tools/README.rst`) |
