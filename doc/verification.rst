@@ -981,10 +981,10 @@ Continuous integration
 ----------------------
 
 ``make ci`` builds the source copies one after another, since their rules remove and remake each copy, and then
-runs five lanes side by side. Each lane pins its count of cores for layout (``THREADS``) and sign-off (``-j``),
+runs six lanes side by side. Each lane pins its count of cores for layout (``THREADS``) and sign-off (``-j``),
 and the counts add up to the machine's 15. A failing step never stops another, and the last lines give each
 lane's steps and time. The placed DEFs and the compact spare sites came out byte for byte alike at 2, 3, 4 and
-8 threads, so a lane's count does not change what it checks.
+8 threads, so a lane's count does not change what it checks. Times are those of commit ee5d9ad (below).
 
 .. list-table::
    :header-rows: 1
@@ -996,34 +996,39 @@ lane's steps and time. The placed DEFs and the compact spare sites came out byte
      - Steps
    * - ``mcs``
      - 3
-     - 900
+     - 917
      - 1.0 flow and placement, both equivalence proofs, early sign-off, floorplan, Vt and four-state checks, the
        bad inputs of the own checks, 1.0's function
    * - ``grade900``
-     - 4
-     - 1,024
-     - ECO 1's bad copies, the 1.2 grade's bench stop, placement, early sign-off and checks, the functions of 1.2
-       and 1.1
+     - 3
+     - 1,050
+     - ECO 1's bad copies, the 1.2 grade's bench stop, placement and checks, the functions of 1.2 and 1.1
    * - ``spare``
      - 2
-     - 1,139
-     - release 1.3's base placement, early sign-off, checks and spare report, ECO 2's bad copy, the mask
-       compare's cases, ECO 2's function
+     - 775
+     - release 1.3's base placement, checks and spare report, ECO 2's bad copy, the mask compare's cases, ECO 2's
+       function
    * - ``lp``
-     - 3
-     - 1,247
-     - release 1.4's scope, window, placement and bad copies, release 1.5's spare sites, placement, early
-       sign-off, checks and bad floorplan, 1.4's function
+     - 2
+     - 1,300
+     - release 1.4's scope, window, placement, early sign-off and bad copies, release 1.5's spare sites,
+       placement, checks and bad floorplan, 1.4's function
    * - ``compact900``
+     - 2
+     - 878
+     - release 1.6's bench stop, window, spare sites, placement, checks, spare report, bad copies and function
+   * - ``table4k``
      - 3
-     - 900
-     - release 1.6's bench stop, window, spare sites, placement, early sign-off, checks, spare report, bad copies
-       and function
+     - 981
+     - the derivative's locked-bench record, planted faults and window cases, window and its bad probe, spare
+       sites, placement, constraints, early sign-off, floorplan and Vt checks, placed equivalence and function
 
-The compact abstract's bad cases run last, since they read the layouts of two lanes. On a clean clone of commit
-be7d426 with an empty home and nothing else running on the machine, ``.ci/run`` passed all 75 steps in 1,259 s
-(21.0 min), at a peak of 12.2 GB over the whole process tree (``scripts/peak_memory.py``). The 62 steps of release
-1.5's serial CI (commit fca5c8e), timed the same way alone, took 1,872 s (31.2 min) at a peak of 15.7 GB. Its ten
-sign-off steps failed the lock there, because the lock now also holds the compact 900 MHz limits that the commit
-lacks, and ran their other checks. The copy of the 1.5 DEF with one cell moved needs a routed layout, so it runs
-in ``make signoff`` and not in CI.
+The early sign-off runs of ``mcs_900``, ``mcs_spare``, ``mcs_compact`` and ``mcs_compact_900`` moved from CI to
+``make signoff`` with the derivative's lane. They judge the constraints and taps of a placed DEF, which the whole
+sign-off run of each of these released layouts in ``make signoff`` judges on the routed layout, and each layout's
+placement and own placed checks still run in CI. The early runs of the base layout, ``mcs_lp`` and ``mcs_4k``
+stay. The compact abstract's bad cases run last, since they read the layouts of two lanes. On a clean clone of
+commit ee5d9ad with an empty home and nothing else running on the machine, ``.ci/run`` passed all 85 steps in
+1,310 s (21.8 min), at a peak of 12.9 GB over the whole process tree (``scripts/peak_memory.py``). The five lanes
+of commit be7d426 took 1,259 s for 75 steps at a peak of 12.2 GB, and release 1.5's serial CI of 62 steps 1,872 s.
+The copy of the 1.5 DEF with one cell moved needs a routed layout, so it runs in ``make signoff`` and not in CI.
