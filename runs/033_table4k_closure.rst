@@ -68,7 +68,10 @@ feed point at (71.5, 59.2) um.
 Sign-off
 --------
 
-``SIGNOFF PASS mcs_4k: 29 passed``, in 22.5 minutes at a peak of 27.6 GB.
+``SIGNOFF PASS mcs_4k: 29 passed``, in 22.5 minutes at a peak of 27.6 GB. A ``--release`` run of the same
+configuration on the same build (commit 8d58a6b) then gave ``SIGNOFF PASS mcs_4k: 30 passed``, with the lock 3
+of 3 and the record 18 of 18, in 24.2 minutes at a peak of 27.8 GB. It is a trial: the release run of 1.7 comes
+after one ``make signoff`` of all nine configurations from a clean checkout.
 
 .. list-table::
    :header-rows: 1

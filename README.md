@@ -48,9 +48,10 @@ Utilization is the floorplan check's, over the L's core, at the floorplan and on
 This is one flat level, so no flat timing across a hierarchy is needed.
 
 **Status: `mcs_4k` signed off, release 1.7 not yet run.** The derivative `mcs_4k` passed sign-off with record
-on the layout of commit cf0ed39 (`SIGNOFF PASS`, 29 passed, run 033), with every own check of `mcs_lp`. Its
-release run, one `make signoff` of nine configurations from a clean checkout with the derivative's `--release`
-run, has not been made, so release 1.7 is open.
+on the layout of commit cf0ed39 (`SIGNOFF PASS`, 29 passed, run 033), with every own check of `mcs_lp`, and a
+trial `--release` run on that build passed with the lock and record (30 passed). The release run itself, one
+`make signoff` of nine configurations from a clean checkout followed by the derivative's `--release` run, has
+not been made, so release 1.7 is open.
 
 **Release 1.6, signed off.** Release 1.6 is commit d974e91. It adds `mcs_compact_900`, release 1.4's
 function at 900 MHz on the compact L of release 1.5, as its drop-in. From a clean checkout of that commit, one
