@@ -387,8 +387,7 @@ None of these is judged by the sign-off command.
   due in every cycle at full load, so their RAM gates save nothing there. The stated 32 mW a macro for static
   drop is the plan's estimate.
 - The derivative's bench has the weaknesses listed under Verification, section Bench of the 4,096-group
-  derivative. The floorplan check holds each ``arr_`` pin to its edge and arm but not the order of the pins along
-  the edge.
+  derivative.
 
 - The grade's goal on power is the 1% floor, 99.2 mW, since the 1.2 grade's repairs cost -0.33 mW against 9/8
   of release 1.1's standard-cell power (run 028). The grade takes 98.74 mW, its standard cells 0.51 mW more than

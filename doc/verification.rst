@@ -1027,7 +1027,8 @@ The early sign-off runs of ``mcs_900``, ``mcs_spare``, ``mcs_compact`` and ``mcs
 ``make signoff`` with the derivative's lane. They judge the constraints and taps of a placed DEF, which the whole
 sign-off run of each of these released layouts in ``make signoff`` judges on the routed layout, and each layout's
 placement and own placed checks still run in CI. The early runs of the base layout, ``mcs_lp`` and ``mcs_4k``
-stay. The compact abstract's bad cases run last, since they read the layouts of two lanes. On a clean clone of
+stay. The compact abstract's bad cases and the order of the derivative's ``arr_`` pins against 1.4's, with its
+bad case, run last, since they read the layouts of two lanes. On a clean clone of
 commit ee5d9ad with an empty home and nothing else running on the machine, ``.ci/run`` passed all 85 steps in
 1,310 s (21.8 min), at a peak of 12.9 GB over the whole process tree (``scripts/peak_memory.py``). The five lanes
 of commit be7d426 took 1,259 s for 75 steps at a peak of 12.2 GB, and release 1.5's serial CI of 62 steps 1,872 s.

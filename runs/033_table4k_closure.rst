@@ -152,7 +152,9 @@ floorplan check at 58.46% and 62.64%, the abstract, the model check within 2 ps,
 pins), scan shift (17 chains, 12,797 flops), four-state, the clock reports, the spare report with its bad cases,
 the RAM timing tables, and the last netlist proved equal to the RTL copy. The abstract compare found the 518
 pins outside ``arr_`` and the 53 supply shapes equal to 1.4's, and failed as it must on the 32 new group pins
-without ``--except`` and on a moved ``deq_`` pin with it. Each RAM's clock-pin power is within +0.0 to +1.7% of
+without ``--except`` and on a moved ``deq_`` pin with it. The 496 ``arr_`` pins lie along the west edge in 1.4's
+order with each input's group bits 10 and 11 after bit 9 (``make table4k-pin-order``, added after this run), and a
+copy with two of them swapped fails. Each RAM's clock-pin power is within +0.0 to +1.7% of
 2.69 pJ an access (``make table4k-ram-power``). Both table macros are enabled on every cycle of the window, since
 a lookup is due in every cycle at full load.
 

@@ -230,6 +230,8 @@ lane=closing
 closing_start=$SECONDS
 step compact_abstract_bad python3 tests/abstract_compare_outline_test.py tests/cases/abstract_outline_base.lef \
     build/mcs/3_2_detail.def --new-def build/mcs_compact/3_2_detail.def --cases "$out/abstract_outline"
+step table4k_pin_order make table4k-pin-order
+step table4k_pin_order_bad make table4k-pin-order-bad
 echo $((SECONDS - closing_start)) > "$results/closing.seconds"
 
 # a lane that ended before writing its time was cut short, and counts as a failure of its own

@@ -160,7 +160,7 @@ table4k-views: $(T4_SRC)/applied
 	$(T4_MAKE) views $(T4_LAYOUT)/$(T4_STAGE).png CHECK_LIBERTY_ONLY=fakeram7_256x32
 .PHONY: table4k-views
 table4k-own-checks: table4k-layout-checks table4k-abstract-check-bad table4k-abstract-compare table4k-abstract-compare-bad \
-    table4k-leakage-table table4k-spare-report table4k-ram-timing table4k-equiv-final
+    table4k-pin-order table4k-pin-order-bad table4k-leakage-table table4k-spare-report table4k-ram-timing table4k-equiv-final
 table4k-layout-checks: $(T4_SRC)/applied
 	$(T4_MAKE) $(LAYOUT_OWN_CHECKS)
 table4k-leakage-table: $(LP_SRC)/applied $(T4_SRC)/applied
@@ -281,3 +281,19 @@ table4k-unit-picture: $(T4_LAYOUT)/3_2_detail.def scripts/picture_units.py
 	$(MAKE) --no-print-directory compact900-unit-picture UNIT_DEF=$(T4_LAYOUT)/3_2_detail.def \
 	    UNIT_PICTURE=doc/images/mcs_4k_units.png GDS_LEF_FILES='$(T4_GDS_LEF_FILES)'
 .PHONY: table4k-unit-picture
+
+# the arr_ pins along the west edge in 1.4's order, each input's two new group bits right after its old field,
+# from the pin stages; a copy with group bits 10 and 11 of input 0 swapped must fail
+T4_PIN_ORDER_BAD := $(T4_DIR)/pin_order_bad
+table4k-pin-order: $(LP_LAYOUT)/2_5_pins.def $(T4_LAYOUT)/2_5_pins.def scripts/pin_order.py
+	python3 scripts/pin_order.py $(LP_LAYOUT)/2_5_pins.def $(T4_LAYOUT)/2_5_pins.def --group-width 10 12
+table4k-pin-order-bad: $(LP_LAYOUT)/2_5_pins.def $(T4_LAYOUT)/2_5_pins.def scripts/pin_order.py
+	mkdir -p $(T4_PIN_ORDER_BAD)
+	sed -e 's/^\(    - \)arr_group\[10\] + NET arr_group\[10\]/\1SWAP_A/' \
+	    -e 's/^\(    - \)arr_group\[11\] + NET arr_group\[11\]/\1arr_group[10] + NET arr_group[10]/' \
+	    -e 's/^\(    - \)SWAP_A/\1arr_group[11] + NET arr_group[11]/' $(T4_LAYOUT)/2_5_pins.def > $(T4_PIN_ORDER_BAD)/swapped.def
+	python3 scripts/pin_order.py $(LP_LAYOUT)/2_5_pins.def $(T4_PIN_ORDER_BAD)/swapped.def --group-width 10 12 \
+	    > $(T4_PIN_ORDER_BAD)/swapped.txt; status=$$?; cat $(T4_PIN_ORDER_BAD)/swapped.txt; \
+	    [ $$status -eq 1 ] && grep -q '^pin order FAILED: pin 29 from the top is arr_group\[11\], expected arr_group\[10\]$$' \
+	        $(T4_PIN_ORDER_BAD)/swapped.txt
+.PHONY: table4k-pin-order table4k-pin-order-bad
