@@ -346,16 +346,16 @@ released-defs-bad: build/mcs_compact/7_eco.def
 own-checks: vt-mix outline abstract model-check notch-route scan-shift four-state eco1-bound eco1-equiv clock-reports \
     leakage release-1.0-rebuilt
 
-# the derivative's layout and views first, then its sign-off in the background while every other layout and its
-# views are built in two lanes, the released DEFs' checksums are checked and the other sign-off runs follow one at
-# a time, with the own checks of each layout beside them. A run of mcs_lp took up to 26.5 GB and its own checks
+# the derivative's layout and views first, with the routed mcs_lp that its [frozen] table reads, then its sign-off
+# in the background while every other layout and its views are built in two lanes, the released DEFs' checksums
+# are checked and the other sign-off runs follow one at a time, with the own checks of each layout beside them. A run of mcs_lp took up to 26.5 GB and its own checks
 # 1.5 GB (run 022, measured by scripts/peak_memory.py over the whole process tree), and a layout stage under 2 GB
 # (run 033), so one run with the layout lanes or the own checks fits the machine's 47 GB, and two runs side by side
 # do not: in run 019 three runs of two lanes were killed for memory. The checks that need sign-off's parasitics or
 # power wait for their run.
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_FIRST_CONFIGS := mcs_4k
-SIGNOFF_FIRST_LAYOUTS := table4k-layout table4k-views
+SIGNOFF_FIRST_LAYOUTS := lp-layout table4k-layout table4k-views
 SIGNOFF_CONFIGS := mcs_compact_900 mcs_compact mcs_lp mcs_spare mcs mcs_eco2 mcs_eco1 mcs_900
 SIGNOFF_SOURCES := eco1-src eco2-src lp-src grade900-src compact900-src table4k-src
 SIGNOFF_LANE_1 := eco eco1 views grade900 grade900-views spare-base spare-views eco2-layout eco2-views
