@@ -234,15 +234,16 @@ that edge (an advance, a read landing):
 3. Otherwise it is written to the RAM behind the queue's other RAM entries.
 
 Refill. When a queue's next-descriptor register (or its head) is empty and its RAM part is not, the queue
-manager reads the oldest RAM entry in the first cycle that has no enqueue write, no other read in flight
-and at most two of the input's drop notices found and not yet presented, lowest queue number first. The
-last condition keeps the input's notice buffer from overflowing, since a read can add one drop and an
-arrival another before the next read. The read data is registered at the end of the following cycle and
-lands, after its parity check, at the end of the cycle after that: a read in cycle ``r`` lands at the end
-of cycle ``r+2`` and fills the head if it is empty, else the next-descriptor register. A read is in flight,
-and pending for its queue, from cycle ``r`` until it lands, so the next read is issued in cycle ``r+3`` at
-the earliest. A queue advanced at the end of cycle 7 is normally read in cycle 0 and refilled at the end
-of cycle 2.
+manager reads the oldest RAM entry in the first cycle that has no enqueue write to the RAM, no other read in
+flight and at most two of the input's drop notices found and not yet presented (a notice at the pins in the
+read's cycle no longer counts, and a zero-bitmap drop counts from the end of cycle ``k+4``), lowest queue
+number first. The last condition keeps the input's notice buffer from overflowing, since a read can add one
+drop and an arrival another before the next read. The read data is registered at the end of the following
+cycle and lands, after its parity check, at the end of the cycle after that: a read in cycle ``r`` lands at
+the end of cycle ``r+2`` and fills the head if it is empty, else the next-descriptor register. A read is in
+flight, and pending for its queue, from cycle ``r`` until it lands, so the next read is issued in cycle
+``r+3`` at the earliest. A queue advanced at the end of cycle 7 is normally read in cycle 0 and refilled at
+the end of cycle 2.
 
 Parity. Every descriptor is checked when it enters a head or next-descriptor register, from an arrival or
 from the RAM. One that fails is dropped: it produces a notice with ``deq_error`` set and ``deq_last`` clear,
@@ -285,7 +286,8 @@ queue's residue. When the residue becomes zero the head leaves: the next-descrip
 head, or the head is empty when that register is empty. In cycle 0 of the next slot, ``xbar_valid[o]`` is
 high for each matched output with ``xbar_input[o]`` naming its input, and input ``i`` presents a match
 notice with the head's pointer, ``deq_last`` set when the residue became zero and ``deq_error`` clear.
-``xbar_valid`` is high only in cycle 0. ``xbar_input`` keeps its value until the next match.
+``xbar_valid`` is high only in cycle 0. ``xbar_input[o]`` changes only when output ``o`` is matched, and is 0
+after a core reset.
 
 An input sends at most one cell per slot, and every output carries at most one.
 
@@ -325,7 +327,9 @@ Notices
 
 Each input has one notice port. Match notices appear only in cycle 0 of a slot. Drop notices (zero bitmap
 and parity) appear only in cycles 1 to 7, in the order in which the drops were found, within 24 cycles of
-the drop. A notice is presented for exactly one cycle.
+the drop. A zero-bitmap drop takes its place in this order at the end of cycle ``k+4``, and a parity drop at
+the edge at which it is found. Drops of one edge come in the order zero bitmap, RAM read, arrival. A notice
+is presented for exactly one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +369,9 @@ The control port runs on ``cfg_clk`` with a four-phase handshake:
 4. The block lowers ``ctl_ack``. The host raises ``ctl_req`` again only after it has seen ``ctl_ack`` low.
 
 The port samples its inputs at every ``cfg_clk`` edge. The access itself is made in the ``core_clk`` domain.
-A register access takes about five ``cfg_clk`` cycles from ``ctl_req`` to ``ctl_ack``, and a group table
-access at most two slots more. Accesses are performed one at a time in the order that the host makes them.
+A register access takes 5 or 6 ``cfg_clk`` cycles from the edge that first samples ``ctl_req`` high to the
+edge that first samples ``ctl_ack`` high, and a group table access at most two slots more. Accesses are
+performed one at a time in the order that the host makes them.
 
 Registers
 ---------
@@ -436,7 +441,9 @@ RC registers are cleared by a read. A read of ``ZERO_DROPS`` or ``PARITY_DROPS``
 it at the same ``core_clk`` edge, the edge at which the core side captures the read data. A drop that the
 counter takes at that edge starts the new count, so every drop is counted exactly once, either in the value
 read or in the new count. That holds for a parity drop that has been found but is still on its way to the
-counter, which it reaches a few cycles after the drop. Writes to either counter are ignored.
+counter. A zero-bitmap drop reaches ``ZERO_DROPS`` at the end of cycle ``k+3``, and a parity drop reaches
+``PARITY_DROPS`` three or four edges after the edge at which it is found. Writes to either counter are
+ignored.
 
 ``REVISION`` reads 0x01 in release 1.3. Releases 1.0 to 1.2, the 900 MHz grade included, read 0 there, have
 no ``INPUT_DISABLE`` and treat 0x407 as an address not listed. Software must read ``REVISION`` before it relies
@@ -448,7 +455,7 @@ Where a control access and the scheduler meet on one resource the outcome is as 
   first cycle whose lookup does not read the same macro (groups 0 to 511 are in one macro, 512 to 1023 in
   the other). After a wait of 8 cycles it takes a cycle regardless, and the lookup of that cycle waits one
   slot. A lookup made before the write's cycle reads the old bitmap and one made after it the new one.
-  ``ctl_ack`` rises after both copies are written.
+  ``ctl_ack`` rises after both copies are written. A read is made in copy 0 alone, by the same rule.
 - Register write against the scheduler. ``ARRIVAL_ENABLE``, ``INPUT_DISABLE`` and ``INJECT`` take effect
   within two ``core_clk`` edges of the register write, before ``ctl_ack`` rises. A threshold write takes
   effect at the next cycle-7 edge after it.

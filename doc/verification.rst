@@ -275,7 +275,6 @@ Not checked by the bench
 - The exact 8-cycle wait before a forced table cycle, which looks the same at the pins as a later pick-up of
   the request by the core side.
 - ``EMPTY`` while a cell is between two registers, and the exact timing of the drop counters.
-- The order of drops found within two cycles of each other, which the specification leaves free.
 - Age saturation at 255 and threshold or ``INJECT`` writes that affect heads already in traffic.
 - Core resets shorter than the specification's minimum of 4 cycles.
 - ``QUEUES`` of 4 and 5 in sign-off. Only the bench has run at them, outside sign-off (see Other values of
