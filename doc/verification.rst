@@ -16,16 +16,14 @@ run of the bench as it then stood on the current RTL, because a refill that land
 seen at the pins. The run of five corrupted RAM entries in ``drops`` is built so that it is, and that model
 now fails it.
 
-The refill rule also holds a read while more than two of the input's drop notices are waiting, that is found at
-an earlier edge and not yet presented at the pins. The model counts a zero-bitmap drop from the edge that ends its
-dispatch cycle ``k+2``, where section Descriptor arrival drops it. The specification does not name that edge, and
-the RTL's notice buffer takes the notice two edges later, at the end of cycle ``k+4``. The difference cannot be
-seen, because neither count exceeds two in a cycle in which a read could be issued. An input gains at most one
-notice a slot from the classifier and one every third edge from a landing, and its notice port takes one from the
-buffer at every edge except the one that ends cycle 7, so the hold never acts on this RTL (proved under Refill
-hold proof). The model counts the
-refills that it holds for notices and those issued with exactly two notices waiting. ``drops`` requires the second
-and prints the first, which was 0 in the run below.
+The refill rule also holds a read while more than two of the input's drop notices are waiting, that is found at an
+earlier edge and not yet presented at the pins. The model counts a zero-bitmap drop from the edge that ends its
+dispatch cycle ``k+2``, two edges before the end of cycle ``k+4``, from which the specification counts it. The
+difference cannot be seen, because neither count exceeds two in a cycle in which a read could be issued. An input
+gains at most one notice a slot from the classifier and one every third edge from a landing, and its notice port
+takes one from the buffer at every edge except the one that ends cycle 7, so the hold never acts on this RTL
+(proved under Refill hold proof). The model counts the refills that it holds for notices and those issued with
+exactly two notices waiting. ``drops`` requires the second and prints the first, which was 0 in the run below.
 
 Runs
 ----
