@@ -414,7 +414,8 @@ ignored. Bits not listed read 0.
      - ``EMPTY``
      - RO
      - 0xFFFF
-     - Bit ``i``: input ``i`` holds no cell in its input register, its classified register or its queues.
+     - Bit ``i``: input ``i`` holds no cell: none in its input register, in its lookup, in its classified
+       register, on its way to a queue or in its queues.
    * - 0x404
      - ``ZERO_DROPS``
      - RC
@@ -451,11 +452,13 @@ on ``INPUT_DISABLE``.
 
 Where a control access and the scheduler meet on one resource the outcome is as follows.
 
-- Group table against lookup. The table is written to both copies. In each copy the write is made in the
-  first cycle whose lookup does not read the same macro (groups 0 to 511 are in one macro, 512 to 1023 in
-  the other). After a wait of 8 cycles it takes a cycle regardless, and the lookup of that cycle waits one
-  slot. A lookup made before the write's cycle reads the old bitmap and one made after it the new one.
-  ``ctl_ack`` rises after both copies are written. A read is made in copy 0 alone, by the same rule.
+- Group table against lookup. Groups 0 to 511 are in one macro of each copy and 512 to 1023 in the other.
+  A write is made in both copies in one common cycle, the first, from the first cycle in which the access
+  is pending, in which no lookup of either copy reads the macro of the written word. After a wait of 8
+  cycles both copies take the next cycle regardless, and the lookups of that cycle that read the macro wait
+  one slot. A read is made in copy 0 alone, by the same rule applied to copy 0's lookups. A lookup made
+  before the access's cycle reads the old bitmap and one made after it the new one, so both copies change at
+  the same edge. ``ctl_ack`` rises after the access.
 - Register write against the scheduler. ``ARRIVAL_ENABLE``, ``INPUT_DISABLE`` and ``INJECT`` take effect
   within two ``core_clk`` edges of the register write, before ``ctl_ack`` rises. A threshold write takes
   effect at the next cycle-7 edge after it.
@@ -492,6 +495,36 @@ Minimum lengths. ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles a
 4 ``cfg_clk`` cycles, with their clocks running. Both reach every register, gated ones included, at the
 first edge, and the remaining cycles flush the two-flop synchronizers of the handshake on each side. The two
 resets may be applied in either order or together.
+
+Resets during a group table write. The outcome depends on where the reset falls. A reset "in cycle ``t``" is
+sampled low at the edge that ends cycle ``t``. A core reset in the write's cycle stops the write in both
+copies, because the macros are held idle while ``core_rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Reset falls
+     - ``core_rst_n`` alone
+     - ``cfg_rst_n`` alone
+     - both together
+   * - before the core side takes the request
+     - The host's request is taken after the reset and the word is written in both copies.
+     - The request is forgotten unless the host holds ``ctl_req`` as ``cfg_rst_n`` rises. The table is
+       unchanged in both copies.
+     - The table is unchanged in both copies.
+   * - from the take to the write's cycle, that cycle included
+     - No copy is written. The access is performed again after the reset and writes both copies.
+     - The write completes in both copies and its acknowledge is discarded.
+     - No copy is written, and the access is not performed again.
+   * - after the write's cycle
+     - Both copies are written. The access may be performed again with the same address and data.
+     - Both copies are written and the acknowledge is discarded.
+     - Both copies are written and the acknowledge is discarded.
+
+The two copies therefore never differ. A lookup or a control access may follow in the first cycle in which
+the reset has ended, with the rules under `Registers`_. The core side takes no request in the first 8 cycles
+after a core reset.
 
 Scan
 ----
@@ -618,32 +651,6 @@ cycles ``p`` to ``p+8`` and the write in ``p+2`` to ``p+18``. ``p`` is the third
 core side takes the request. Without lookups (``ARRIVAL_ENABLE`` low, or no input holding a descriptor) both reads are made
 in ``p`` and the write in ``p+2``.
 
-Resets during a table write. The outcome depends on where the reset falls. A reset "in cycle ``t``" is
-sampled low at the edge that ends cycle ``t``. A core reset in the write's cycle stops the write in both
-copies, because the macros are held idle while ``core_rst_n`` is low.
+Resets during a table write have the outcomes given under `Reset`_, the write's cycle being the common
+cycle of step 3.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - Reset falls
-     - ``core_rst_n`` alone
-     - ``cfg_rst_n`` alone
-     - both together
-   * - before the core side takes the request
-     - The host's request is taken after the reset and the word is written in both copies.
-     - The request is forgotten unless the host holds ``ctl_req`` as ``cfg_rst_n`` rises. The table is
-       unchanged in both copies.
-     - The table is unchanged in both copies.
-   * - from the take to the write's cycle, that cycle included
-     - No copy is written. The access is performed again after the reset and writes both copies.
-     - The write completes in both copies and its acknowledge is discarded.
-     - No copy is written, and the access is not performed again.
-   * - after the write's cycle
-     - Both copies are written. The access may be performed again with the same address and data.
-     - Both copies are written and the acknowledge is discarded.
-     - Both copies are written and the acknowledge is discarded.
-
-The two copies therefore never differ. A lookup or a control access may follow in the first cycle in which
-the reset has ended, with the base's rules. The core side takes no request in the first 8 cycles after a
-core reset.
