@@ -4,6 +4,8 @@ LP_DIR := build/lp
 LP_SRC := $(LP_DIR)/src
 LP_PATCH := lp/rtl.patch
 
+include fixes/fixes.mk
+
 $(LP_SRC)/applied: $(ECO2_SRC)/applied $(LP_PATCH)
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
@@ -67,24 +69,25 @@ lp-power-window: $(ECO2_SRC)/applied $(LP_SRC)/applied tests/power_window.sv scr
 	diff build/power_window/eco2.txt build/power_window/lp.txt
 .PHONY: lp-power-window
 
-# copies that break each RTL assertion once: a RAM gate held open, a landing register a cycle late, a classified
-# register loaded in its lookup's cycle and a table read register in its access's; each run must fail at its
-# assertion
+# copies of the mended RTL that break each RTL assertion once: a RAM gate held open, a landing register a cycle
+# late, a classified register loaded in its lookup's cycle, a table read register in its access's and a table
+# write with no write due; each run must fail at its assertion
 LP_BAD_DIR := $(LP_DIR)/assertions_bad
 define lp_bad_assertion
 	rm -rf $(LP_BAD_DIR)/$(1)
 	mkdir -p $(LP_BAD_DIR)/$(1)
-	cp -r $(LP_SRC)/rtl $(LP_BAD_DIR)/$(1)/
+	cp -r $(FIX_SRC)/rtl $(LP_BAD_DIR)/$(1)/
 	patch -s -p1 -d $(LP_BAD_DIR)/$(1) < tests/cases/$(1).patch
-	python3 scripts/four_state_check.py --design lp/design.json --config signoff/mcs_lp.toml --rtl $(LP_BAD_DIR)/$(1)/rtl \
+	python3 scripts/four_state_check.py --design $(FIX_DESIGN) --config signoff/mcs_lp.toml --rtl $(LP_BAD_DIR)/$(1)/rtl \
 	    --tests $(2) --work $(LP_BAD_DIR)/$(1)/run > $(LP_BAD_DIR)/$(1).txt; status=$$?; cat $(LP_BAD_DIR)/$(1).txt; \
 	    [ $$status -eq 1 ] && grep -q '^four-state check FAILED: $(2): ERROR: .*$(3)' $(LP_BAD_DIR)/$(1).txt
 endef
-lp-assertions-bad: $(LP_SRC)/applied
+lp-assertions-bad: $(FIX_SRC)/applied
 	$(call lp_bad_assertion,lp_ram_gate_held_open,workload,u_ram: macro clock rose in a cycle with ce 0)
 	$(call lp_bad_assertion,lp_landing_late,workload,landing register loaded without a read of the RAM)
 	$(call lp_bad_assertion,lp_classified_early,workload,classified register [0-7] loaded without its lookup)
 	$(call lp_bad_assertion,lp_table_read_early,table,table read register loaded without a table read)
+	$(call lp_bad_assertion,lp_write_not_due,table,u_table_write: table write without a write due in both copies)
 .PHONY: lp-assertions-bad
 
 # the three timing hazards of the RAM gates on the placed and the routed layout, each corner in a session of

@@ -1,8 +1,10 @@
 # release 1.7: release 1.4's function with a 4,096-group table, each copy in one 256x256 macro, in build folders
-# of its own; the sources are the locked 1.4 copy with the derivative's model, RTL and bench patches
+# of its own; the sources are the locked 1.4 copy with the derivative's model, RTL and bench patches and the
+# mend of EMPTY from fixes/
 T4_DIR := build/table4k
 T4_SRC := $(T4_DIR)/src
-T4_BENCH_PATCHES := $(wildcard table4k/model.patch table4k/tb.patch)
+T4_RTL_PATCHES := table4k/rtl.patch fixes/empty_rtl.patch
+T4_BENCH_PATCHES := $(wildcard table4k/model.patch table4k/tb.patch fixes/table4k_model.patch fixes/table4k_tb.patch)
 T4_DESIGN := table4k/design.json
 T4_CONFIG := signoff/mcs_4k.toml
 
@@ -10,11 +12,11 @@ include table4k/bench.mk
 
 # the RTL and the model and bench are copied apart, so that a bench change leaves the RTL's files and the
 # layout built from them as they are
-$(T4_SRC)/rtl_applied: $(LP_SRC)/applied table4k/rtl.patch
+$(T4_SRC)/rtl_applied: $(LP_SRC)/applied $(T4_RTL_PATCHES)
 	rm -rf $(T4_SRC)/rtl $@
 	mkdir -p $(T4_SRC)
 	cp -r $(LP_SRC)/rtl $(T4_SRC)/
-	patch -s -p1 -d $(T4_SRC) < table4k/rtl.patch
+	for patch in $(T4_RTL_PATCHES); do patch -s -p1 -d $(T4_SRC) < $$patch || exit 1; done
 	touch $@
 $(T4_SRC)/bench_applied: $(LP_SRC)/applied $(T4_BENCH_PATCHES)
 	rm -rf $(T4_SRC)/model $(T4_SRC)/tb $@
