@@ -252,7 +252,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 eco1-src: $(ECO_SRC)/applied
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 $(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(CONSTRAINTS) flow/settings.tcl $(SYNTHESIS_SCRIPT)
 	mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	RTL_FILES='$(ECO_RTL_FILES)' SYNTH_NETLIST=$@ REPORTS_DIR=$(ECO_DIR)/reports \

@@ -12,7 +12,7 @@ $(ECO2_SRC)/applied: $(ECO_SRC)/applied $(ECO2_PATCHES)
 	touch $@
 eco2-src: $(ECO2_SRC)/applied
 
-ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
+ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 $(ECO2_DIR)/synth.v: $(ECO2_SRC)/applied $(CONSTRAINTS) flow/settings.tcl $(SYNTHESIS_SCRIPT)
 	mkdir -p $(ECO2_DIR)/reports $(ECO2_DIR)/logs
 	RTL_FILES='$(ECO2_RTL_FILES)' SYNTH_NETLIST=$@ REPORTS_DIR=$(ECO2_DIR)/reports \
