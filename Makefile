@@ -325,8 +325,8 @@ clock-reports: $(if $(filter 8_eco1,$(RELEASE_STAGE)),eco1-reports,$(if $(filter
 release-1.0-rebuilt: $(BUILD_DIR)/7_eco.odb
 	sha256sum -c runs/release_1_0.sha256
 
-# every released DEF rebuilds bit for bit: 1.0, 1.1, the 1.2 grade, the base layers and ECO 2 of 1.3, 1.4, 1.5
-# and 1.6, as runs 027 and 031 rebuilt them from a clean checkout
+# every DEF of this checkout rebuilds bit for bit: 1.0, 1.1, the 1.2 grade and the base layers and ECO 2 of 1.3 as
+# released, and the layouts of 1.4's function and of the derivative with the mends of fixes/
 RELEASED_DEFS := runs/released_defs.sha256
 released-defs:
 	sha256sum -c $(RELEASED_DEFS)

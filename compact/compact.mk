@@ -1,13 +1,14 @@
-# release 1.5: release 1.4's netlist laid out anew on the compact L, in build folders of their own: the layout
-# without spares, from whose placement the spare sites come, and the layout with spares and RAM gates
+# release 1.5: release 1.4's function with the mends of fixes/, laid out anew on the compact L in build folders of
+# their own: the layout without spares, from whose placement the spare sites come, and the layout with spares and
+# RAM gates
 COMPACT_SETTINGS := flow/settings_compact.tcl
 COMPACT_LAYOUT := build/mcs_compact
 COMPACT_BARE := build/mcs_compact_bare
 COMPACT_STAGE := 7_eco
 COMPACT_SPARE_SITES := compact/spare_clusters.txt
 compact_make = $(MAKE) --no-print-directory BUILD_DIR=$(1) REPORTS_DIR=$(1)/reports LOGS_DIR=$(1)/logs \
-    VIEWS_DIR=$(1)/views OWN_DIR=$(1)/own RTL_FILES='$(LP_RTL_FILES)' GRADE_SETTINGS=$(COMPACT_SETTINGS) \
-    GRADE_SETTINGS_SOURCES=flow/settings_lp.tcl RELEASE_STAGE=$(COMPACT_STAGE) RELEASE_DESIGN=lp/design.json \
+    VIEWS_DIR=$(1)/views OWN_DIR=$(1)/own RTL_FILES='$(FIX_RTL_FILES)' GRADE_SETTINGS=$(COMPACT_SETTINGS) \
+    GRADE_SETTINGS_SOURCES=flow/settings_lp.tcl RELEASE_STAGE=$(COMPACT_STAGE) RELEASE_DESIGN=$(FIX_DESIGN) \
     RELEASE_CONFIG=signoff/mcs_compact.toml NOTCH_DIR=$(1)/notch_route MODEL_CHECK_DIR=$(1)/model_check \
     LEAKAGE_DIR=$(1)/reports
 COMPACT_BARE_MAKE = $(call compact_make,$(COMPACT_BARE)) PLACE_INPUT_STAGE=2_7_ram_gates RAM_GATES_INPUT_STAGE=2_5_pins
@@ -15,14 +16,14 @@ COMPACT_MAKE = $(call compact_make,$(COMPACT_LAYOUT)) SPARE_SITES=$(COMPACT_SPAR
     OUTLINE_SETTINGS='flow/settings.tcl $(COMPACT_SETTINGS)'
 
 # the layout without spares: the RAM gates beside their macros, placed and globally routed
-compact-bare-place: $(LP_SRC)/applied
+compact-bare-place: $(FIX_SRC)/applied
 	$(COMPACT_BARE_MAKE) place
 .PHONY: compact-bare-place
 
 # cluster sites with 1.4's floors from the compact placement without spares, the set sized on 1.4's routed
 # count; compact/spare_clusters.txt and compact/spare_reach.txt are committed from this rule, which must give
 # the committed sites again
-compact-spare-sites: $(LP_SRC)/applied flow/spare_sites.tcl flow/spare_settings.tcl
+compact-spare-sites: $(FIX_SRC)/applied flow/spare_sites.tcl flow/spare_settings.tcl
 	$(COMPACT_BARE_MAKE) place
 	mkdir -p build/compact_spare_sites
 	GRADE_SETTINGS=$(COMPACT_SETTINGS) INPUT_DB=$(COMPACT_BARE)/3_2_detail.odb OUTPUT_SITES=build/compact_spare_sites/clusters.txt \
@@ -32,15 +33,15 @@ compact-spare-sites: $(LP_SRC)/applied flow/spare_sites.tcl flow/spare_settings.
 .PHONY: compact-spare-sites
 
 # the layout: spares after the pins, the RAM gates beside their macros, then as release 1.4
-compact-synth: $(LP_SRC)/applied
+compact-synth: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) synth
-compact-place: $(LP_SRC)/applied
+compact-place: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) place
-compact-cts: $(LP_SRC)/applied
+compact-cts: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) cts
-compact-route: $(LP_SRC)/applied
+compact-route: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) route
-compact-layout: $(LP_SRC)/applied
+compact-layout: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/$(COMPACT_STAGE).odb $(COMPACT_LAYOUT)/$(COMPACT_STAGE).gds eco-reports
 .PHONY: compact-synth compact-place compact-cts compact-route compact-layout
 
@@ -63,7 +64,7 @@ compact-ram-timing: $(foreach stage,3_2_detail $(COMPACT_STAGE),$(foreach corner
 # the compact L's bounding box, 12 columns and 8 rows at 21.6 um, 12.096 um in from the west and east edges and
 # 6.21 um from the south and north. An odd count of rows would put one row on the notch's floor, where three
 # of its bumps would land on the edge. signoff/mcs_compact.bumps.toml is committed from this rule
-compact-bumps: $(LP_SRC)/applied scripts/bump_sources.py
+compact-bumps: $(FIX_SRC)/applied scripts/bump_sources.py
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/$(COMPACT_STAGE).odb
 	python3 scripts/bump_sources.py $(COMPACT_LAYOUT)/$(COMPACT_STAGE).def --pitch $(BUMP_PITCH) --origin 12.096 6.21 \
 	    > signoff/mcs_compact.bumps.toml
@@ -71,28 +72,28 @@ compact-bumps: $(LP_SRC)/applied scripts/bump_sources.py
 
 # views and own checks as those of mcs_lp, with the floorplan check at the compact outline, the abstract held to
 # 1.1's for a new outline and the leakage against release 1.4's
-compact-views: $(LP_SRC)/applied
+compact-views: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) views $(COMPACT_LAYOUT)/$(COMPACT_STAGE).png
 compact-own-checks: compact-spare-sites compact-layout-checks compact-floorplan-bad compact-abstract-compare \
     compact-abstract-compare-bad compact-leakage-table \
     compact-spare-report compact-ram-timing
-compact-layout-checks: $(LP_SRC)/applied
+compact-layout-checks: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) $(LAYOUT_OWN_CHECKS)
-compact-leakage-table: $(LP_SRC)/applied
+compact-leakage-table: $(FIX_SRC)/applied
 	$(LP_MAKE) leakage
 	$(COMPACT_MAKE) leakage
 	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_lp/$(corner)=$(LP_LAYOUT)/reports/leakage_$(corner).txt) \
 	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_compact/$(corner)=$(COMPACT_LAYOUT)/reports/leakage_$(corner).txt)
-compact-spare-report: $(LP_SRC)/applied
+compact-spare-report: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused
-compact-spare-report-placed: $(LP_SRC)/applied
+compact-spare-report-placed: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused FINAL_STAGE=3_2_detail
 .PHONY: compact-views compact-own-checks compact-layout-checks compact-leakage-table compact-spare-report \
     compact-spare-report-placed
 
 # the floorplan check at the compact outline must fail on its floorplan with the notch filled in, at the outline
 COMPACT_CHECKS := build/compact_checks
-compact-floorplan-bad: $(LP_SRC)/applied
+compact-floorplan-bad: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) floorplan
 	mkdir -p $(COMPACT_CHECKS)
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 261792 163620 ) ;/' $(COMPACT_LAYOUT)/2_5_pins.def > $(COMPACT_CHECKS)/notch_filled.def
@@ -141,12 +142,12 @@ define congestion_table
 	    'release 1.4' --tech $(TECH_LEF) $(CONGESTION_LEFS) --label '$(3)' --image $(CONGESTION_DIR)/$(1)/map.png \
 	    > $(CONGESTION_DIR)/$(1)/regions.txt; status=$$?; cat $(CONGESTION_DIR)/$(1)/regions.txt; exit $$status
 endef
-compact-bare-congestion: $(LP_SRC)/applied scripts/congestion_regions.py
+compact-bare-congestion: $(FIX_SRC)/applied scripts/congestion_regions.py
 	$(COMPACT_BARE_MAKE) place
 	$(LP_MAKE) place
 	$(MAKE) --no-print-directory $(CONGESTION_DIR)/compact_bare/guides.txt $(CONGESTION_DIR)/lp/guides.txt
 	$(call congestion_table,compact_bare,$(COMPACT_BARE),compact L without spares)
-compact-congestion: $(LP_SRC)/applied scripts/congestion_regions.py
+compact-congestion: $(FIX_SRC)/applied scripts/congestion_regions.py
 	$(COMPACT_MAKE) place
 	$(LP_MAKE) place
 	$(MAKE) --no-print-directory $(CONGESTION_DIR)/compact/guides.txt $(CONGESTION_DIR)/lp/guides.txt

@@ -1,5 +1,5 @@
 # release 1.6: release 1.4's function at 900 MHz on the compact L, in build folders of its own; the sources are
-# a copy of the 1.4 sources with the grade's bench patch, the layout follows mcs_compact under the grade's
+# a copy of the mended 1.4 sources with the grade's bench patch, the layout follows mcs_compact under the grade's
 # constraints
 C9_DIR := build/compact900
 C9_SRC := $(C9_DIR)/src
@@ -7,10 +7,10 @@ C9_PATCHES := $(wildcard compact900/model.patch) compact900/tb.patch
 C9_DESIGN := compact900/design.json
 C9_CONFIG := signoff/mcs_compact_900.toml
 
-$(C9_SRC)/applied: $(LP_SRC)/applied $(C9_PATCHES)
+$(C9_SRC)/applied: $(FIX_SRC)/applied $(C9_PATCHES)
 	rm -rf $(C9_SRC)
 	mkdir -p $(C9_SRC)
-	cp -r $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb $(C9_SRC)/
+	cp -r $(FIX_SRC)/rtl $(FIX_SRC)/model $(FIX_SRC)/tb $(C9_SRC)/
 	for patch in $(C9_PATCHES); do patch -s -p1 -d $(C9_SRC) < $$patch || exit 1; done
 	touch $@
 compact900-src: $(C9_SRC)/applied
@@ -37,7 +37,7 @@ C9_BARE := build/mcs_compact_900_bare
 C9_STAGE := 7_eco
 C9_SPARE_SITES := compact900/spare_clusters.txt
 c9_make = $(MAKE) --no-print-directory BUILD_DIR=$(1) REPORTS_DIR=$(1)/reports LOGS_DIR=$(1)/logs \
-    VIEWS_DIR=$(1)/views OWN_DIR=$(1)/own RTL_FILES='$(LP_RTL_FILES)' GRADE_SETTINGS=$(C9_SETTINGS) \
+    VIEWS_DIR=$(1)/views OWN_DIR=$(1)/own RTL_FILES='$(FIX_RTL_FILES)' GRADE_SETTINGS=$(C9_SETTINGS) \
     GRADE_SETTINGS_SOURCES='$(COMPACT_SETTINGS) flow/settings_lp.tcl' SDC_FILE=constraints/mcs_900_func.sdc \
     FLOW_SDC_FILE=constraints/mcs_900_flow.sdc VIEWS_SDC_FILE=constraints/mcs_900_views.sdc \
     RELEASE_STAGE=$(C9_STAGE) RELEASE_DESIGN=$(C9_DESIGN) RELEASE_CONFIG=$(C9_CONFIG) MODEL_CORE_PERIOD=1111 \
@@ -46,13 +46,13 @@ C9_BARE_MAKE = $(call c9_make,$(C9_BARE)) PLACE_INPUT_STAGE=2_7_ram_gates RAM_GA
 C9_MAKE = $(call c9_make,$(C9_LAYOUT)) SPARE_SITES=$(C9_SPARE_SITES) PLACE_INPUT_STAGE=2_7_ram_gates \
     OUTLINE_SETTINGS='flow/settings.tcl $(COMPACT_SETTINGS)'
 
-compact900-bare-place: $(LP_SRC)/applied
+compact900-bare-place: $(FIX_SRC)/applied
 	$(C9_BARE_MAKE) place
 .PHONY: compact900-bare-place
 
 # cluster sites with 1.4's floors from the grade's placement without spares; compact900/spare_clusters.txt and
 # compact900/spare_reach.txt are committed from this rule, which must give the committed sites again
-compact900-spare-sites: $(LP_SRC)/applied flow/spare_sites.tcl flow/spare_settings.tcl
+compact900-spare-sites: $(FIX_SRC)/applied flow/spare_sites.tcl flow/spare_settings.tcl
 	$(C9_BARE_MAKE) place
 	mkdir -p build/compact900_spare_sites
 	GRADE_SETTINGS=$(C9_SETTINGS) INPUT_DB=$(C9_BARE)/3_2_detail.odb OUTPUT_SITES=build/compact900_spare_sites/clusters.txt \
@@ -61,15 +61,15 @@ compact900-spare-sites: $(LP_SRC)/applied flow/spare_sites.tcl flow/spare_settin
 	diff build/compact900_spare_sites/clusters.txt $(C9_SPARE_SITES)
 .PHONY: compact900-spare-sites
 
-compact900-synth: $(LP_SRC)/applied
+compact900-synth: $(FIX_SRC)/applied
 	$(C9_MAKE) synth
-compact900-place: $(LP_SRC)/applied
+compact900-place: $(FIX_SRC)/applied
 	$(C9_MAKE) place
-compact900-cts: $(LP_SRC)/applied
+compact900-cts: $(FIX_SRC)/applied
 	$(C9_MAKE) cts
-compact900-route: $(LP_SRC)/applied
+compact900-route: $(FIX_SRC)/applied
 	$(C9_MAKE) route
-compact900-layout: $(LP_SRC)/applied
+compact900-layout: $(FIX_SRC)/applied
 	$(C9_MAKE) $(C9_LAYOUT)/$(C9_STAGE).odb $(C9_LAYOUT)/$(C9_STAGE).gds eco-reports
 .PHONY: compact900-synth compact900-place compact900-cts compact900-route compact900-layout
 
@@ -102,25 +102,25 @@ compact900-ram-timing: $(foreach stage,3_2_detail $(C9_STAGE),$(foreach corner,$
 
 # views and own checks as those of mcs_compact, with the abstract compared exactly with mcs_compact's and the
 # leakage against release 1.5's
-compact900-views: $(LP_SRC)/applied
+compact900-views: $(FIX_SRC)/applied
 	$(C9_MAKE) views $(C9_LAYOUT)/$(C9_STAGE).png
 compact900-own-checks: compact900-spare-sites compact900-layout-checks compact900-abstract-compare \
     compact900-leakage-table compact900-spare-report compact900-ram-timing compact900-bound compact900-power-window \
     compact-wire-classes compact-wire-classes-bad
 compact900-layout-checks: $(C9_SRC)/applied
 	$(C9_MAKE) $(LAYOUT_OWN_CHECKS)
-compact900-abstract-compare: $(LP_SRC)/applied
+compact900-abstract-compare: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/views/$(DESIGN_TOP).lef
 	$(C9_MAKE) $(C9_LAYOUT)/views/$(DESIGN_TOP).lef
 	python3 scripts/abstract_compare.py $(COMPACT_LAYOUT)/views/$(DESIGN_TOP).lef $(C9_LAYOUT)/views/$(DESIGN_TOP).lef
-compact900-leakage-table: $(LP_SRC)/applied
+compact900-leakage-table: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) leakage
 	$(C9_MAKE) leakage
 	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_compact/$(corner)=$(COMPACT_LAYOUT)/reports/leakage_$(corner).txt) \
 	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_compact_900/$(corner)=$(C9_LAYOUT)/reports/leakage_$(corner).txt)
-compact900-spare-report: $(LP_SRC)/applied
+compact900-spare-report: $(FIX_SRC)/applied
 	$(C9_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused
-compact900-spare-report-placed: $(LP_SRC)/applied
+compact900-spare-report-placed: $(FIX_SRC)/applied
 	$(C9_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused FINAL_STAGE=3_2_detail
 .PHONY: compact900-views compact900-own-checks compact900-layout-checks compact900-abstract-compare \
     compact900-leakage-table compact900-spare-report compact900-spare-report-placed

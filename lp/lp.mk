@@ -16,31 +16,29 @@ lp-src: $(LP_SRC)/applied
 
 .PHONY: lp-src
 
-LP_RTL_FILES := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_FILES))
-
-# the layout: the new copy synthesized and laid out on the 1.1 floorplan in a build folder of its own, with a
+# the layout: the mended copy synthesized and laid out on the 1.1 floorplan in a build folder of its own, with a
 # spare set that has floors at the register groups and the RAM gates placed beside their macros ahead of global
 # placement; its last stage is the repair on the routed database
 LP_LAYOUT := build/mcs_lp
 LP_STAGE := 7_eco
 LP_SPARE_SITES := lp/spare_clusters.txt
 LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_LAYOUT) REPORTS_DIR=$(LP_LAYOUT)/reports LOGS_DIR=$(LP_LAYOUT)/logs \
-    VIEWS_DIR=$(LP_LAYOUT)/views OWN_DIR=$(LP_LAYOUT)/own RTL_FILES='$(LP_RTL_FILES)' GRADE_SETTINGS=flow/settings_lp.tcl \
-    SPARE_SITES=$(LP_SPARE_SITES) PLACE_INPUT_STAGE=2_7_ram_gates RELEASE_STAGE=$(LP_STAGE) RELEASE_DESIGN=lp/design.json \
+    VIEWS_DIR=$(LP_LAYOUT)/views OWN_DIR=$(LP_LAYOUT)/own RTL_FILES='$(FIX_RTL_FILES)' GRADE_SETTINGS=flow/settings_lp.tcl \
+    SPARE_SITES=$(LP_SPARE_SITES) PLACE_INPUT_STAGE=2_7_ram_gates RELEASE_STAGE=$(LP_STAGE) RELEASE_DESIGN=$(FIX_DESIGN) \
     RELEASE_CONFIG=signoff/mcs_lp.toml NOTCH_DIR=$(LP_LAYOUT)/notch_route MODEL_CHECK_DIR=$(LP_LAYOUT)/model_check \
     LEAKAGE_DIR=$(LP_LAYOUT)/reports
 # the gates go in after the spares, or after the pins in a layout without spares
 RAM_GATES_INPUT_STAGE ?= 2_6_spares
 $(eval $(call stage,2_7_ram_gates,ram_gates,$(BUILD_DIR)/$(RAM_GATES_INPUT_STAGE).odb))
-lp-synth: $(LP_SRC)/applied
+lp-synth: $(FIX_SRC)/applied
 	$(LP_MAKE) synth
-lp-place: $(LP_SRC)/applied
+lp-place: $(FIX_SRC)/applied
 	$(LP_MAKE) place
-lp-cts: $(LP_SRC)/applied
+lp-cts: $(FIX_SRC)/applied
 	$(LP_MAKE) cts
-lp-route: $(LP_SRC)/applied
+lp-route: $(FIX_SRC)/applied
 	$(LP_MAKE) route
-lp-layout: $(LP_SRC)/applied
+lp-layout: $(FIX_SRC)/applied
 	$(LP_MAKE) $(LP_LAYOUT)/$(LP_STAGE).odb $(LP_LAYOUT)/$(LP_STAGE).gds eco-reports
 
 # cluster sites with the register floors, from the routed 1.1 layout; lp/spare_clusters.txt and
@@ -105,19 +103,19 @@ lp-ram-timing: $(foreach stage,3_2_detail $(LP_STAGE),$(foreach corner,$(REPAIR_
 	for file in $^; do echo "$$file"; cat $$file; done
 
 # views and own checks as those of mcs_spare, the abstract against 1.1's and the leakage against release 1.3's
-lp-views: $(LP_SRC)/applied
+lp-views: $(FIX_SRC)/applied
 	$(LP_MAKE) views $(LP_LAYOUT)/$(LP_STAGE).png
 lp-own-checks: lp-layout-checks lp-abstract-compare lp-leakage-table lp-spare-report lp-ram-timing
-lp-layout-checks: $(LP_SRC)/applied
+lp-layout-checks: $(FIX_SRC)/applied
 	$(LP_MAKE) $(LAYOUT_OWN_CHECKS)
 lp-abstract-compare: $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	python3 scripts/abstract_compare.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(LP_LAYOUT)/views/$(DESIGN_TOP).lef
-lp-leakage-table: $(ECO_SRC)/applied $(ECO2_SRC)/applied $(LP_SRC)/applied
+lp-leakage-table: $(ECO_SRC)/applied $(ECO2_SRC)/applied $(FIX_SRC)/applied
 	$(ECO2_MAKE) leakage
 	$(LP_MAKE) leakage
 	python3 scripts/leakage_table.py $(foreach corner,$(LEAKAGE_CORNERS),mcs_eco2/$(corner)=$(SPARE_DIR)/reports_eco2/leakage_$(corner).txt) \
 	    $(foreach corner,$(LEAKAGE_CORNERS),mcs_lp/$(corner)=$(LP_LAYOUT)/reports/leakage_$(corner).txt)
-lp-spare-report: $(LP_SRC)/applied
+lp-spare-report: $(FIX_SRC)/applied
 	$(LP_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused
 .PHONY: lp-ram-timing lp-views lp-own-checks lp-layout-checks lp-abstract-compare lp-leakage-table lp-spare-report
 
@@ -140,7 +138,7 @@ lp-ram-power-bad: lp/power_window.txt scripts/ram_clock_power.py
 .PHONY: lp-ram-power lp-ram-power-bad
 
 # the spare report on the placed layout, for CI
-lp-spare-report-placed: $(LP_SRC)/applied
+lp-spare-report-placed: $(FIX_SRC)/applied
 	$(LP_MAKE) spare-report spare-report-bad SPARE_REPORT_FLAGS=--expect-unused FINAL_STAGE=3_2_detail
 .PHONY: lp-spare-report-placed
 

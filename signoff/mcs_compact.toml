@@ -1,6 +1,6 @@
 include = ["signoff/mcs_compact.limits.toml", "signoff/mcs_compact.bumps.toml", "signoff/mcs.common.toml",
            "signoff/mcs.base.toml"]
-design = "lp/design.json"
+design = "fixes/design.json"
 
 [files]
 synth = "build/mcs_compact/synth.v"
@@ -17,9 +17,9 @@ to_ns = 3728.75
 figure = "power_mw"
 max = 88.2
 
-# the bench with the counter check bound into the control core, on the 1.4 copy
+# the bench with the counter check bound into the control core, on the mended copy
 [[extra_bench]]
 top = "mcs_tb"
-files = ["build/lp/src/model/mcs_model.sv", "build/lp/src/tb/mcs_bench_pkg.sv", "build/lp/src/tb/mcs_tb.sv",
-         "build/lp/src/tb/mcs_counter_check.sv"]
+files = ["build/fixes/src/model/mcs_model.sv", "build/fixes/src/tb/mcs_bench_pkg.sv", "build/fixes/src/tb/mcs_tb.sv",
+         "build/fixes/src/tb/mcs_counter_check.sv"]
 plusargs = { bound_drops = "+test=drops", bound_reset_cfg = "+test=reset_cfg" }

@@ -1,5 +1,5 @@
 include = ["signoff/mcs.limits.toml", "signoff/mcs.bumps.toml", "signoff/mcs.common.toml", "signoff/mcs.base.toml"]
-design = "lp/design.json"
+design = "fixes/design.json"
 
 [files]
 synth = "build/mcs_lp/synth.v"
@@ -25,9 +25,9 @@ reason = "the layout with gated RAM clocks takes the 1.1 layout's place in the p
 figure = "power_mw"
 max = 96.6
 
-# the bench with the counter check bound into the control core, on the new copy
+# the bench with the counter check bound into the control core, on the mended copy
 [[extra_bench]]
 top = "mcs_tb"
-files = ["build/lp/src/model/mcs_model.sv", "build/lp/src/tb/mcs_bench_pkg.sv", "build/lp/src/tb/mcs_tb.sv",
-         "build/lp/src/tb/mcs_counter_check.sv"]
+files = ["build/fixes/src/model/mcs_model.sv", "build/fixes/src/tb/mcs_bench_pkg.sv", "build/fixes/src/tb/mcs_tb.sv",
+         "build/fixes/src/tb/mcs_counter_check.sv"]
 plusargs = { bound_drops = "+test=drops", bound_reset_cfg = "+test=reset_cfg" }
