@@ -25,6 +25,24 @@ takes one from the buffer at every edge except the one that ends cycle 7, so the
 (proved under Refill hold proof). The model counts the refills that it holds for notices and those issued with
 exactly two notices waiting. ``drops`` requires the second and prints the first, which was 0 in the run below.
 
+``EMPTY`` in the model is the specification's. Bit ``i`` is clear while input ``i`` has a cell in its input
+register, its lookup, its classified register, on its way to a queue or in a queue, and a read must return the
+value that follows one of the edges at which a copy of the model may take the access, from the first edge after
+``ctl_req`` rises to ``ctl_ack``. No bit is left open. In release 1.4 the value passes two registers on its way to
+the read data, the inputs' status and the control core's ``EMPTY``, so a read returns the state three edges before
+the edge at which the core side captures it. On the mended RTL ``empty_sweep`` finds the edge whose state a read
+returns 6 or 7 cycles after ``ctl_req`` rises at 1.25 ns and 7 or 8 at 1.111 ns, with the phase of the clocks, and
+about 13 and 15 before ``ctl_ack``. That edge is therefore always one of the copies' edges.
+
+A table write in the model is made in both copies in one cycle. It is the first cycle, from the first in which the
+access is pending, in which no lookup of either copy reads the word's macro, or the ninth when each of those cycles
+has one, and the lookups of that cycle on the macro wait a slot. A read looks at the lookups of copy 0 alone. A
+core reset clears the access, so a write cut in or before its cycle leaves both copies unchanged. After a core
+reset the model takes no access for 8 cycles. A copy takes an access one or two edges after the core side does, so
+this hold ends that much earlier than the RTL's. With the checker's window of 14 cycles for an access that the host
+gave up at a cfg reset, the hold keeps a write cut by both resets from being performed again, provided that the
+core reset starts after the cfg reset's edge and lasts at least 6 cycles.
+
 Runs
 ----
 
@@ -65,6 +83,17 @@ Runs
        minimum length, and an access in the first cycle after each reset.
    * - ``random``
      - Random traffic, table writes and register accesses.
+   * - ``empty_sweep``
+     - One cell on an input with empty queues, taken in each core cycle from 12 before the rise of ``ctl_req`` of
+       an ``EMPTY`` read to 2 after the latest edge that the read may sample, 9 after ``ctl_req`` at 1.25 ns and
+       10 at 1.111 ns, and once after ``ctl_ack``, on one input of each local index from both copies while seven
+       others keep output 0 busy. The bit must be clear when the cell is held through the whole read and set when
+       it comes after it.
+   * - ``table_reset_sweep``
+     - Both resets in each core cycle from 6 to 29 after ``ctl_req`` of a table write that waits 8 cycles for
+       the copy whose every lookup reads its macro, with the other copy idle, on a word of each macro. Then
+       ``ARRIVAL_ENABLE`` from the first ``cfg_clk`` cycle after the resets, cells of both groups on inputs ``k``
+       and ``k+8``, which must reach the same outputs, and a read of the word, which must match them.
 
 Sign-off runs every run on the RTL, on the synthesized and the final netlists from random and all-ones
 starts, and under mutation. The four-state check (``scripts/four_state_check.py``) runs ``reset_both`` and
@@ -272,7 +301,7 @@ Not checked by the bench
   checked, a refill issued with two notices waiting.
 - The exact 8-cycle wait before a forced table cycle, which looks the same at the pins as a later pick-up of
   the request by the core side.
-- ``EMPTY`` while a cell is between two registers, and the exact timing of the drop counters.
+- The exact timing of the drop counters.
 - Age saturation at 255 and threshold or ``INJECT`` writes that affect heads already in traffic.
 - Core resets shorter than the specification's minimum of 4 cycles.
 - ``QUEUES`` of 4 and 5 in sign-off. Only the bench has run at them, outside sign-off (see Other values of
@@ -973,6 +1002,150 @@ the new windows and to pass with the windows of release 1.6:
 A late take is caught only when it leaves a trace that the runs observe. With the request seen 6 cycles late
 instead of 8, the core side still took abandoned accesses 6 and 7 cycles after the abandon, beyond the bound,
 and the run passed, since none of those accesses changed what the bench compares.
+
+Bench of the mended copy
+------------------------
+
+The mended copy is release 1.4 with two RTL mends, ``EMPTY`` counting a cell in its lookup and the base table
+writing both copies in one common cycle (``make fixes-src``, ``build/fixes/src/``). Its model and bench are those
+of release 1.4 with ``fixes/model.patch`` and ``fixes/tb.patch``, which hold the model's ``EMPTY`` and table write
+given at the top of this page and the two new runs. The bench of the 900 MHz grade is this bench with
+``compact900/tb.patch`` (``build/compact900/src/``), so it runs both new runs at 1.111 ns. The derivative takes the
+``EMPTY`` mend alone. ``fixes/table4k_model.patch`` gives its model the same ``EMPTY``, and ``fixes/table4k_tb.patch``
+adds the same ``empty_sweep`` to its bench. Its model keeps its own commit and holds no access off after a core
+reset.
+
+In the design descriptions the new runs ride on existing entries. ``fixes/design.json`` and
+``compact900/design.json`` list ``+test=reset_both,table_reset_sweep`` and ``+test=random,empty_sweep``, and
+``table4k/design.json`` lists ``+test=random,empty_sweep``, so each description keeps 12 entries. A new run shares
+the watchdog of its entry, which is the sum of the limits of the entry's two tests.
+
+``empty_sweep`` keeps three cells for output 0 in each of inputs 2, 4, 6, 9, 11, 13 and 15, so that a swept cell
+waits behind older heads for at least two slots after it is queued. Each round waits until the swept input is
+empty, raises ``ctl_req`` at a known falling ``cfg_clk`` edge and offers the cell a set number of core cycles from
+that edge. The bench derives the sweep from the core period that it reads and from its ``cfg_clk`` period. The
+request passes two ``cfg_clk`` registers, the second 1.5 ``cfg_clk`` cycles after ``ctl_req`` rises, and the read
+returns the state of one of the two edges from half a core cycle before that time to one and a half after. The
+later of the two is 7 cycles after ``ctl_req`` at 1.25 ns and 8 at 1.111 ns, and the runs found the edge 6 or 7
+and 7 or 8 cycles after ``ctl_req``, with the phase of the clocks. The offsets run from 12 cycles before
+``ctl_req`` to 2 after the later edge, with one more 5 cycles after the cycle in which the host sees ``ctl_ack``
+5 ``cfg_clk`` cycles after ``ctl_req``. That is 12 before to 9 after and 26 after at 1.25 ns, and 12 before to 10
+after and 28 after at 1.111 ns. Each offset is taken on inputs 8, 1, 10, 3, 12, 5, 14, 7 and 0 in turn, 207
+rounds at 1.25 ns and 216 at 1.111 ns.
+
+The rounds of an offset start in one slot cycle, so that the inputs in order of local index meet the read at
+every cycle of their slot. A round waits for a falling ``cfg_clk`` edge in the slot cycle of its offset's first
+round or one later, since at 1.25 ns the ``cfg_clk`` edges slip one core cycle later every 833 core cycles, and
+input 0 comes again last for the cycle passed over at a slip. At 1.25 ns the first edge served in every round of
+the run. At 1.111 ns a ``cfg_clk`` cycle holds 4.5 core cycles, so successive rounds would otherwise raise
+``ctl_req`` in different slot cycles, and a round waits up to 16 edges for its own.
+
+A round ends with its read. A cell still there then leaves during a later round, and the next swept cell waits
+behind it for output 0. A read has its cell held throughout when the cell was taken before ``ctl_req`` rose and
+left only after the edge at which the host saw ``ctl_ack``. When each round waited for its cell to leave, as in
+the earlier bench, a probe copy found about a third of the cells taken before ``ctl_req`` leaving within 8 cycles
+of ``ctl_ack``, most of them after it at 1.25 ns and all before it at 1.111 ns, where the read takes 2 or 3 more
+core cycles. Input 1 then had its cell held throughout in only 4 reads at 1.111 ns.
+
+For each edge from 3 cycles after ``ctl_req`` to 3 after the later edge that the read may sample, 10 at 1.25 ns and
+11 at 1.111 ns, the run counts the rounds in which the model had the cell in each stage at that edge, and it needs
+all five stages at every such edge. Among the reads with the cell held throughout it needs every stage up to 6
+cycles after ``ctl_req`` and the lookup up to 7, since such a cell has left its input register by then. It also
+needs 8 reads with the cell held throughout and one with the cell after ``ctl_ack`` on each input. The runs below
+had 10 to 12 reads with the cell held throughout on each input at 1.25 ns and 9 to 12 at 1.111 ns, and at each
+period one such read with the cell in its input register 6 cycles after ``ctl_req`` and in its lookup 7 after.
+
+``table_reset_sweep`` writes 0x10000200 to word 201 (groups 402 and 403, outputs 9 and 12) before each round and
+0x00400008 (outputs 3 and 6) in it, while inputs 8 to 15 send the zero-bitmap group 10 in every slot and inputs 0
+to 7 are idle. The same 24 rounds follow on word 456 with group 600 on inputs 0 to 7. Round ``r`` starts the cfg
+reset at the falling ``cfg_clk`` edge ``r / 4 + 1`` cycles after ``ctl_req`` and a core reset of 6 cycles ``r % 4``
+core cycles after that edge. The host asks for ``ARRIVAL_ENABLE`` during the cfg reset, so that ``ctl_req`` rises
+again as ``cfg_rst_n`` does. Run alone on the mended RTL, the rounds whose core reset fell up to 20 cycles after
+``ctl_req`` kept word 201 and the later ones wrote it, 15 and 9 rounds, and word 456 was kept up to 19 cycles, in
+14 rounds. The write's cycle at the end of its 8-cycle wait is therefore the 20th or the 19th after ``ctl_req``,
+with the phase of the clocks. After ``reset_both`` in its entry the run kept word 201 in 14 rounds and word 456 in
+15 at 1.25 ns, and each word in 13 at 1.111 ns. A probe copy of the bench found one timing candidate left after the
+resets in every round. A probe copy of the model without the hold after a core reset kept a candidate that
+performed the write again in every round that kept the word, and the run passed, so without the hold the run would
+accept a write performed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Result
+   * - ``make fixes-bench``
+     - 12 of 12 runs pass in 4,262 to 19,488 cycles, ``random,empty_sweep`` in 18,696 and
+       ``reset_both,table_reset_sweep`` in 13,882, in 20 s for all runs one after another
+   * - ``make compact900-bench``
+     - 12 of 12 runs pass at 1.111 ns in 4,435 to 23,145 cycles, ``random,empty_sweep`` in 23,145 of its 45,006
+       and ``reset_both,table_reset_sweep`` in 14,983 of its 45,006, in 22 s
+   * - ``make table4k-bench``
+     - 12 of 12 runs pass in 5,592 to 28,111 cycles, ``random,empty_sweep`` in 19,072, in 25 s
+   * - ``make fixes-before``
+     - each case below fails at its message, in 6.3 s for the five checks
+   * - ``make fixes-run RUN=empty_sweep``, ``RUN=table_reset_sweep``
+     - 10,438 and 9,380 cycles, in 2.2 s and 1.9 s for the whole check at 4 threads, compilation included.
+       ``empty_sweep`` alone at 1.111 ns takes 15,577 of its 22,503 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Case of ``make fixes-before``
+     - Run
+     - Failure
+   * - 1.4 RTL with the mended bench
+     - ``empty_sweep``
+     - cycle 4,839, ``read of 403 returned 0000558b, expected 0000158b``, input 14 with its cell in its lookup 6
+       cycles after ``ctl_req``
+   * - 1.4 RTL with the mended bench
+     - ``table_reset_sweep``
+     - cycle 1,321, ``xbar_valid expected 1200 seen 0048``, in round 6 on word 201, where copy 0 sends the new
+       bitmaps and the model has neither copy written
+   * - 1.4 RTL with the grade's bench at 1.111 ns, in a copy of ``compact900/design.json`` with the files of
+       ``lp/design.json``
+     - ``empty_sweep``
+     - cycle 8,208, ``read of 403 returned 000055ab, expected 000015ab``, input 14 with its cell in its lookup 8
+       cycles after ``ctl_req``
+   * - derivative RTL without the ``EMPTY`` mend, with its bench
+     - ``empty_sweep``
+     - cycle 4,651, ``read of 403 returned 000055a9, expected 000051a9``
+   * - 1.4 RTL with the mended bench and a copy of its model that leaves the lookup out of ``EMPTY``
+     - ``empty_sweep``
+     - cycle 4,847, ``EMPTY read 558b with input 14 holding its cell at every edge of the read``, the bench's own
+       check
+
+Weaknesses of the two runs:
+
+* The ``EMPTY`` fault shows in few rounds. A probe copy of the bench that counted instead of failing, with the
+  model that leaves the lookup out, found 2 of the 207 rounds on the 1.4 RTL at 1.25 ns that read the bit set with
+  the cell held throughout, with the cell taken 1 and 2 cycles before ``ctl_req``, and none of the 216 at
+  1.111 ns. Which rounds these are rests on the order of the inputs and on the bench's periods.
+* At 1.111 ns the bench's own check does not find the fault. A cell taken before ``ctl_req`` is in its lookup 7
+  cycles after ``ctl_req`` at the latest, while the read samples the edge 7 or 8 cycles after, and no round of the
+  run had both. With the model that leaves the lookup out, ``empty_sweep`` passes on the 1.4 RTL at 1.111 ns, so at
+  that period only the model's check of the read finds the fault, as in the grade's case above.
+* The edge at which the RTL samples ``EMPTY`` is not seen at the pins. The offsets and the edge window follow from
+  the port's registers and the two periods, and the stage counts are the model's at the edges from 3 cycles after
+  ``ctl_req`` to 10 at 1.25 ns and to 11 at 1.111 ns, which hold the edges that the runs found. The sweep has been
+  run at these two periods only.
+* ``empty_sweep`` sweeps a cell that is queued and then matched. A cell dropped for a zero bitmap or for parity,
+  a queue with a refill read in flight and ``INPUT_DISABLE`` are not swept.
+* The pair check of ``table_reset_sweep`` has never failed first, because on the 1.4 RTL the model finds the
+  copies apart at the crossbar before it.
+* In ``table_reset_sweep`` every write waits its 8 cycles with one copy idle. No round has a write in a free cycle
+  or lookups of the loaded copy on the other macro, and the last resets fall 9 or 10 cycles after the write's
+  cycle. Both resets come in one order, the core reset 6 cycles long. With a core reset of 4 cycles or one ahead of
+  the cfg reset the model may still perform a cut write again within its 14-cycle window. Each reset alone during a
+  table write is left to ``reset_core`` and ``reset_cfg``, at one point of one write each.
+* ``table_reset_sweep`` passes at 1.111 ns, but where its core resets fall against the write's cycle at that ratio
+  was not worked out.
+* The derivative has no ``table_reset_sweep``, and its model holds no access off after a core reset.
+* A new run fails the entry that it rides on and shares its watchdog. Sign-off was not run on
+  ``fixes/design.json``, ``compact900/design.json`` or ``table4k/design.json`` with the new runs.
+* Only seed 1 was run.
 
 Continuous integration
 ----------------------

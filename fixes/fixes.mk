@@ -26,3 +26,5 @@ fixes-src: $(FIX_SRC)/applied
 .PHONY: fixes-src
 
 FIX_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FIX_DESIGN))
+
+include fixes/bench.mk

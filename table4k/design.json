@@ -68,7 +68,7 @@
       "+test=reset_core,table_reset_core",
       "+test=reset_cfg,table_reset_cfg",
       "+test=reset_both,table_reset_both",
-      "+test=random"
+      "+test=random,empty_sweep"
     ],
     "timescale": "1ns/1ps"
   },
