@@ -86,3 +86,12 @@ fixes-before: $(FIX_SRC)/applied compact900-src table4k-src $(FIX_BEFORE_DIR)/ta
 	[ $$(diff $(FIX_SRC)/model/mcs_model.sv $(FIX_BLIND_MODEL) | grep -c '^>') -eq 1 ]
 	$(call fix_before_case,lookup_blind,lp/design.json,$(FIX_CONFIG),$(FIX_MENDED_TB) --bench-file $(FIX_BLIND_MODEL),empty_sweep,EMPTY read [0-9a-f]* with input [0-9]* holding its cell at every edge of the read)
 .PHONY: fixes-before
+
+# the mended copy's workload must give the window and RAM accesses of lp/power_window.txt, which the sign-off
+# configurations of its layouts judge power in
+fixes-power-window: $(FIX_SRC)/applied tests/power_window.sv scripts/power_window.py
+	python3 scripts/power_window.py --design $(FIX_DESIGN) --probe tests/power_window.sv \
+	    $(foreach model,$(POWER_WINDOW_MODELS),--model $(model)) --work build/power_window/fixes \
+	    --output build/power_window/fixes.txt $(foreach config,$(POWER_WINDOW_CONFIGS),--config $(config))
+	diff lp/power_window.txt build/power_window/fixes.txt
+.PHONY: fixes-power-window

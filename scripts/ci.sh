@@ -71,6 +71,7 @@ start_lane() {
 step eco1_sources make eco1-src
 step eco2_sources make eco2-src
 step lp_sources make lp-src
+step fixes_sources make fixes-src
 step grade900_sources make grade900-src
 step compact900_sources make compact900-src
 step table4k_sources make table4k-src
@@ -141,9 +142,10 @@ spare_lane() {
         --only lock,design,bench,coverage,mutants -j $cores --out "$out/signoff_eco2_function"
 }
 
-# release 1.4, the scope of its patch, the measuring phase of the workload and the placement with its RAM gates and
-# spare set, then release 1.5, the spare sites from the compact placement without spares and the placement of
-# mcs_compact on the compact L; the function of 1.4 last
+# release 1.4, the scope of its patch, the measuring phase of the workload and the placement of the mended copy with
+# its RAM gates and spare set, the mended bench's new runs on the unmended RTL, then release 1.5, the spare sites
+# from the compact placement without spares and the placement of mcs_compact on the compact L; the function of the
+# mended copy last
 lp_lane() {
     step lp_scope make lp-scope THREADS=$cores
     step lp_power_window make lp-power-window THREADS=$cores
@@ -157,6 +159,8 @@ lp_lane() {
     step lp_scope_bad make lp-scope-bad THREADS=$cores
     step lp_assertions_bad make lp-assertions-bad THREADS=$cores
     step lp_power_window_bad make lp-power-window-bad THREADS=$cores
+    step fixes_before make fixes-before THREADS=$cores
+    step fixes_power_window make fixes-power-window THREADS=$cores
 
     local compact_settings=(--settings flow/settings.tcl --settings flow/settings_compact.tcl)
     step compact_spare_sites make compact-spare-sites THREADS=$cores
