@@ -1,19 +1,28 @@
-# release 1.6: release 1.4's function at 900 MHz on the compact L, in build folders of its own; the sources are
-# a copy of the mended 1.4 sources with the grade's bench patch, the layout follows mcs_compact under the grade's
-# constraints
+# release 1.6: release 1.4's function at 900 MHz on the compact L, in build folders of its own. Its sources as
+# released are a copy of the 1.4 sources with the grade's bench patch (compact900/design.json), and the grade is
+# laid out and signed off from the same patch on the mended copy (fixes/compact900.json). The layout follows
+# mcs_compact under the grade's constraints.
 C9_DIR := build/compact900
 C9_SRC := $(C9_DIR)/src
 C9_PATCHES := $(wildcard compact900/model.patch) compact900/tb.patch
-C9_DESIGN := compact900/design.json
+C9_LOCKED_DESIGN := compact900/design.json
+C9_FIX_SRC := $(FIX_DIR)/compact900/src
+C9_DESIGN := fixes/compact900.json
 C9_CONFIG := signoff/mcs_compact_900.toml
 
-$(C9_SRC)/applied: $(FIX_SRC)/applied $(C9_PATCHES)
+$(C9_SRC)/applied: $(LP_SRC)/applied $(C9_PATCHES)
 	rm -rf $(C9_SRC)
 	mkdir -p $(C9_SRC)
-	cp -r $(FIX_SRC)/rtl $(FIX_SRC)/model $(FIX_SRC)/tb $(C9_SRC)/
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb $(C9_SRC)/
 	for patch in $(C9_PATCHES); do patch -s -p1 -d $(C9_SRC) < $$patch || exit 1; done
 	touch $@
-compact900-src: $(C9_SRC)/applied
+$(C9_FIX_SRC)/applied: $(FIX_SRC)/applied $(C9_PATCHES)
+	rm -rf $(C9_FIX_SRC)
+	mkdir -p $(C9_FIX_SRC)
+	cp -r $(FIX_SRC)/rtl $(FIX_SRC)/model $(FIX_SRC)/tb $(C9_FIX_SRC)/
+	for patch in $(C9_PATCHES); do patch -s -p1 -d $(C9_FIX_SRC) < $$patch || exit 1; done
+	touch $@
+compact900-src: $(C9_SRC)/applied $(C9_FIX_SRC)/applied
 .PHONY: compact900-src
 
 # the routed mcs_compact database timed at the grade's clock and constraints, before any layout work of the
@@ -107,7 +116,7 @@ compact900-views: $(FIX_SRC)/applied
 compact900-own-checks: compact900-spare-sites compact900-layout-checks compact900-abstract-compare \
     compact900-leakage-table compact900-spare-report compact900-ram-timing compact900-bound compact900-power-window \
     compact-wire-classes compact-wire-classes-bad
-compact900-layout-checks: $(C9_SRC)/applied
+compact900-layout-checks: $(C9_FIX_SRC)/applied
 	$(C9_MAKE) $(LAYOUT_OWN_CHECKS)
 compact900-abstract-compare: $(FIX_SRC)/applied
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/views/$(DESIGN_TOP).lef

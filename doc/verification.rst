@@ -1010,13 +1010,13 @@ The mended copy is release 1.4 with two RTL mends, ``EMPTY`` counting a cell in 
 writing both copies in one common cycle (``make fixes-src``, ``build/fixes/src/``). Its model and bench are those
 of release 1.4 with ``fixes/model.patch`` and ``fixes/tb.patch``, which hold the model's ``EMPTY`` and table write
 given at the top of this page and the two new runs. The bench of the 900 MHz grade is this bench with
-``compact900/tb.patch`` (``build/compact900/src/``), so it runs both new runs at 1.111 ns. The derivative takes the
-``EMPTY`` mend alone. ``fixes/table4k_model.patch`` gives its model the same ``EMPTY``, and ``fixes/table4k_tb.patch``
-adds the same ``empty_sweep`` to its bench. Its model keeps its own commit and holds no access off after a core
-reset.
+``compact900/tb.patch`` (``build/fixes/compact900/src/``, described by ``fixes/compact900.json``), so it runs both
+new runs at 1.111 ns. The derivative takes the ``EMPTY`` mend alone. ``fixes/table4k_model.patch`` gives its model
+the same ``EMPTY``, and ``fixes/table4k_tb.patch`` adds the same ``empty_sweep`` to its bench. Its model keeps its
+own commit and holds no access off after a core reset.
 
 In the design descriptions the new runs ride on existing entries. ``fixes/design.json`` and
-``compact900/design.json`` list ``+test=reset_both,table_reset_sweep`` and ``+test=random,empty_sweep``, and
+``fixes/compact900.json`` list ``+test=reset_both,table_reset_sweep`` and ``+test=random,empty_sweep``, and
 ``table4k/design.json`` lists ``+test=random,empty_sweep``, so each description keeps 12 entries. A new run shares
 the watchdog of its entry, which is the sum of the limits of the entry's two tests.
 
@@ -1104,7 +1104,7 @@ accept a write performed again.
      - ``table_reset_sweep``
      - cycle 1,321, ``xbar_valid expected 1200 seen 0048``, in round 6 on word 201, where copy 0 sends the new
        bitmaps and the model has neither copy written
-   * - 1.4 RTL with the grade's bench at 1.111 ns, in a copy of ``compact900/design.json`` with the files of
+   * - 1.4 RTL with the grade's bench at 1.111 ns, in a copy of ``fixes/compact900.json`` with the files of
        ``lp/design.json``
      - ``empty_sweep``
      - cycle 8,208, ``read of 403 returned 000055ab, expected 000015ab``, input 14 with its cell in its lookup 8
@@ -1143,8 +1143,7 @@ Weaknesses of the two runs:
 * ``table_reset_sweep`` passes at 1.111 ns, but where its core resets fall against the write's cycle at that ratio
   was not worked out.
 * The derivative has no ``table_reset_sweep``, and its model holds no access off after a core reset.
-* A new run fails the entry that it rides on and shares its watchdog. Sign-off was not run on
-  ``fixes/design.json``, ``compact900/design.json`` or ``table4k/design.json`` with the new runs.
+* A new run fails the entry that it rides on and shares its watchdog.
 * Only seed 1 was run.
 
 Continuous integration

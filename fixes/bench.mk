@@ -55,10 +55,10 @@ $(FIX_BEFORE_DIR)/table4k/rtl_applied: $(LP_SRC)/applied table4k/rtl.patch
 
 # the grade's description with the 1.4 RTL
 FIX_GRADE_BEFORE_DESIGN := $(FIX_BEFORE_DIR)/grade/design.json
-$(FIX_GRADE_BEFORE_DESIGN): compact900/design.json lp/design.json
+$(FIX_GRADE_BEFORE_DESIGN): $(C9_DESIGN) lp/design.json
 	mkdir -p $(dir $@)
 	python3 -c 'import json, sys; grade = json.load(open(sys.argv[1])); grade["files"] = json.load(open(sys.argv[2]))["files"]; json.dump(grade, open(sys.argv[3], "w"), indent=2)' \
-	    compact900/design.json lp/design.json $@
+	    $(C9_DESIGN) lp/design.json $@
 
 # before case NAME DESIGN CONFIG OPTIONS TEST MESSAGE: TEST must fail alone with MESSAGE
 define fix_before_case

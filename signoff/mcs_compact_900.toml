@@ -1,5 +1,5 @@
 include = ["signoff/mcs_compact_900.limits.toml", "signoff/mcs_compact.bumps.toml", "signoff/mcs.common.toml"]
-design = "compact900/design.json"
+design = "fixes/compact900.json"
 
 [files]
 synth = "build/mcs_compact_900/synth.v"
@@ -36,9 +36,9 @@ keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the compact 900 MHz grade takes the compact layout's place in the pipe, with the same abstract and bumps"
 
-# the grade's bench with the counter check bound into the control core, on the grade's copy of release 1.4
+# the grade's bench with the counter check bound into the control core, on the grade's copy of the mended sources
 [[extra_bench]]
 top = "mcs_tb"
-files = ["build/compact900/src/model/mcs_model.sv", "build/compact900/src/tb/mcs_bench_pkg.sv",
-         "build/compact900/src/tb/mcs_tb.sv", "build/compact900/src/tb/mcs_counter_check.sv"]
+files = ["build/fixes/compact900/src/model/mcs_model.sv", "build/fixes/compact900/src/tb/mcs_bench_pkg.sv",
+         "build/fixes/compact900/src/tb/mcs_tb.sv", "build/fixes/compact900/src/tb/mcs_counter_check.sv"]
 plusargs = { bound_drops = "+test=drops", bound_reset_cfg = "+test=reset_cfg" }
