@@ -1076,13 +1076,13 @@ accept a write performed again.
    * - Target
      - Result
    * - ``make fixes-bench``
-     - 12 of 12 runs pass in 4,262 to 19,488 cycles, ``random,empty_sweep`` in 18,696 and
+     - 12 of 12 runs pass in 4,262 to 19,513 cycles, ``random,empty_sweep`` in 19,513 and
        ``reset_both,table_reset_sweep`` in 13,882, in 20 s for all runs one after another
    * - ``make compact900-bench``
-     - 12 of 12 runs pass at 1.111 ns in 4,435 to 23,145 cycles, ``random,empty_sweep`` in 23,145 of its 45,006
+     - 12 of 12 runs pass at 1.111 ns in 4,435 to 23,793 cycles, ``random,empty_sweep`` in 23,793 of its 45,006
        and ``reset_both,table_reset_sweep`` in 14,983 of its 45,006, in 22 s
    * - ``make table4k-bench``
-     - 12 of 12 runs pass in 5,592 to 28,111 cycles, ``random,empty_sweep`` in 19,072, in 25 s
+     - 12 of 12 runs pass in 5,592 to 30,586 cycles, ``random,empty_sweep`` in 19,685, in 25 s
    * - ``make fixes-before``
      - each case below fails at its message, in 6.3 s for the five checks
    * - ``make fixes-run RUN=empty_sweep``, ``RUN=table_reset_sweep``
@@ -1116,6 +1116,25 @@ accept a write performed again.
      - ``empty_sweep``
      - cycle 4,847, ``EMPTY read 558b with input 14 holding its cell at every edge of the read``, the bench's own
        check
+
+The mended bench also mends three faults of the 1.4 bench, which sign-off's simulator showed on the entry
+``+test=random,empty_sweep``. The bench seeds its generator from the length of the entry's name, so ``random``
+runs another stimulus there than alone.
+
+* ``random`` drew a table word, its low half and its high half as arguments of one call, and the two simulators
+  take a call's arguments in opposite orders, so their stimuli parted at cycle 1,047. ``random`` and ``table`` now
+  draw each value in a statement of its own, in the order that sign-off's simulator took them, and both
+  simulators then give the same pins.
+* ``drain`` allowed 6,000 cycles. With the stimulus of sign-off's simulator the busiest output owed 762 cells when
+  the drain began and was busy in every slot, so the queues needed about 6,090 cycles to empty. The limit is now
+  10 cycles a cell that the busiest output owes, plus 200, where that is more than 6,000. Every cell was finished
+  in the end with its notice, and the model agreed with the pins at every cycle.
+* ``random`` left ``withdraw_percent`` at 10, so a later test in the same entry could take back an offered cell.
+  With ``drops`` after it, a withdrawn corrupted cell left ``INJECT`` armed and the test waited for it until the
+  watchdog, in both simulators. ``random`` now sets it back to 0.
+
+The locked 1.4 bench and the benches of earlier releases keep all three. Their sign-off entries name one test
+each where ``random`` runs, so none of them met the faults in sign-off.
 
 Weaknesses of the two runs:
 
