@@ -704,11 +704,14 @@ of the new copy therefore carries assertions, compiled in every simulation and l
    * - classifier
      - each classified register loads only in the cycle after its own lookup, and the table read register only
        in the cycle after a table read
+   * - table write unit (mended copy)
+     - a table write goes only to a cycle in which both copies have the write due
 
-``make lp-assertions-bad`` applies one case of ``tests/cases/lp_*.patch`` to a copy each and needs its run to fail
-at its own assertion: a descriptor RAM's gate held open, the landing register loaded a cycle late, a classified
-register loaded in its lookup's cycle and the table read register in its access's. The last case also fails the
-bench's own read check of the table. Every run of the bench
+``make lp-assertions-bad`` applies one case of ``tests/cases/lp_*.patch`` to a copy of the mended RTL each and
+needs its run to fail at its own assertion: a descriptor RAM's gate held open, the landing register loaded a cycle
+late, a classified register loaded in its lookup's cycle, the table read register in its access's and a write
+unit that ignores whether a write is due. The table read case also fails the bench's own read check of the
+table. Every run of the bench
 passes on the new copy, at RTL and on the final netlist, with coverage of 99.6% of lines and 99.5% of branches and
 28 of 30 and 17 of 20 mutants caught, as for release 1.3 (run 022).
 
