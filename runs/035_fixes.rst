@@ -123,3 +123,8 @@ The mended bench draws each value in a statement of its own, in the order of sig
 drain's limit from the busiest output's backlog (10 cycles a cell plus 200, never below 6,000) and sets
 ``withdraw_percent`` back to 0 after ``random``. In scratch copies, ``random,drops,table`` then passed on the 1.4
 RTL under both simulators with the same pins, and so did seeds 2 to 8 under sign-off's simulator.
+With the mended bench, ``signoff run signoff/mcs_lp.toml --only lock,design,bench,coverage,mutants`` passed every
+check: bench 16 of 16, coverage 99.6% of lines and 99.5% of branches, mutants 93.3% (28 of 30) and 85.0% (17 of
+20), the survivors of release 1.4. ``mcs_compact`` shares its description. Every run of the project simulator's
+benches passed again (``fixes-bench``, ``table4k-bench``, ``compact900-bench``, ``fixes-before`` and the power
+windows).
