@@ -4,8 +4,11 @@ Release history
 Antigorite-MCS keeps one pin map through every release, and one outline up to release 1.4. After release 1.0, a
 release changes a routed database by an ECO, lays the block out anew from synthesis on the 1.1 floorplan, or
 both, as release 1.3 does. Release 1.5 lays release 1.4's netlist out anew on a smaller L, and release 1.6 lays
-it out again there at 900 MHz. Each release was built from a clean checkout by ``make signoff``, which rebuilds every earlier release as
-well, and its release run on that build is recorded in the run named below.
+it out again there at 900 MHz. Each release was built from a clean checkout by ``make signoff``, which rebuilt every
+earlier release as well, and its release run on that build is recorded in the run named below. The layouts of
+release 1.4's function and of the derivative are now built from the mended sources (see Mended layouts), so the
+DEFs of releases 1.4 to 1.7 as released rebuild from their release commits, and ``runs/released_defs_1_7.sha256``
+holds their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +19,11 @@ well, and its release run on that build is recorded in the run named below.
      - Commit
      - Sign-off configuration
      - Release run
+   * - 1.7
+     - ``mcs_4k``, 4,096 groups on the L of the RTL freeze
+     - cb5c127
+     - ``signoff/mcs_4k.toml``
+     - run 034
    * - 1.6
      - ``mcs_compact_900``, release 1.5 at 900 MHz
      - d974e91
@@ -52,8 +60,22 @@ well, and its release run on that build is recorded in the run named below.
      - ``signoff/mcs.toml``
      - run 008
 
-Release 1.7: the 4,096-group derivative (not yet released)
-----------------------------------------------------------
+Mended layouts (not yet released)
+---------------------------------
+
+Two faults of release 1.4's function were mended after release 1.7 (run 035). ``EMPTY`` bit ``i`` read set for one
+cycle while input ``i``'s cell was in its lookup, in every release. A base table write was made in each copy on
+its own schedule, so both resets together between the two writes left the copies with different bitmaps, in
+releases 1.0 to 1.6. The mends are patches on a copy of the 1.4 sources in ``fixes/``, with the model and bench
+that the interface specification's new rules call for, and the derivative takes the first. ``mcs_lp``,
+``mcs_compact``, ``mcs_compact_900`` and ``mcs_4k`` are laid out anew from them on their released floorplans,
+settings and constraints, with their spare sites taken again by their rules. Every own check of the four passed,
+and the flow closes each with setup and hold to spare at both corners. They keep the released abstracts and
+``REVISION``, so software cannot tell a mended layout from a released one by a register. They are not yet signed
+off as a release.
+
+Release 1.7: the 4,096-group derivative
+---------------------------------------
 
 Release 1.7 is ``mcs_4k``, release 1.4's function at 800 MHz with a table of 4,096 groups, each copy in one
 ``fakeram7_256x256``, on the L of the RTL freeze in the 800 MHz grade's place. Its ``arr_group`` is 16 x 12 bits,
@@ -62,7 +84,10 @@ Release 1.7 is ``mcs_4k``, release 1.4's function at 800 MHz with a table of 4,0
 back to back in the west column, copy 1 facing the elbow, at a cost of 58.5 ps on its lookup at placement (run
 032). The layout passed sign-off with record: +66.1 ps of setup at SS, +14.0 ps of hold at FF, 1.79% of static
 drop on ``VDD`` with 32 mW a table macro, and 135.69 mW in the measuring phase against 1.4's 87.34 mW, 48 mW of the
-rise being the stated RAM power (run 033). Its release run has not been made.
+rise being the stated RAM power (run 033). From a clean checkout of commit cb5c127, one ``make signoff`` rebuilt
+the derivative's DEF byte for byte as in run 033, found every earlier DEF equal to its checksum, passed every own
+check and gave ``SIGNOFF PASS`` on all nine configurations, and the release run of ``signoff/mcs_4k.toml`` passed
+with the lock and record (run 034).
 
 .. figure:: images/mcs_4k_units.png
    :alt: Placed layout of mcs_4k with the standard cells coloured by unit
@@ -101,9 +126,10 @@ the lock and record (run 031).
 
 The grade's design description, bench patch, window, spare sites and make rules are in ``compact900/``, its
 settings in ``flow/settings_compact_900.tcl``. It reuses the 1.2 grade's constraints (``constraints/mcs_900_*.sdc``)
-with the base grade's shift constraints. Every released DEF is held by a committed checksum (``runs/released_defs.sha256``),
-which ``make signoff`` checks before any sign-off run, with a copy of the 1.5 DEF that has one cell moved and
-must fail there alone. The release run checked those of 1.0 to 1.5, and the 1.6 DEF's was added after it.
+with the base grade's shift constraints. Every DEF that ``make signoff`` builds is held by a committed checksum
+(``runs/released_defs.sha256``), which it checks before any sign-off run, with a copy of the ``mcs_compact`` DEF
+that has one cell moved and must fail there alone. The release run of 1.6 checked those of 1.0 to 1.5, and the 1.6
+DEF's was added after it.
 
 Release 1.5: the compact outline
 --------------------------------
@@ -372,17 +398,45 @@ L. It still rebuilds. ``make`` rebuilds its routed database bit for bit (``make 
 checks the DEF against the checksum of release 1.0 in ``runs/release_1_0.sha256``), and ``signoff run
 signoff/mcs.toml`` still signs it off. ``make views RELEASE_STAGE=7_eco`` makes its views.
 
+Known issues
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Fault
+     - Releases
+     - Effect and what software can do
+   * - ``EMPTY`` bit ``i`` is set for one cycle while input ``i``'s cell is in its lookup
+     - 1.0 to 1.7 as released
+     - A read whose sampled edge falls in that cycle returns the bit set while the cell is still on its way to a
+       queue, so the drain of one input (integration notes, Draining one input) can end one cell early. With the
+       input's arrivals stopped, two reads in a row that both return the bit set are safe, since the cell has
+       left its lookup by the second read. This follows from the lookup's timing and was not run.
+   * - A base table write is made in each copy on its own schedule, up to 9 cycles apart
+     - 1.0 to 1.6 as released
+     - ``core_rst_n`` and ``cfg_rst_n`` asserted together between the two writes leave inputs 0 to 7 and 8 to 15
+       with different bitmaps for the word's two groups until it is written again. Software that applies both
+       resets during a table write must write that word again. The ``table_reset_sweep`` run shows it on 1.4; on
+       1.0 to 1.3 it follows from the same RTL lines and was not run.
+
 Open items
 ----------
 
 None of these is judged by the sign-off command.
 
-- Release 1.7 (``mcs_4k``) passed sign-off with record (run 033), but its release run, one ``make signoff`` of
-  nine configurations from a clean checkout followed by the ``--release`` run of ``signoff/mcs_4k.toml``, has not
-  been made, and its DEF has no checksum in ``runs/released_defs.sha256``.
-- ``mcs_4k``'s placement with spares read -92.4 ps at SS, 7.4% of the period, where its placement without spares
+- The mended layouts (run 035) are not signed off as a release.
+- The benches of releases 1.0 to 1.7 draw a call's random arguments in an order that the two simulators do not
+  share, give ``drain`` a fixed 6,000 cycles and leave withdrawals on after ``random`` (Verification, section
+  Bench of the mended copy). Only the mended bench is mended. No sign-off entry of the earlier benches runs a test
+  after ``random``, and their runs passed under sign-off's simulator.
+- The mended layouts keep ``REVISION`` 0x01, so software cannot tell them from the released ones.
+
+- Release 1.7's placement with spares read -92.4 ps at SS, 7.4% of the period, where its placement without spares
   read +100.9 ps: input 2's request registers were split between the strip above the table pair and the elbow.
-  The tree stage's repair recovered it, and sign-off reads +66.1 ps (run 033).
+  The tree stage's repair recovered it, and sign-off reads +66.1 ps (run 033). The mended layout's placement
+  with spares reads +82.9 ps (run 035).
 - Both table macros of ``mcs_4k`` are enabled in every cycle of the workload's measuring phase, since a lookup is
   due in every cycle at full load, so their RAM gates save nothing there. The stated 32 mW a macro for static
   drop is the plan's estimate.

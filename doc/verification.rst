@@ -1175,7 +1175,10 @@ Continuous integration
 runs six lanes side by side. Each lane pins its count of cores for layout (``THREADS``) and sign-off (``-j``),
 and the counts add up to the machine's 15. A failing step never stops another, and the last lines give each
 lane's steps and time. The placed DEFs and the compact spare sites came out byte for byte alike at 2, 3, 4 and
-8 threads, so a lane's count does not change what it checks. Times are those of commit ee5d9ad (below).
+8 threads, so a lane's count does not change what it checks. Times are those of commit ee5d9ad (below). A run on
+a clean clone of commit 73c927b, with an empty home and a sign-off run sharing the machine, gave 89 passed and 1
+failed in 2,772 s: ``eco1_equivalence_bad``, whose proof ended INCONCLUSIVE when its 540 s budget ran out under
+that load, where it had passed alone.
 
 .. list-table::
    :header-rows: 1
@@ -1202,8 +1205,9 @@ lane's steps and time. The placed DEFs and the compact spare sites came out byte
    * - ``lp``
      - 2
      - 1,300
-     - release 1.4's scope, window, placement, early sign-off and bad copies, release 1.5's spare sites,
-       placement, checks and bad floorplan, 1.4's function
+     - release 1.4's scope and window, the mended copy's placement, early sign-off, bad copies, new runs on the
+       unmended RTL and window, release 1.5's spare sites, placement, checks and bad floorplan, the mended
+       function
    * - ``compact900``
      - 2
      - 878

@@ -1,5 +1,5 @@
 035: the EMPTY and table-write mends, laid out anew
-==================================================
+===================================================
 
 Two faults were found in the RTL of release 1.4's function after release 1.7's layout was frozen. ``EMPTY``
 bit ``i`` read set for one cycle while input ``i``'s cell was in its lookup, because the classifier's input term

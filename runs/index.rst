@@ -330,6 +330,26 @@ page give the paths, causes and fixes.
      - 0
      - 74,951
      - 10,907
+   * - 034
+     - cb5c127, release 1.7, clean build, ``mcs_4k``
+     - GDS, ECO, views, sign-off and release pass
+     - +66.1
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 74,951
+     - 10,907
+   * - 035
+     - 08ab3c4 to 3fcdfdc, mended ``mcs_lp``, ``mcs_compact``, ``mcs_compact_900``, ``mcs_4k``
+     - GDS, ECO, views, own checks, function and early sign-off (flow timing of ``mcs_lp``)
+     - +34.3
+     - 0
+     - +15.0 (FF)
+     - 0
+     - not run
+     - 69,709 (flow)
+     - 10,280.9 (flow)
 
 Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026, 027, 030 and 031 give sign-off's own figures on the extracted layout, and so does row 033. Rows 013 to 016
 and 029 to 031 are at the 900 MHz grades' ``core_clk`` of 1.111 ns, and rows 013, 014 and 029 give the flow's own timing of the
@@ -380,3 +400,5 @@ Records
    031_release_1_6
    032_table4k_floorplan
    033_table4k_closure
+   034_release_1_7
+   035_fixes

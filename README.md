@@ -16,8 +16,8 @@ pictures.
 
 ## Targets
 
-Figures are sign-off's own unless the row names a project script or the flow. Those of `mcs_4k` come from its
-recording run (run 033) on commit cf0ed39's layout. Those of release 1.6 (`mcs_compact_900`) come
+Figures are sign-off's own unless the row names a project script or the flow. Those of release 1.7 (`mcs_4k`) come
+from its release run (run 034), which gave the figures of its recording run (run 033). Those of release 1.6 (`mcs_compact_900`) come
 from its release run (run 031), which gave the figures of its recording run (run 030), those of release 1.5 (`mcs_compact`) from its release run (run 027), and those
 of the 1.2 grade (`mcs_900`) from run 016, else from run 015. Power is sign-off's at TT on the locked workload:
 1.6 and 1.5 in the workload's measuring phase, which is their target, the 1.2 grade over the whole run.
@@ -47,19 +47,22 @@ Utilization is the floorplan check's, over the L's core, at the floorplan and on
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
-**Status: `mcs_4k` signed off, release 1.7 not yet run.** The derivative `mcs_4k` passed sign-off with record
-on the layout of commit cf0ed39 (`SIGNOFF PASS`, 29 passed, run 033), with every own check of `mcs_lp`, and a
-trial `--release` run on that build passed with the lock and record (30 passed). The release run itself, one
-`make signoff` of nine configurations from a clean checkout followed by the derivative's `--release` run, has
-not been made, so release 1.7 is open.
-
-**Release 1.6, signed off.** Release 1.6 is commit d974e91. It adds `mcs_compact_900`, release 1.4's
-function at 900 MHz on the compact L of release 1.5, as its drop-in. From a clean checkout of that commit, one
-`make signoff` found every earlier DEF equal to its committed checksum, rebuilt the grade byte for byte as in run
-030, ran every own check with no failure, gave `SIGNOFF PASS` on all eight configurations and exited 0 after
-185.4 minutes (run 031). The release run of `signoff/mcs_compact_900.toml` on the same build passed with the lock
-and record. Later commits change documents and add the 1.6 DEF's checksum. Figures that rest on the RAMs'
+**Status: release 1.7 signed off; the mended layouts are built and not yet signed off.** Release 1.7 is commit
+cb5c127. It adds `mcs_4k`, release 1.4's function with a 4,096-group table in two 256x256 macros, on the L of the
+RTL freeze at 800 MHz. From a clean checkout of that commit, one `make signoff` rebuilt every layout, found every
+earlier DEF equal to its committed checksum and the derivative's byte for byte as in run 033, ran every own check
+with no failure, gave `SIGNOFF PASS` on all nine configurations and exited 0, and the release run of
+`signoff/mcs_4k.toml` on the same build passed with the lock and record (run 034). Figures that rest on the RAMs'
 typical-only models are estimates.
+
+Two faults of release 1.4's function were found after that: `EMPTY` could read an input empty while its cell was
+in its lookup, and both resets during a base table write could leave the two table copies different (release
+history, Known issues). The mends are patches on a copy of the 1.4 sources in `fixes/`, with their model, bench
+and two new runs, which fail on the unmended RTL (`make fixes-before`). From commit 08ab3c4 on, `mcs_lp`,
+`mcs_compact`, `mcs_compact_900` and `mcs_4k` are built from the mended sources, each laid out anew with every own
+check passing (run 035). Sign-off's function checks (bench, coverage, mutants) and early checks pass on them, but
+their full sign-off runs have not been made, so they are not signed off. The layouts of releases 1.4 to 1.7 as
+released rebuild at commit cb5c127, whose checksums `runs/released_defs_1_7.sha256` keeps.
 
 ## Open items
 
@@ -75,8 +78,12 @@ None of these is judged by the sign-off command. The main ones are these:
 - Release 1.6 meets its power goal, the floor of 99.2 mW, by 0.46 mW, with 6.7% more wire than release 1.5.
 - Release 1.6's bench checker keeps windows of 14 and 40 cycles that are too loose; the derivative's bench sets
   them to 5 and 1.
-- `mcs_4k`'s placement with spares read -92.4 ps at SS, 7.4% of the period, before the tree stage repaired it.
-- Release 1.7's release run has not been made.
+- Release 1.7's placement with spares read -92.4 ps at SS, 7.4% of the period, before the tree stage repaired it.
+- The mended layouts are not signed off as a release.
+- The benches of releases 1.0 to 1.7 take a call's random arguments in an order that the two simulators do not
+  share, give `drain` a fixed 6,000 cycles and leave withdrawals on after `random`. Only the mended bench is
+  mended, and no sign-off entry of the earlier benches runs a test after `random`.
+- The mended layouts keep `REVISION` 0x01, so software cannot tell them from the released ones.
 
 The full list gives each item with its reason under
 [Release history, Open items](doc/release_history.rst#open-items).
@@ -100,8 +107,9 @@ releases 1.2 to 1.6 in full.
 | `make grade900`, `spare-base`, `eco2-layout`, `lp-layout`, `compact-layout`, `compact900-layout` | the 1.2 grade, the two layouts of release 1.3, `mcs_lp`, `mcs_compact` and `mcs_compact_900`, each with a views and an own-checks target (`grade900-views`, `compact900-own-checks` and the like) |
 | `make compact900-worklist`, `compact-wire-classes`, `compact-clock-latency` | release 1.5's routed database timed at 1.111 ns by path class, routed wire of 1.4 and 1.5 by net class, and both trees' clock arrivals by sink group |
 | `make compact-bare-congestion`, `compact-congestion` | the compact L's placement without and with spares globally routed on a copy, demand per track and overflow by region against release 1.4's placement, and a map, in `build/congestion/` |
+| `make fixes-src`, `fixes-bench`, `fixes-before` | the mended copy in `build/fixes/src/`, every run of its bench, and its two new runs on the unmended RTL, where each must fail |
 | `make table4k-layout`, `table4k-views`, `table4k-own-checks` | the 4,096-group derivative `mcs_4k` in `build/mcs_4k/`, its views and the own checks of `mcs_lp`, with its bench, faults and window in `table4k/` |
-| `make signoff` | every layout from a clean checkout, the released DEFs against `runs/released_defs.sha256`, and the sign-off command on `mcs_4k` (first, while the others are built), `mcs_compact_900` (1.6), `mcs_compact` (1.5), `mcs_lp` (1.4), `mcs_spare` and `mcs_eco2` (1.3), `mcs` (1.0), `mcs_eco1` (1.1) and `mcs_900` (1.2), one run at a time while the project's own checks run beside them |
+| `make signoff` | every layout from a clean checkout, their DEFs against `runs/released_defs.sha256` (1.0 to 1.3 as released, the mended layouts), and the sign-off command on `mcs_4k` (first, while the others are built), `mcs_compact_900` (1.6), `mcs_compact` (1.5), `mcs_lp` (1.4), `mcs_spare` and `mcs_eco2` (1.3), `mcs` (1.0), `mcs_eco1` (1.1) and `mcs_900` (1.2), one run at a time while the project's own checks run beside them |
 | `make pictures`, `make bumps`, `make leakage` | the routed picture and the new cells of ECO 1, the IR feed points of `signoff/mcs.bumps.toml` from the final layout, and the leakage at the typical and slow corners |
 | `make model-check` | a parent of one Liberty view timed at SS and FF against the flat block, port group by port group, in `build/mcs/model_check/` |
 | `make notch-route` | a parent with a flop on each of the 320 `deq_` pins routed through the abstract LEF, in `build/notch_route/`, failing on a pin without access, global overflow, a router marker or an open |
@@ -131,6 +139,7 @@ installed sign-off command `signoff`, which reads a configuration `signoff/NAME.
 | `grade900/` | the 900 MHz grade's design description, bench patch and make rules |
 | `spare/` | release 1.3's spare sites and reach, and the make rules of its layouts, spare report and mask compare |
 | `lp/` | release 1.4's RTL patch, design description, spare sites and reach, power window and make rules |
+| `fixes/` | the mends of `EMPTY` and of the base table write on a copy of the 1.4 sources: RTL, model and bench patches, the design descriptions of the mended copy and of its 900 MHz grade, and their make rules |
 | `compact/` | release 1.5's spare sites and reach and its make rules |
 | `compact900/` | release 1.6's design description, bench patch, power window, spare sites and reach and its make rules |
 | `table4k/` | the 4,096-group derivative's model, RTL and bench patches, design description, power window, spare sites and reach, and its make rules |
