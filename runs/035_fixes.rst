@@ -128,3 +128,12 @@ check: bench 16 of 16, coverage 99.6% of lines and 99.5% of branches, mutants 93
 20), the survivors of release 1.4. ``mcs_compact`` shares its description. Every run of the project simulator's
 benches passed again (``fixes-bench``, ``table4k-bench``, ``compact900-bench``, ``fixes-before`` and the power
 windows).
+
+Sign-off of the mended ``mcs_lp``
+---------------------------------
+
+``signoff run signoff/mcs_lp.toml --record -j 8`` on the mended layout gave ``SIGNOFF PASS mcs_lp: 29 passed;
+not applicable: antenna, rebuilt, levels, faults, record`` in 33.2 minutes at a peak of 25.2 GB, and wrote its
+figures to ``runs/signoff.csv``: setup +43.9 ps at SS, hold +13.9 ps at FF, 87.45 mW in the measuring phase
+(release 1.4: 87.34 mW, goal 96.6 mW), 522,370 um of wire, 57,806 synthesized cells. ``mcs_compact``,
+``mcs_compact_900`` and ``mcs_4k`` have not yet had their full sign-off runs.

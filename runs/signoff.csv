@@ -114,19 +114,19 @@ mcs_eco2,wire_length_um,532981
 mcs_lp,bench_cycles,5392
 mcs_lp,bench_match_interval_cycles,8
 mcs_lp,bench_match_latency_cycles,8
-mcs_lp,cell_area_um2,10359.1
+mcs_lp,cell_area_um2,10280.9
 mcs_lp,core_area_um2,49579.9
 mcs_lp,die_area_um2,53617.5
 mcs_lp,excepted_endpoints,316
 mcs_lp,exceptions,5
-mcs_lp,hold_slack_ns,0.013243
+mcs_lp,hold_slack_ns,0.01391
 mcs_lp,max_delays_ns,1.25
 mcs_lp,period_ns,1.25
-mcs_lp,power_mw,87.3418
-mcs_lp,setup_slack_ns,0.070678
-mcs_lp,synth_cells,57768
-mcs_lp,timed_endpoints,64367
-mcs_lp,wire_length_um,525645
+mcs_lp,power_mw,87.45
+mcs_lp,setup_slack_ns,0.043896
+mcs_lp,synth_cells,57806
+mcs_lp,timed_endpoints,64387
+mcs_lp,wire_length_um,522373
 mcs_spare,bench_cycles,5392
 mcs_spare,bench_match_interval_cycles,8
 mcs_spare,bench_match_latency_cycles,8

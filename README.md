@@ -60,8 +60,10 @@ in its lookup, and both resets during a base table write could leave the two tab
 history, Known issues). The mends are patches on a copy of the 1.4 sources in `fixes/`, with their model, bench
 and two new runs, which fail on the unmended RTL (`make fixes-before`). From commit 08ab3c4 on, `mcs_lp`,
 `mcs_compact`, `mcs_compact_900` and `mcs_4k` are built from the mended sources, each laid out anew with every own
-check passing (run 035). Sign-off's function checks (bench, coverage, mutants) and early checks pass on them, but
-their full sign-off runs have not been made, so they are not signed off. The layouts of releases 1.4 to 1.7 as
+check passing (run 035). Sign-off's function checks (bench, coverage, mutants) and early checks pass on them. The
+mended `mcs_lp` passed sign-off with record (`SIGNOFF PASS`, 29 passed: setup +43.9 ps at SS, hold +13.9 ps at
+FF, 87.45 mW), while `mcs_compact`, `mcs_compact_900` and `mcs_4k` have not had their full sign-off runs, and no
+release run of the mended layouts has been made. The layouts of releases 1.4 to 1.7 as
 released rebuild at commit cb5c127, whose checksums `runs/released_defs_1_7.sha256` keeps.
 
 ## Open items
