@@ -1,5 +1,9 @@
 EQUIV_DIR ?= $(BUILD_DIR)/equiv
-EQUIV_WALL_SECONDS ?= 600
+# the checker parts its wall budget between its searches: at 600 s the search for a relation took 540 s and the
+# clear mutant of eco1-equiv-bad ended with no answer at 3 and 4 threads, while at 1,200 and 2,400 s the same job
+# found the difference at ctl_rdata[0] in 426 to 633 s on 3 threads beside a sign-off run; a proof that holds
+# ends sooner
+EQUIV_WALL_SECONDS ?= 2400
 EQUIV_STAGES = $(dir $(SYNTH_NETLIST))synth_stages
 EQUIV_NETLIST = inputs/netlist.v
 EQUIV_CHECK_NETLIST = inputs/netlist_check.v
