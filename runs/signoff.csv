@@ -18,19 +18,19 @@ mcs,wire_length_um,518730
 mcs_4k,bench_cycles,5592
 mcs_4k,bench_match_interval_cycles,8
 mcs_4k,bench_match_latency_cycles,8
-mcs_4k,cell_area_um2,10907.3
+mcs_4k,cell_area_um2,10800.1
 mcs_4k,core_area_um2,49579.9
 mcs_4k,die_area_um2,53617.5
 mcs_4k,excepted_endpoints,316
 mcs_4k,exceptions,5
-mcs_4k,hold_slack_ns,0.013998
+mcs_4k,hold_slack_ns,0.013292
 mcs_4k,max_delays_ns,1.25
 mcs_4k,period_ns,1.25
-mcs_4k,power_mw,135.686
-mcs_4k,setup_slack_ns,0.066057
-mcs_4k,synth_cells,59230
-mcs_4k,timed_endpoints,67875
-mcs_4k,wire_length_um,620989
+mcs_4k,power_mw,135.431
+mcs_4k,setup_slack_ns,0.084297
+mcs_4k,synth_cells,59161
+mcs_4k,timed_endpoints,67881
+mcs_4k,wire_length_um,603411
 mcs_900,bench_cycles,5633
 mcs_900,bench_match_interval_cycles,8
 mcs_900,bench_match_latency_cycles,8
@@ -50,35 +50,35 @@ mcs_900,wire_length_um,540809
 mcs_compact,bench_cycles,5392
 mcs_compact,bench_match_interval_cycles,8
 mcs_compact,bench_match_latency_cycles,8
-mcs_compact,cell_area_um2,10276.3
+mcs_compact,cell_area_um2,10332.5
 mcs_compact,core_area_um2,39233.5
 mcs_compact,die_area_um2,42834.4
 mcs_compact,excepted_endpoints,316
 mcs_compact,exceptions,5
-mcs_compact,hold_slack_ns,0.014125
+mcs_compact,hold_slack_ns,0.014515
 mcs_compact,max_delays_ns,1.25
 mcs_compact,period_ns,1.25
-mcs_compact,power_mw,87.6002
-mcs_compact,setup_slack_ns,0.070056
-mcs_compact,synth_cells,57768
-mcs_compact,timed_endpoints,64355
-mcs_compact,wire_length_um,532002
+mcs_compact,power_mw,87.7023
+mcs_compact,setup_slack_ns,0.095549
+mcs_compact,synth_cells,57806
+mcs_compact,timed_endpoints,64381
+mcs_compact,wire_length_um,533861
 mcs_compact_900,bench_cycles,5633
 mcs_compact_900,bench_match_interval_cycles,8
 mcs_compact_900,bench_match_latency_cycles,8
-mcs_compact_900,cell_area_um2,10596.7
+mcs_compact_900,cell_area_um2,10557.5
 mcs_compact_900,core_area_um2,39233.5
 mcs_compact_900,die_area_um2,42834.4
 mcs_compact_900,excepted_endpoints,316
 mcs_compact_900,exceptions,9
-mcs_compact_900,hold_slack_ns,0.014386
+mcs_compact_900,hold_slack_ns,0.014114
 mcs_compact_900,max_delays_ns,2.361
 mcs_compact_900,period_ns,1.111
-mcs_compact_900,power_mw,98.7374
-mcs_compact_900,setup_slack_ns,0.03624
-mcs_compact_900,synth_cells,59100
-mcs_compact_900,timed_endpoints,64361
-mcs_compact_900,wire_length_um,567521
+mcs_compact_900,power_mw,98.2118
+mcs_compact_900,setup_slack_ns,0.039408
+mcs_compact_900,synth_cells,58997
+mcs_compact_900,timed_endpoints,64369
+mcs_compact_900,wire_length_um,555962
 mcs_eco1,bench_cycles,5392
 mcs_eco1,bench_match_interval_cycles,8
 mcs_eco1,bench_match_latency_cycles,8
