@@ -71,8 +71,9 @@ that the interface specification's new rules call for, and the derivative takes 
 ``mcs_compact``, ``mcs_compact_900`` and ``mcs_4k`` are laid out anew from them on their released floorplans,
 settings and constraints, with their spare sites taken again by their rules. Every own check of the four passed,
 and the flow closes each with setup and hold to spare at both corners. They keep the released abstracts and
-``REVISION``, so software cannot tell a mended layout from a released one by a register. They are not yet signed
-off as a release.
+``REVISION``, so software cannot tell a mended layout from a released one by a register. Each passed sign-off with
+record on the sources of commit da6b995, within its goals (run 035, section Sign-off of the mended layouts). No
+release run of them from a clean checkout has been made.
 
 Release 1.7: the 4,096-group derivative
 ---------------------------------------
@@ -426,7 +427,8 @@ Open items
 
 None of these is judged by the sign-off command.
 
-- The mended layouts (run 035) are not signed off as a release.
+- The mended layouts are signed off with record (run 035), but no release run of them from a clean checkout has
+  been made.
 - The benches of releases 1.0 to 1.7 draw a call's random arguments in an order that the two simulators do not
   share, give ``drain`` a fixed 6,000 cycles and leave withdrawals on after ``random`` (Verification, section
   Bench of the mended copy). Only the mended bench is mended. No sign-off entry of the earlier benches runs a test

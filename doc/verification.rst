@@ -1176,9 +1176,10 @@ runs six lanes side by side. Each lane pins its count of cores for layout (``THR
 and the counts add up to the machine's 15. A failing step never stops another, and the last lines give each
 lane's steps and time. The placed DEFs and the compact spare sites came out byte for byte alike at 2, 3, 4 and
 8 threads, so a lane's count does not change what it checks. Times are those of commit ee5d9ad (below). A run on
-a clean clone of commit 73c927b, with an empty home and a sign-off run sharing the machine, gave 89 passed and 1
-failed in 2,772 s: ``eco1_equivalence_bad``, whose proof ended INCONCLUSIVE when its 540 s budget ran out under
-that load, where it had passed alone.
+a clean clone of commit e0a316e, with an empty home and a sign-off run sharing the machine, gave 90 passed and
+none failed in 2,344 s. The equivalence jobs have a wall budget of 2,400 s: at 600 s, ``eco1_equivalence_bad``
+ended INCONCLUSIVE in CI and beside a sign-off run, since the checker gave 540 s to the search for a relation (run 035, section
+Equivalence budget); in this run it found the difference in 220 s.
 
 .. list-table::
    :header-rows: 1

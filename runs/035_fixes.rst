@@ -129,11 +129,87 @@ check: bench 16 of 16, coverage 99.6% of lines and 99.5% of branches, mutants 93
 benches passed again (``fixes-bench``, ``table4k-bench``, ``compact900-bench``, ``fixes-before`` and the power
 windows).
 
-Sign-off of the mended ``mcs_lp``
----------------------------------
+Sign-off of the mended layouts
+------------------------------
 
-``signoff run signoff/mcs_lp.toml --record -j 8`` on the mended layout gave ``SIGNOFF PASS mcs_lp: 29 passed;
-not applicable: antenna, rebuilt, levels, faults, record`` in 33.2 minutes at a peak of 25.2 GB, and wrote its
-figures to ``runs/signoff.csv``: setup +43.9 ps at SS, hold +13.9 ps at FF, 87.45 mW in the measuring phase
-(release 1.4: 87.34 mW, goal 96.6 mW), 522,370 um of wire, 57,806 synthesized cells. ``mcs_compact``,
-``mcs_compact_900`` and ``mcs_4k`` have not yet had their full sign-off runs.
+``signoff run signoff/NAME.toml --record -j 8`` ran on each mended layout in turn, on one build, with the
+after-checks of each run following it, all on the sources of commit da6b995 (commits from 73c927b to da6b995 change
+only documents and records). ``mcs_lp`` ran first, and da6b995 records it. Every run ended ``SIGNOFF PASS`` and
+wrote its figures to ``runs/signoff.csv``; ``record`` is not applicable in a run that writes it, so each count is
+one below a release run's. Setup is at SS, hold at FF, power in the measuring phase of the workload run, drop the
+static drop on VDD:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 10 16 10 10 16
+
+   * - Layout
+     - Passed
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW), goal
+     - Drop
+     - Wire (um)
+     - Time, peak
+   * - ``mcs_lp``
+     - 29
+     - +43.9
+     - +13.9
+     - 87.45, at most 96.6
+     - 1.26%
+     - 522,373
+     - 33.2 min, 25.2 GB
+   * - ``mcs_compact``
+     - 28
+     - +95.5
+     - +14.5
+     - 87.70, at most 88.2
+     - 1.29%
+     - 533,861
+     - 30.9 min, 19.8 GB
+   * - ``mcs_compact_900``
+     - 29
+     - +39.4 at 1.111 ns
+     - +14.1
+     - 98.21, at most 99.2
+     - 1.46%
+     - 555,962
+     - 31.0 min, 21.3 GB
+   * - ``mcs_4k``
+     - 29
+     - +84.3
+     - +13.3
+     - 135.43, no goal
+     - 1.79%
+     - 603,411
+     - 34.0 min, 24.2 GB
+
+Against the released layouts' records, setup gains 25.5 ps on ``mcs_compact``, 3.2 ps on ``mcs_compact_900`` and
+18.2 ps on ``mcs_4k`` and loses 26.8 ps on ``mcs_lp``; power moves by +0.11, +0.10, -0.53 and -0.26 mW in that
+order (``mcs_lp``, ``mcs_compact``, ``mcs_compact_900``, ``mcs_4k``). ``mcs_compact`` has no frozen item, as in
+release 1.5. The verdict lines:
+
+.. code-block:: text
+
+    SIGNOFF PASS mcs_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mcs_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mcs_compact_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mcs_4k: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The after-checks on these runs passed: the RAM clock-pin power of each layout with its held-open bad copy
+(``lp-ram-power``, ``compact-ram-power``, ``compact900-ram-power``, ``table4k-ram-power``, each with ``-bad``), and
+``table4k-worst-paths`` and ``table4k-drop-map-bad``. No release run of the mended layouts from a clean checkout
+has been made.
+
+Equivalence budget
+------------------
+
+CI on commit 73c927b failed one step, ``eco1_equivalence_bad``: the proof of the ECO 1 reference netlist against
+the RTL with the clear that ignores the increment ended INCONCLUSIVE, where it must end NOT-EQUIVALENT. The checker
+had given 540 s of its 600 s budget to the search for a relation and found no run that shows the difference at a
+port. The same job ended the same way at 4 threads beside a sign-off run, and so did the job of commit d974e91, so
+nothing in the sources had changed it. With a budget of 1,200 or 2,400 s the job found the difference at
+``ctl_rdata[0]`` in 426 s on 3 threads, and ``make eco1-equiv-bad`` passed in 633 s; ``eco1-equiv`` still proves
+the unmutated RTL in 18.6 s. The equivalence jobs now have 2,400 s (d0c94fd). CI on a clean clone of commit
+e0a316e, with an empty home and a release run of ``mcs_lp`` beside it, then passed every step, 90 of 90 in 2,344 s,
+``eco1_equivalence_bad`` in 220 s.

@@ -342,16 +342,16 @@ page give the paths, causes and fixes.
      - 10,907
    * - 035
      - 08ab3c4 to 3fcdfdc, mended ``mcs_lp``, ``mcs_compact``, ``mcs_compact_900``, ``mcs_4k``
-     - GDS, ECO, views, own checks, function and early sign-off (flow timing of ``mcs_lp``)
-     - +34.3
+     - GDS, ECO, views, own checks, sign-off pass with record on all four (``mcs_lp`` shown)
+     - +43.9
      - 0
-     - +15.0 (FF)
+     - +13.9 (FF)
      - 0
-     - not run
-     - 69,709 (flow)
-     - 10,280.9 (flow)
+     - 0
+     - 69,709
+     - 10,281
 
-Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026, 027, 030 and 031 give sign-off's own figures on the extracted layout, and so does row 033. Rows 013 to 016
+Rows 003, 004, 007, 008, 010, 011, 015 to 019, 022, 023, 026, 027, 030 and 031 give sign-off's own figures on the extracted layout, and so do rows 033 and 035. Rows 013 to 016
 and 029 to 031 are at the 900 MHz grades' ``core_clk`` of 1.111 ns, and rows 013, 014 and 029 give the flow's own timing of the
 functional mode. DRC counts violations beyond the stock
 markers of the kit's deck.

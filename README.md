@@ -47,7 +47,7 @@ Utilization is the floorplan check's, over the L's core, at the floorplan and on
 
 This is one flat level, so no flat timing across a hierarchy is needed.
 
-**Status: release 1.7 signed off; the mended layouts are built and not yet signed off.** Release 1.7 is commit
+**Status: release 1.7 signed off; the mended layouts signed off, not yet released.** Release 1.7 is commit
 cb5c127. It adds `mcs_4k`, release 1.4's function with a 4,096-group table in two 256x256 macros, on the L of the
 RTL freeze at 800 MHz. From a clean checkout of that commit, one `make signoff` rebuilt every layout, found every
 earlier DEF equal to its committed checksum and the derivative's byte for byte as in run 033, ran every own check
@@ -60,11 +60,18 @@ in its lookup, and both resets during a base table write could leave the two tab
 history, Known issues). The mends are patches on a copy of the 1.4 sources in `fixes/`, with their model, bench
 and two new runs, which fail on the unmended RTL (`make fixes-before`). From commit 08ab3c4 on, `mcs_lp`,
 `mcs_compact`, `mcs_compact_900` and `mcs_4k` are built from the mended sources, each laid out anew with every own
-check passing (run 035). Sign-off's function checks (bench, coverage, mutants) and early checks pass on them. The
-mended `mcs_lp` passed sign-off with record (`SIGNOFF PASS`, 29 passed: setup +43.9 ps at SS, hold +13.9 ps at
-FF, 87.45 mW), while `mcs_compact`, `mcs_compact_900` and `mcs_4k` have not had their full sign-off runs, and no
-release run of the mended layouts has been made. The layouts of releases 1.4 to 1.7 as
-released rebuild at commit cb5c127, whose checksums `runs/released_defs_1_7.sha256` keeps.
+check passing. Each mended layout passed sign-off with record on the sources of commit da6b995 (run 035), and
+`runs/signoff.csv` holds their figures:
+
+| Mended layout | Sign-off | Setup at SS | Hold at FF | Power, goal |
+|---|---|---|---|---|
+| `mcs_lp` | `SIGNOFF PASS`, 29 passed | +43.9 ps | +13.9 ps | 87.45 mW, at most 96.6 |
+| `mcs_compact` | `SIGNOFF PASS`, 28 passed | +95.5 ps | +14.5 ps | 87.70 mW, at most 88.2 |
+| `mcs_compact_900` | `SIGNOFF PASS`, 29 passed | +39.4 ps at 1.111 ns | +14.1 ps | 98.21 mW, at most 99.2 |
+| `mcs_4k` | `SIGNOFF PASS`, 29 passed | +84.3 ps | +13.3 ps | 135.43 mW, no goal |
+
+No release run of the mended layouts from a clean checkout has been made yet. The layouts of releases 1.4 to 1.7
+as released rebuild at commit cb5c127, whose checksums `runs/released_defs_1_7.sha256` keeps.
 
 ## Open items
 
@@ -81,7 +88,7 @@ None of these is judged by the sign-off command. The main ones are these:
 - Release 1.6's bench checker keeps windows of 14 and 40 cycles that are too loose; the derivative's bench sets
   them to 5 and 1.
 - Release 1.7's placement with spares read -92.4 ps at SS, 7.4% of the period, before the tree stage repaired it.
-- The mended layouts are not signed off as a release.
+- The mended layouts are signed off but not released: no release run from a clean checkout has been made.
 - The benches of releases 1.0 to 1.7 take a call's random arguments in an order that the two simulators do not
   share, give `drain` a fixed 6,000 cycles and leave withdrawals on after `random`. Only the mended bench is
   mended, and no sign-off entry of the earlier benches runs a test after `random`.
