@@ -72,8 +72,9 @@ that the interface specification's new rules call for, and the derivative takes 
 settings and constraints, with their spare sites taken again by their rules. Every own check of the four passed,
 and the flow closes each with setup and hold to spare at both corners. They keep the released abstracts and
 ``REVISION``, so software cannot tell a mended layout from a released one by a register. Each passed sign-off with
-record on the sources of commit da6b995, within its goals (run 035, section Sign-off of the mended layouts). No
-release run of them from a clean checkout has been made.
+record on the sources of commit da6b995, within its goals, and then the release bars on that build (run 035,
+sections Sign-off of the mended layouts and Release bars of the mended layouts). No ``make signoff`` from a clean
+checkout has been run on them.
 
 Release 1.7: the 4,096-group derivative
 ---------------------------------------
@@ -427,8 +428,8 @@ Open items
 
 None of these is judged by the sign-off command.
 
-- The mended layouts are signed off with record (run 035), but no release run of them from a clean checkout has
-  been made.
+- The mended layouts pass sign-off and the release bars (run 035), but no ``make signoff`` from a clean checkout,
+  which rebuilds every layout, has been run on them.
 - The benches of releases 1.0 to 1.7 draw a call's random arguments in an order that the two simulators do not
   share, give ``drain`` a fixed 6,000 cycles and leave withdrawals on after ``random`` (Verification, section
   Bench of the mended copy). Only the mended bench is mended. No sign-off entry of the earlier benches runs a test

@@ -201,6 +201,25 @@ The after-checks on these runs passed: the RAM clock-pin power of each layout wi
 ``table4k-worst-paths`` and ``table4k-drop-map-bad``. No release run of the mended layouts from a clean checkout
 has been made.
 
+Release bars of the mended layouts
+----------------------------------
+
+``signoff run signoff/NAME.toml --release -j 8`` then ran on each in turn, from a clean clone of commit e0a316e
+(which holds the four records) beside the lock, on the build of the record runs, whose DEFs equal the checksums in
+``runs/released_defs.sha256``. Each passed with the lock and the record 18 of 18; the run of ``mcs_lp`` shared the
+machine with CI:
+
+.. code-block:: text
+
+    SIGNOFF PASS mcs_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcs_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcs_compact_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcs_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They took 38.8, 33.1, 31.2 and 37.5 minutes at peaks of 25.9, 20.5, 21.9 and 22.7 GB. A release run of
+``make signoff`` from a clean checkout, which rebuilds every layout and signs off all nine configurations, has not
+been made of the mended layouts.
+
 Equivalence budget
 ------------------
 

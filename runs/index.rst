@@ -342,7 +342,7 @@ page give the paths, causes and fixes.
      - 10,907
    * - 035
      - 08ab3c4 to 3fcdfdc, mended ``mcs_lp``, ``mcs_compact``, ``mcs_compact_900``, ``mcs_4k``
-     - GDS, ECO, views, own checks, sign-off pass with record on all four (``mcs_lp`` shown)
+     - GDS, ECO, views, own checks, sign-off pass with record and release bars on all four (``mcs_lp`` shown)
      - +43.9
      - 0
      - +13.9 (FF)

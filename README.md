@@ -60,7 +60,8 @@ in its lookup, and both resets during a base table write could leave the two tab
 history, Known issues). The mends are patches on a copy of the 1.4 sources in `fixes/`, with their model, bench
 and two new runs, which fail on the unmended RTL (`make fixes-before`). From commit 08ab3c4 on, `mcs_lp`,
 `mcs_compact`, `mcs_compact_900` and `mcs_4k` are built from the mended sources, each laid out anew with every own
-check passing. Each mended layout passed sign-off with record on the sources of commit da6b995 (run 035), and
+check passing. Each mended layout passed sign-off with record on the sources of commit da6b995, and then the
+release bars (`--release`, lock and record included) from a clean clone of commit e0a316e on that build (run 035).
 `runs/signoff.csv` holds their figures:
 
 | Mended layout | Sign-off | Setup at SS | Hold at FF | Power, goal |
@@ -70,7 +71,7 @@ check passing. Each mended layout passed sign-off with record on the sources of 
 | `mcs_compact_900` | `SIGNOFF PASS`, 29 passed | +39.4 ps at 1.111 ns | +14.1 ps | 98.21 mW, at most 99.2 |
 | `mcs_4k` | `SIGNOFF PASS`, 29 passed | +84.3 ps | +13.3 ps | 135.43 mW, no goal |
 
-No release run of the mended layouts from a clean checkout has been made yet. The layouts of releases 1.4 to 1.7
+No `make signoff` from a clean checkout, which rebuilds every layout, has yet been run on the mended layouts. The layouts of releases 1.4 to 1.7
 as released rebuild at commit cb5c127, whose checksums `runs/released_defs_1_7.sha256` keeps.
 
 ## Open items
@@ -88,7 +89,8 @@ None of these is judged by the sign-off command. The main ones are these:
 - Release 1.6's bench checker keeps windows of 14 and 40 cycles that are too loose; the derivative's bench sets
   them to 5 and 1.
 - Release 1.7's placement with spares read -92.4 ps at SS, 7.4% of the period, before the tree stage repaired it.
-- The mended layouts are signed off but not released: no release run from a clean checkout has been made.
+- The mended layouts pass the release bars but are not released: no `make signoff` from a clean checkout has been
+  run on them.
 - The benches of releases 1.0 to 1.7 take a call's random arguments in an order that the two simulators do not
   share, give `drain` a fixed 6,000 cycles and leave withdrawals on after `random`. Only the mended bench is
   mended, and no sign-off entry of the earlier benches runs a test after `random`.
